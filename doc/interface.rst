@@ -1,0 +1,386 @@
+============================
+Ilvaite-BCJR Interface
+============================
+
+1 Overview
+==========
+
+Ilvaite-BCJR (module ``ilvaite_bcjr``, no parameters) has four functional
+interfaces and the test pins. Samples enter on the north edge, priors from and
+extrinsics to the LDPC decoder use the south edge, the register port sits on the
+north edge, and the channelizer's pass-through bus crosses from west to east. The
+function behind these ports is given in the Ilvaite-BCJR Specification.
+
+Every top input, clock inputs included, is driven by a ``BUFx4_ASAP7_75t_R`` (pin
+Y), and every top output drives 4 fF. The port delays below are the external
+delays against the port's clock, with a minimum of 0 ns.
+
+2 Ports
+=======
+
+2.1 Clocks and resets
+---------------------
+
+The clock and reset pins are listed in the following table. All are on the north
+edge.
+
+============ ===== ===== ========================================================
+Port         Dir   Width Function
+============ ===== ===== ========================================================
+clk_core     in    1     core clock, 1.176 ns (850 MHz)
+clk_reg      in    1     register port clock, 10.0 ns (100 MHz)
+clk_pt       in    1     pass-through clock, 1.0 ns (1.0 GHz)
+rst_core_n   in    1     asynchronous core reset, active low
+rst_reg_n    in    1     asynchronous register port reset, active low
+rst_pt_n     in    1     asynchronous pass-through reset, active low
+============ ===== ===== ========================================================
+
+The three clocks are mutually asynchronous.
+
+2.2 Functional ports
+--------------------
+
+The functional ports are listed in the following table.
+
+================ ===== ===== ========= ====== ========= ===================================================
+Port             Dir   Width Clock     Edge   Delay     Function
+================ ===== ===== ========= ====== ========= ===================================================
+smp_valid        in    1     clk_core  north  500 ps    a sample beat is offered
+smp_ready        out   1     clk_core  north  500 ps    the block can take a sample beat
+smp_data_i       in    8     clk_core  north  500 ps    rail I matched-filter sample, two's complement
+smp_data_q       in    8     clk_core  north  500 ps    rail Q matched-filter sample, two's complement
+pri_valid        in    1     clk_core  south  590 ps    a prior beat is offered
+pri_ready        out   1     clk_core  south  590 ps    the block can take a prior beat
+pri_llr          in    24    clk_core  south  590 ps    one prior for each of the four lanes
+ext_valid        out   1     clk_core  south  590 ps    an extrinsic beat is offered
+ext_ready        in    1     clk_core  south  590 ps    the decoder can take an extrinsic beat
+ext_llr          out   24    clk_core  south  590 ps    one extrinsic for each of the four lanes
+reg_req          in    1     clk_reg   north  4.0 ns    register request
+reg_write        in    1     clk_reg   north  4.0 ns    1 for a write, 0 for a read
+reg_addr         in    16    clk_reg   north  4.0 ns    word address
+reg_wdata        in    32    clk_reg   north  4.0 ns    write data
+reg_ack          out   1     clk_reg   north  4.0 ns    acknowledge
+reg_rdata        out   32    clk_reg   north  4.0 ns    read data, valid while reg_ack = 1 on a read, else 0
+pt_in_valid      in    1     clk_pt    west   450 ps    pass-through valid
+pt_in_data       in    512   clk_pt    west   450 ps    pass-through data
+pt_out_valid     out   1     clk_pt    east   450 ps    pt_in_valid two clk_pt cycles later
+pt_out_data      out   512   clk_pt    east   450 ps    pt_in_data two clk_pt cycles later
+================ ===== ===== ========= ====== ========= ===================================================
+
+2.3 Test ports
+--------------
+
+The test ports are listed in the following table. They are on the south edge. In
+shift mode every clock runs at 10 ns, and the scan data ports have 2.0 ns of input
+and output delay against it.
+
+============ ===== ===== ==========================================================================
+Port         Dir   Width Function
+============ ===== ===== ==========================================================================
+scan_mode    in    1     static, 1 in shift mode, bypasses the reset synchronizers
+scan_en      in    1     scan shift enable and test enable of every clock gate
+scan_in      in    24    chain inputs, chain 4e + i through chain i of u_engine<e>, chains 16 .. 23
+                         in the top
+scan_out     out   24    chain outputs, tied low in the RTL and driven by the inserted chains
+mbist_mode   in    1     static, 1 selects memory BIST
+mbist_done   out   1     clk_core, 1 when the BIST of all 20 macros has finished, 0 when mbist_mode = 0
+mbist_fail   out   1     clk_core, 1 when any BIST read mismatched, 0 when mbist_mode = 0
+============ ===== ===== ==========================================================================
+
+``mbist_done`` and ``mbist_fail`` are constrained as south-edge outputs of clk_core
+(590 ps).
+
+3 Handshakes
+============
+
+3.1 Valid and ready
+-------------------
+
+The sample, prior and extrinsic ports use valid and ready in clk_core. A transfer
+happens on a rising edge of clk_core at which valid and ready are both 1. The
+source holds valid and the data from the cycle it raises valid until the transfer.
+Ready may rise and fall in any cycle, and the block never makes ready depend
+combinationally on valid. Every ready and valid output of the block is forced to 0
+while the reset of its domain is asserted (section 7).
+
+3.2 Register port
+-----------------
+
+The register port is a four-phase request and acknowledge in clk_reg.
+
+1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+   stable and holds them until it sees ``reg_ack`` = 1.
+2. The block raises ``reg_ack`` at least one and at most four clk_reg cycles after
+   it sees ``reg_req`` = 1. A write takes effect in the register file in the cycle
+   ``reg_ack`` rises. On a read, ``reg_rdata`` holds the data while ``reg_ack`` = 1.
+3. The host drops ``reg_req``. The block drops ``reg_ack`` after it sees
+   ``reg_req`` = 0, and ``reg_rdata`` returns to 0.
+4. The host may start the next request once ``reg_ack`` is 0.
+
+3.3 Pass-through
+----------------
+
+``pt_out_valid`` and ``pt_out_data`` equal ``pt_in_valid`` and ``pt_in_data``
+delayed by exactly two clk_pt cycles, through one register stage near the west
+edge and one near the east edge. There is no backpressure, and the block neither
+reads nor changes the data.
+
+4 Samples
+=========
+
+A sample beat carries one sample of each rail, ``smp_data_i`` and ``smp_data_q``,
+each an 8-bit two's complement matched-filter sample. A frame is 8,100 accepted
+beats. The first beat accepted after a core reset starts a frame, and every frame
+starts with the beat after the 8,100th beat of the previous one. There is no frame
+marker on the port.
+
+``smp_ready`` is 1 when the core holds a valid copy of the settings, the fill bank
+is free, the core is out of reset and ``mbist_mode`` is 0. It falls when a frame
+has been accepted and the other bank is still in use, and rises again when that
+bank is freed after the last pass of its frame. Between frames ``smp_ready`` may
+also be 0 for a few cycles while the FIR finishes the previous frame.
+
+5 Priors and extrinsics
+=======================
+
+5.1 Lanes
+---------
+
+A prior or extrinsic beat carries one signed 6-bit LLR for each of the four lanes.
+Lane k occupies bits 6k + 5 .. 6k of ``pri_llr`` and ``ext_llr``. The LLR is
+ln(P(b = 0) / P(b = 1)) in units of 1/2 nat, so a positive value favours bit 0,
+which is sent as +1. The lanes map to the frame as the following table shows.
+
+====== ====== ===========================
+Lane   Rail   Symbols of the frame
+====== ====== ===========================
+0      I      0 to 4,049
+1      I      4,050 to 8,099
+2      Q      0 to 4,049
+3      Q      4,050 to 8,099
+====== ====== ===========================
+
+The quarter step n of a lane is the symbol index less the lane's first symbol.
+
+5.2 Passes
+----------
+
+Each frame gets P passes, where P is the passes per frame in force at its first
+sample. Pass 0 uses priors of 0 generated inside the block and takes no prior
+beat. Every pass p >= 1 takes exactly 4,050 prior beats, and prior beat n carries
+quarter step n of every lane. Every pass, pass 0 included, gives exactly 4,050
+extrinsic beats. Passes and frames follow each other without overlap, so the
+beats of the ports come frame by frame and pass by pass.
+
+``pri_ready`` is 1 only while a pass p >= 1 is active, fewer than 4,050 of its
+prior beats have been accepted, and the prior skid has room. It is 0 through pass
+0 of every frame, through the 192-tick drain at the end of each pass, and between
+frames.
+
+5.3 Extrinsic order
+-------------------
+
+Extrinsics leave each lane in window order. A lane's quarter is cut into windows of
+64 steps, window 63 holding the last 18 steps (4,032 to 4,049). The windows leave
+in ascending order, and the steps of a window from the last to the first.
+Extrinsic beat m of a pass therefore carries, on every lane, quarter step::
+
+    n = 64w + len - 1 - i,  with w = floor(m / 64), i = m mod 64,
+
+where len is 64 for w < 63 and 18 for w = 63. The first beats of a pass carry steps
+63, 62, .. 0, then 127, 126, .. 64, and the last beat carries step 4,032.
+
+5.4 Pass cycles
+---------------
+
+With a prior offered in every cycle and ``ext_ready`` held at 1, a pass takes at
+most 4,300 clk_core cycles from the cycle in which its first prior is transferred
+to the cycle in which its last extrinsic is transferred, counting both. The exact
+count is given in the Ilvaite-BCJR Specification, section 2.4.
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+Registers are 32-bit words at word addresses in clk_reg. The map is given in the
+following table.
+
+======== ========== ====== ============== ==================================================
+Address  Name       Access Reset value    Content
+======== ========== ====== ============== ==================================================
+0x0000   ID         RO     0x1C7B0001     block identifier
+0x0001   PASS_CFG   RW     0x00010601     passes, bm_shift, bnd_enable
+0x0002   FIR_I0     RW     0x00000040     taps c0 .. c3 of rail I
+0x0003   FIR_I1     RW     0x00000000     taps c4 .. c7 of rail I
+0x0004   FIR_Q0     RW     0x00000040     taps c0 .. c3 of rail Q
+0x0005   FIR_Q1     RW     0x00000000     taps c4 .. c7 of rail Q
+0x0006   ISI_I0     RW     0x00000040     ISI taps h0 .. h3 of rail I
+0x0007   ISI_I1     RW     0x00000000     ISI tap h4 of rail I
+0x0008   ISI_Q0     RW     0x00000040     ISI taps h0 .. h3 of rail Q
+0x0009   ISI_Q1     RW     0x00000000     ISI tap h4 of rail Q
+0x0010   STATUS     RO     0x00000000     frame, pass, bank and BIST status
+0x0011   PASSES     RO     0x00000000     passes completed since core reset
+======== ========== ====== ============== ==================================================
+
+Unused bits read 0 and ignore writes. Writes to RO registers are ignored.
+Unmapped addresses read 0, ignore writes, and are still acknowledged.
+
+6.2 Fields
+----------
+
+The fields of PASS_CFG are given in the following table.
+
+====== ============= ====== ==================================================
+Bits   Field         Reset  Function
+====== ============= ====== ==================================================
+3:0    passes        1      passes per frame, 0 is treated as 1
+11:8   bm_shift      6      right shift K of the squared distance
+16     bnd_enable    1      exchange boundary metrics between a rail's engines
+====== ============= ====== ==================================================
+
+Each FIR and ISI register holds four 8-bit two's complement taps, the lowest-numbered
+tap in bits 7:0, the next in bits 15:8, then 23:16 and 31:24. ISI_I1 and ISI_Q1 hold
+h4 in bits 7:0 only. FIR taps are Q1.6 (0x40 is 1.0). ISI taps are in LSB of the
+whitened samples. At 8 trellis states h4 is ignored.
+
+The fields of STATUS are given in the following table.
+
+====== ===================== ======================================================
+Bits   Field                 Function
+====== ===================== ======================================================
+15:0   frames                frames completed since core reset, modulo 2^16
+19:16  pass                  pass in progress
+20     busy                  a pass is in progress
+21     fill_bank             bank being filled, 0 = A, 1 = B
+22     active_bank           bank being detected, 0 = A, 1 = B
+23     copy_valid            the core holds a settings copy
+24     mbist_done            as the port
+25     mbist_fail            as the port
+====== ===================== ======================================================
+
+PASSES counts the passes completed since the core reset, modulo 2^32.
+
+6.3 Settings and status transfer
+--------------------------------
+
+The RW registers reach clk_core as one word that holds all of them. The core takes
+a copy of the whole register file as it was at one instant, at most 20 clk_reg
+cycles after a write's ``reg_ack`` rises. At the first accepted sample of a frame,
+the core latches its copy for that frame's FIR and for all of that frame's passes.
+
+STATUS and PASSES are read from one snapshot of the core's status that is at most
+20 clk_reg cycles old. A read returns the whole snapshot, so its fields are
+consistent with each other.
+
+7 Resets
+========
+
+7.1 Each reset alone
+--------------------
+
+Each reset pin is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. The outputs of the domain that carry a handshake
+fall in the cycle the pin falls, so no port takes or offers a transfer while the
+logic behind it is in reset. The effect of each reset alone is given in the
+following table.
+
+=========== ================================================ ================================================
+Reset       Cleared                                          Kept
+=========== ================================================ ================================================
+rst_core_n  Both banks (free, bank A fills next), frame and  The register file, the register port and the
+            beat counts, passes, skids, the engines and      pass-through.
+            their boundary registers, the STATUS and PASSES
+            counts, the BIST and the settings copy.
+rst_reg_n   The register file (to its reset values), the     Everything in clk_core. Frames in progress keep
+            register port and the clk_reg side of both       their latched settings, and the core copy takes
+            transfers.                                       the reset values at its next transfer.
+rst_pt_n    The two valid stages of the pass-through.        The pass-through data stages, which have no
+                                                             reset.
+=========== ================================================ ================================================
+
+After ``rst_core_n`` the settings copy follows within 20 clk_reg cycles, and the
+next accepted sample starts a frame. STATUS and PASSES return the last snapshot
+taken before the core reset until the first new snapshot arrives. After
+``rst_reg_n`` they read 0 until the first new snapshot arrives. After ``rst_pt_n``
+``pt_out_valid`` is 0 until the first ``pt_in_valid`` taken after the release has
+passed both stages.
+
+The transfers between clk_reg and clk_core return to idle on the side whose reset
+is asserted and resume from there, without any history of earlier transfers.
+
+7.2 Minimum lengths
+-------------------
+
+Each reset pin must be held low for at least four cycles of its own clock. The
+following table gives the edges that each reset needs while its pin is low.
+
+=========== ================== ==================================================================
+Reset       Minimum length     Edges needed
+=========== ================== ==================================================================
+rst_core_n  4 clk_core cycles  Three. The top's registers reset on the first edge, the registered
+                               copy for the engines loads on the second, and the engines reset on
+                               the third through their gated clock.
+rst_reg_n   4 clk_reg cycles   One. The register port, the register file and the clk_reg side of
+                               the transfers reset on the first edge.
+rst_pt_n    4 clk_pt cycles    One. Both valid stages reset on the first edge.
+=========== ================== ==================================================================
+
+Four cycles cover the most that any domain needs with one cycle of margin, so one
+length serves every reset. The synchronizer also keeps its reset asserted for two
+more edges after the pin rises. No reset needs the other clocks to run, because
+each handshake between domains returns to idle from either side.
+
+8 Modes
+=======
+
+``scan_mode`` and ``mbist_mode`` are static. ``mbist_mode`` is set while
+``rst_core_n`` is asserted or after it, before the first sample is accepted, and
+is cleared only together with a core reset. With ``mbist_mode`` = 1 the functional
+logic is idle, ``smp_ready``, ``pri_ready`` and ``ext_valid`` stay 0, and the
+register port works as in function. ``mbist_done`` rises within 25,000 clk_core
+cycles, and it and ``mbist_fail`` hold their values until a core reset.
+
+9 Concurrent requests
+=====================
+
+The outcome wherever two requests can meet on one address or resource is given in
+the following table.
+
+=============================================== ==============================================================
+Case                                            Outcome
+=============================================== ==============================================================
+Settings write during a pass or in mid-frame.   It applies from the first frame whose first sample is
+                                                accepted at least 20 clk_reg cycles after reg_ack rises, and
+                                                never to a frame that has started.
+Several settings writes while a frame starts.   The frame gets the register file of one instant, which may
+                                                hold some of the writes and not others. Holding smp_valid at
+                                                0 while writing keeps a frame on one complete set.
+Status read while the status changes.           One consistent snapshot, old or new.
+STATUS and PASSES read one after the other.     Each read is one snapshot, and the two may come from
+                                                different snapshots.
+Samples while both banks are full.              smp_ready stays 0 and the beat waits. Nothing is lost.
+Read and write to one address, back to back.    They are served in request order. A read after a write
+                                                returns the written value, and a write after a read does not
+                                                change the data already read.
+Write to an RO or unmapped address.             Acknowledged and ignored.
+rst_reg_n during a register transfer.           reg_ack falls at once and the register file returns to its
+                                                reset values. A request still held when the reset ends is
+                                                served as a new request.
+rst_core_n during a register transfer.          The transfer completes. A write reaches the core in its first
+                                                copy after the core reset.
+Priors before they are due.                     pri_ready stays 0 and the beat waits, through pass 0, the
+                                                drain of a pass and the time between frames.
+Priors late.                                    All engines stall. Nothing is lost, and the pass takes longer
+                                                by the delay.
+ext_ready low.                                  ext_valid and ext_llr are held, and the engines stall once
+                                                the skid is full. Nothing is lost or duplicated.
+A prior and an extrinsic in the same cycle.     The ports are independent, and the order is free.
+Samples during a pass.                          The ports are independent. The FIR fills one bank while the
+                                                engines read the other.
+Samples, priors or extrinsics during BIST.      The ready and valid outputs stay 0.
+Two or three resets at once.                    Each domain behaves as for its own reset, and the order of
+                                                release is free.
+A transfer in the cycle a reset falls.          Not taken, because the ready or valid output is already 0.
+=============================================== ==============================================================

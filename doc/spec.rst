@@ -1,0 +1,661 @@
+===============================
+Ilvaite-BCJR Specification
+===============================
+
+1 Function
+==========
+
+Ilvaite-BCJR is the faster-than-Nyquist detector of a satellite ground-terminal
+demodulator. It takes the matched-filter samples of a QPSK frame of 8,100 symbols
+(16,200 coded bits), whitens each rail with an 8-tap FIR, and detects each rail as a
+binary channel with a 5-tap minimum-phase ISI response. The detector is a
+sliding-window log-MAP (BCJR) engine over 16 trellis states. Every pass returns one
+6-bit extrinsic per coded bit to the LDPC decoder, and each decoder iteration
+returns priors for the next pass.
+
+The block is the top level ``ilvaite_bcjr`` with four instances of the hardened
+partition ``bcjr_engine`` (``u_engine0`` to ``u_engine3``). Each partition owns one
+quarter of the frame, 4,050 steps of one rail, and processes one trellis step a
+cycle. The lane of a partition is its index on the prior and extrinsic ports, as
+the following table shows.
+
+=========== ====== ===================== ======
+Partition   Rail   Steps of the rail     Lane
+=========== ====== ===================== ======
+u_engine0   I      0 to 4,049            0
+u_engine1   I      4,050 to 8,099        1
+u_engine2   Q      0 to 4,049            2
+u_engine3   Q      4,050 to 8,099        3
+=========== ====== ===================== ======
+
+The ports, registers, handshakes and reset behaviour are specified in the
+Ilvaite-BCJR Interface document.
+
+2 Frame and pass operation
+==========================
+
+2.1 Frames and banks
+--------------------
+
+A frame is 8,100 accepted sample beats, each holding one I and one Q sample. The
+whitening FIR of each rail writes its output into the frame buffer, which holds two
+frames in two banks. Bank A is ``u_fb_ia`` and ``u_fb_qa``, bank B is ``u_fb_ib`` and
+``u_fb_qb``. After a core reset bank A is the fill bank. When the last whitened
+sample of a frame is written, its bank becomes full, and the fill pointer moves to
+the other bank if that bank is free. While no bank is free, ``smp_ready`` is 0.
+The engines take full banks oldest first.
+
+2.2 Settings of a frame
+-----------------------
+
+At the first accepted sample of a frame, the core's copy of the settings is latched
+into the settings registers of the fill bank. That frame's FIR uses the latched
+taps, and every pass over the bank uses the latched ISI response, ``bm_shift``,
+``bnd_enable`` and passes per frame. A settings write therefore never changes a
+frame that has started. A value of 0 for passes per frame is treated as 1.
+
+2.3 Passes
+----------
+
+A frame gets P passes, where P is its latched passes per frame. Pass 0 starts once
+the frame is completely written and the engines are idle. It uses priors of 0
+generated inside the block and takes nothing from the prior port. Pass p >= 1
+starts in the cycle after pass p - 1 ends and takes 4,050 prior beats. After
+pass P - 1 ends, the bank is free and the frame counter increments.
+
+All four engines advance together on one step enable, ``ctl_step``. A cycle with
+``ctl_step`` = 1 is a tick. The step enable is 1 in a cycle of an active pass when
+the prior of the tick is not due or the prior skid holds one, and when no
+extrinsic is due to enter the extrinsic skid or the skid has room for every
+extrinsic that may be in flight. A missing prior or ``ext_ready`` = 0 therefore
+stalls all engines, and no extrinsic is lost or duplicated. With priors available
+in every cycle and no backpressure, every cycle of a pass is a tick.
+
+Priors of a pass arrive in ascending step order, so beat n carries quarter step n of
+every lane. After the 4,050th prior beat the engines drain for 192 ticks with
+``pri_ready`` at 0. Extrinsics leave in window order, which is given in section 4.3.
+
+2.4 Pass cycles
+---------------
+
+The pass cycle count (the figure ``bench_pass_cycles``) is the number of clk_core
+cycles from the cycle in which the first prior of a pass is transferred to the
+cycle in which the last extrinsic of that pass is transferred, counting both. It is
+defined for passes with priors, and is measured with a prior offered in every cycle
+and ``ext_ready`` held at 1. Under these conditions it is exactly::
+
+    pass cycles = PRI_TO_TICK + 4,242 + REC_OFFSET + LLR_LATENCY + TICK_TO_EXT
+
+where the constants are those of section 4.5. The limit is 4,300 cycles, so the four
+constants must add up to at most 58.
+
+3 Arithmetic
+============
+
+3.1 Whitening FIR
+-----------------
+
+Each rail's FIR computes::
+
+    y[n] = sat8((c0 x[n] + c1 x[n-1] + ... + c7 x[n-7] + 32) >>> 6)
+
+where x[m] = 0 for m < 0, because the history is cleared at every frame start. The
+samples and taps are 8-bit two's complement, and the taps are read as Q1.6, so
+0x40 is 1.0. The shift is arithmetic and sat8 saturates to -128 .. 127. The sum of
+eight products of magnitude at most 16,384, plus the rounding constant, lies in
+-130,016 .. 131,104 and needs 19 bits.
+
+3.2 Trellis
+-----------
+
+The trellis has N = ``STATES`` states, 16 as built and 8 as the accepted reduced
+size, with memory nu = log2(N). Bit b in {0, 1} is sent as x = 1 - 2b. The state
+before step k is s = b[k-1] + 2 b[k-2] + ... + 2^(nu-1) b[k-nu], with the most recent
+bit in the least significant position. Branch (s, b) leads to
+s' = ((s << 1) | b) mod N, and the predecessors of s' are p0 = s' >> 1 and
+p1 = (s' >> 1) | N/2, both with b = s' & 1.
+
+The expected value of branch (s, b) is::
+
+    y(s, b) = h0 x(b) + h1 x(bit 0 of s) + ... + h_nu x(bit nu-1 of s)
+
+with the 8-bit taps h0 .. h4 of the frame's rail (h4 is unused at N = 8). Its
+magnitude is at most 5 x 128 = 640, so it is exact in 11 signed bits.
+
+3.3 Branch metric
+-----------------
+
+Metrics are in units of 1/8 nat and priors in units of 1/2 nat, with
+L = ln(P(b = 0) / P(b = 1)). For a branch (s, b) at a step with whitened sample r
+(8-bit) and prior L (6-bit), the branch metric is computed as below, with K the
+frame's ``bm_shift`` (0 .. 15)::
+
+    a     = min(abs(r - y(s, b)), 255)
+    c_ch  = min((a * a) >> K, CH_CLIP)
+    pen   = 4 max(L, 0) if b = 1, else 4 max(-L, 0)
+    cost  = c_ch + pen
+    gamma = 511 - cost
+
+The penalty is at most 4 x 32 = 128, so cost is at most CLIP = CH_CLIP + 128 and
+gamma is a 9-bit unsigned number (the bitwise inverse of cost). The distance clip
+at 255 keeps the squarer at 8 x 8 bits and changes no cost for K <= 7, because
+255 x 255 >> 7 = 508 already exceeds CH_CLIP. A channel cost of (a * a) >> K
+matches the Gaussian log-likelihood 4 a^2 / sigma^2 when 2^K = sigma^2 / 4, where
+sigma is the noise deviation of the whitened samples in LSB.
+
+3.4 Metric range and clipping
+-----------------------------
+
+State metrics are 12-bit numbers modulo 4,096, so the recursions have no
+normalizing subtraction. Comparing two metrics by their difference modulo 4,096 is
+exact while the true difference of the compared values is below 2,048.
+
+Because every state is reached from every state in nu steps along exactly one path,
+the spread of the metrics over the states is at most nu (CLIP + 6), where 6 is the
+largest max* correction. Two candidates compared in one add-compare-select differ
+by at most that spread plus one branch metric range, (nu + 1) CLIP + 6 nu. CLIP is
+the largest value that keeps this below 2,048, as the following table shows.
+
+====== ==== ====== ========= ================ ======================
+States nu   CLIP   CH_CLIP   Spread bound     Compared bound
+====== ==== ====== ========= ================ ======================
+16     4    404    276       4 x 410 = 1,640  5 x 404 + 24 = 2,044
+8      3    507    379       3 x 513 = 1,539  4 x 507 + 18 = 2,046
+====== ==== ====== ========= ================ ======================
+
+The smallest gamma is therefore 107 at 16 states and 4 at 8 states.
+
+3.5 max* correction
+-------------------
+
+The correction f(d) = round(8 ln(1 + exp(-d / 8))) is taken from the table below,
+which equals that expression for every d >= 0.
+
+============ ======
+d            f(d)
+============ ======
+0            6
+1 to 2       5
+3 to 4       4
+5 to 8       3
+9 to 12      2
+13 to 21     1
+22 and above 0
+============ ======
+
+The modulo max* of two 12-bit metrics A and B is::
+
+    diff = (A - B) mod 4096
+    if diff < 2048: m = A, d = diff, else m = B, d = 4096 - diff
+    result = (m + f(d)) mod 4096
+
+so a tie selects A.
+
+3.6 Recursions
+--------------
+
+The forward recursion computes, for every state s'::
+
+    alpha[k+1](s') = maxstar_mod(alpha[k](p0) + gamma[k](p0, b), alpha[k](p1) + gamma[k](p1, b))
+
+and the backward and warm-up recursions compute, for every state s::
+
+    beta[k](s) = maxstar_mod(beta[k+1](s0') + gamma[k](s, 0), beta[k+1](s1') + gamma[k](s, 1))
+
+with s_b' = ((s << 1) | b) mod N and all sums modulo 4,096. alpha[k] is the
+metric before step k and beta[k+1] the metric after step k. Equal metrics means
+all states at 0.
+
+3.7 LLR and extrinsic
+---------------------
+
+The LLR unit works on signed numbers without wrap. It first re-references the
+forward and backward metrics to state 0, because the raw modulo values of a sum of
+three metrics would spread beyond the 12-bit range::
+
+    a'(s)  = signed12(alpha[k](s) - alpha[k](0))
+    b'(s') = signed12(beta[k+1](s') - beta[k+1](0))
+    S(s,b) = a'(s) + gamma[k](s, b) + b'(((s << 1) | b) mod N)
+
+M_b is the max* tree of S(s, b) over the states: the first level pairs states
+(0, 1), (2, 3) and so on, and each further level pairs the results in order. The
+signed max* is m + f(d), with m the larger of u and v (u on a tie) and d their
+distance. Then::
+
+    Lfull = M_0 - M_1
+    E     = Lfull - 4 L
+    ext   = sat6((E + 2) >>> 2)
+
+where sat6 saturates to -32 .. 31. The widths follow from 12-bit signed a' and b',
+as the following table shows.
+
+================ ========================= ========
+Value            Range                     Width
+================ ========================= ========
+a', b'           -2,048 .. 2,047           12
+S                -4,096 .. 4,605           14
+M_b              -4,096 .. 4,629           14
+Lfull            -8,725 .. 8,725           15
+E                -8,849 .. 8,853           15
+ext              -32 .. 31                 6
+================ ========================= ========
+
+4 Window schedule
+=================
+
+4.1 Windows
+-----------
+
+A quarter of 4,050 steps is cut into 64 windows. Window w holds quarter steps
+64w .. 64w + len_w - 1, with len_w = 64 for w < 63 and len_63 = 18. The engine
+counts ticks t from 0 at the first tick after ``ctl_start``, and a slot is 64 ticks.
+Sample and prior of quarter step n are presented to the engine in tick n.
+
+4.2 Recursions by slot
+----------------------
+
+A fixed offset D (``REC_OFFSET``) covers the sample write, the read-port phase, the
+read and the branch-metric pipeline. The recursions over window w run in the ticks
+given by the following table, with j and i counting 0 .. len - 1 and beta[4050] the
+quarter-end metric of section 4.4.
+
+========= ============ ================== ========================== =====================================
+Unit      Window       Ticks              Steps                      Start metric
+========= ============ ================== ========================== =====================================
+forward   w            64(w + 2) + D + j  64w + j                    alpha left by window w - 1, or
+                                                                     alpha[0] for w = 0
+warm-up   w + 1 <= 63  64(w + 2) + D + i  64(w + 1) + len - 1 - i    equal metrics for w + 2 <= 63, else
+                                                                     beta[4050]
+backward  w            64(w + 3) + D + i  64w + len - 1 - i          warm-up result for w < 63, beta[4050]
+                                                                     for w = 63
+========= ============ ================== ========================== =====================================
+
+The forward recursion stores alpha of every step in the forward-metric memory in
+the tick in which it processes that step. In each backward tick the LLR unit takes
+alpha[k] from that memory, gamma[k] and beta[k+1] for step k, and the engine
+presents the extrinsic LLR_LATENCY ticks later. The alpha of the last step of a
+window is read one tick after it is written, so the LLR path must forward or delay
+it, and LLR_LATENCY includes that delay.
+
+4.3 Extrinsic order
+-------------------
+
+Extrinsics leave each lane window by window in ascending order, and within a window
+from its last step to its first. Extrinsic m of a pass (m = 0 .. 4,049) carries
+quarter step 64w + len_w - 1 - i with w = floor(m / 64) and i = m mod 64. The engine
+presents it in tick 192 + m + REC_OFFSET + LLR_LATENCY, so the 4,050 extrinsics of a
+pass occupy consecutive ticks and the last is presented in tick
+4,241 + REC_OFFSET + LLR_LATENCY. ``ctl_busy`` falls after it.
+
+4.4 Boundary metrics
+--------------------
+
+The two partitions of one rail exchange metrics at their common boundary. The
+metrics are raw 12-bit modulo values, sent as N consecutive beats with valid = 1,
+state 0 first.
+
+- The right partition sends beta[0], its backward metric after step 0, on
+  ``bnd_beta_out``. It is held from tick 256 + D. The left partition uses it in the
+  same pass as its quarter-end metric beta[4050], first in tick 4,096 + D.
+- The left partition sends alpha[4050], its forward metric after step 4,049, on
+  ``bnd_alpha_out``. It is held from tick 4,178 + D. The right partition uses it in
+  the next pass of the frame as its initial metric alpha[0].
+
+Beat s of either transfer is presented in tick (ready tick) + BND_LATENCY + s. A
+receiver captures N beats into its boundary register.
+
+The initial forward metric alpha[0] is the metric received on ``bnd_alpha_in``
+during the previous pass if ``cfg_bnd_enable`` = 1, ``cfg_rail_start`` = 0 and the
+pass is not the first of its frame, and equal metrics otherwise. The quarter-end
+metric beta[4050] is the metric received on ``bnd_beta_in`` during this pass if
+``cfg_bnd_enable`` = 1 and ``cfg_rail_end`` = 0, and equal metrics otherwise. The
+ends of a rail and the first pass of a frame therefore start from equal metrics.
+
+4.5 Latency constants
+---------------------
+
+The pipeline constants are set once by the RTL, as localparams of the named
+package, and the reference model reads them from there. The following table lists
+them.
+
+============= ========================= ===================================================== ==============
+Constant      Package                   Meaning                                               Value
+============= ========================= ===================================================== ==============
+REC_OFFSET    bcjr_pkg                  ticks from a step's input tick to its forward          set by the RTL
+                                        recursion tick, less 128
+LLR_LATENCY   bcjr_pkg                  ticks from a backward tick to the tick in which its    set by the RTL
+                                        extrinsic is presented
+BND_LATENCY   bcjr_pkg                  ticks from the ready tick of a boundary metric to its  set by the RTL
+                                        first beat
+PRI_TO_TICK   a top package             cycles from the transfer of a prior at ``pri_llr``    set by the RTL
+                                        to the tick in which the engine takes it
+TICK_TO_EXT   a top package             cycles from the tick in which an engine presents an   set by the RTL
+                                        extrinsic to its transfer at ``ext_llr``
+============= ========================= ===================================================== ==============
+
+5 Memories
+==========
+
+5.1 Frame buffer
+----------------
+
+Each bank holds one frame in two ``fakeram7_256x256`` macros, one per rail. Word a
+of a rail's macro holds samples 32a .. 32a + 31 of that rail, with sample i at bits
+8 (i mod 32) + 7 .. 8 (i mod 32). A rail uses 254 words, and samples 8,100 .. 8,127
+of word 253 are 0. The FIR writes the fill bank while the engines read the other,
+so no macro is read and written in the same frame period. The two engines of a rail
+read that rail's macro, one word per 32 steps each.
+
+5.2 Sample memory
+-----------------
+
+Each engine keeps the samples and priors of four windows in one
+``fakeregfile_128x64``. The word of window w with word index q = j >> 2 is at
+address 16 (w mod 4) + q. Step j of the window occupies bits 14 (j mod 4) + 13 ..
+14 (j mod 4) as {prior[5:0], sample[7:0]}. Bits 63 .. 56, and the unused lanes of
+the last partial word of window 63, are 0. A word is written once per four ticks,
+and the partial last word in the tick of step 4,049.
+
+Window w is written in slot w and overwritten by window w + 4. A word is readable
+from the tick after its write. When every recursion step reads its own word a
+fixed lead before its recursion tick, the reference model's schedule check gives
+the right word only for REC_OFFSET minus that lead in 0 .. 4. Reading a word once
+for its four steps and holding it extends the upper end.
+
+5.3 Forward-metric memory
+-------------------------
+
+Three ``fakeregfile_128x64`` macros hold the forward metrics of two windows. The
+word of alpha[64w + j] holds alpha(s) at bits 12s + 11 .. 12s of a 192-bit word,
+and macro m holds bits 64m + 63 .. 64m. At N = 8 the upper 96 bits are 0. The
+address is::
+
+    64 (w & 1) + (j if ((w >> 1) & 1) = 0, else 63 - j)
+
+so the direction alternates every two windows. With this order every word is read
+by the backward recursion one tick or more after its write and 64 ticks before it
+is overwritten (review R8).
+
+6 Partition
+===========
+
+Each ``bcjr_engine`` holds the branch-metric units, the forward, warm-up and
+backward recursions, the LLR unit, the window sequencer and four two-port register
+files. Its registers run on a clock gated by ``ctl_step | ctl_start | ~rst |
+mbist_mode``, so every counter, recursion, memory port and output register advances
+once per tick and stalls are invisible to it. ``STATES`` is 16 and is not
+overridden at the top. The partition's ports are listed in the following table.
+
+================================== ===== ======= ==============================================================
+Port                               Dir   Width   Function
+================================== ===== ======= ==============================================================
+clk_core                           in    1       core clock
+rst_core_n                         in    1       synchronous reset, synchronized and registered at the top
+cfg_isi                            in    40      h0 .. h4, h_i at bits 8i + 7 .. 8i, static during a pass
+cfg_bm_shift                       in    4       static during a pass
+cfg_bnd_enable                     in    1       static during a pass
+cfg_rail_start                     in    1       tied to 1 for engines 0 and 2
+cfg_rail_end                       in    1       tied to 1 for engines 1 and 3
+ctl_start                          in    1       one-cycle pulse that starts a pass, never with ctl_step
+ctl_first                          in    1       with ctl_start, 1 for the first pass of a frame
+ctl_step                           in    1       step enable
+ctl_busy                           out   1       1 from ctl_start until the last extrinsic has been presented
+smp_data                           in    8       sample of quarter step n in tick n (n < 4,050)
+pri_llr                            in    6       prior of quarter step n in tick n
+ext_valid, ext_llr                 out   1, 6    extrinsic, captured by the top at the end of the tick
+bnd_alpha_out, bnd_alpha_out_valid out   12, 1   to the right neighbour
+bnd_alpha_in, bnd_alpha_in_valid   in    12, 1   from the left neighbour
+bnd_beta_out, bnd_beta_out_valid   out   12, 1   to the left neighbour
+bnd_beta_in, bnd_beta_in_valid     in    12, 1   from the right neighbour
+scan_mode, scan_en                 in    1       test mode and scan enable
+scan_in                            in    4       chain inputs
+scan_out                           out   4       tied low in the RTL, driven by the inserted chains
+mbist_mode                         in    1       static BIST mode
+mbist_done, mbist_fail             out   1       BIST result of the four register files
+================================== ===== ======= ==============================================================
+
+All outputs are registers, and the top registers every input. At the top,
+``u_engine0.bnd_alpha_out`` drives ``u_engine1.bnd_alpha_in`` and
+``u_engine1.bnd_beta_out`` drives ``u_engine0.bnd_beta_in``, and likewise for
+``u_engine2`` and ``u_engine3``. Unused boundary inputs are tied to 0.
+
+7 Clocking, resets and modes
+============================
+
+7.1 Clocks
+----------
+
+The three clocks are mutually asynchronous, as the following table shows.
+
+========= ============ ========== ===========================================================
+Clock     Period       Reset      Contents
+========= ============ ========== ===========================================================
+clk_core  1.176 ns     rst_core_n FIR, frame buffer, pass control, four partitions, memory BIST
+clk_reg   10.0 ns      rst_reg_n  register port, register file
+clk_pt    1.0 ns       rst_pt_n   pass-through pipeline
+========= ============ ========== ===========================================================
+
+Settings cross from clk_reg to clk_core as one held word of all RW fields with a
+four-phase request and acknowledge (``cfg_sync``). The register side loads its
+shadow word from the register file only while request and synchronized acknowledge
+are both 0, and holds it while the request is 1. The core side captures the word
+when it sees the request and then returns the acknowledge. Status returns from
+clk_core to clk_reg the same way. Every synchronizer is a ``sync_2ff``, and nothing
+crosses into or out of clk_pt.
+
+Clock gates are the ICG cell behind the ``clock_gate`` wrapper. Every enable is
+ORed with the inverted synchronized reset of its domain, so a synchronous reset
+reaches gated registers, and SRAM and BIST clocks also with ``mbist_mode``. The
+test enable is ``scan_en``.
+
+7.2 Resets
+----------
+
+Each reset pin is asserted asynchronously and released through a ``reset_sync`` in
+its own domain, with two flops on the release. ``scan_mode`` = 1 bypasses the
+synchronizer. All other flops reset synchronously from the synchronizer output or
+have no reset (pure data). The engines receive the core reset registered once more
+at the top. The behaviour of each reset at the ports and the minimum lengths are
+specified in the Ilvaite-BCJR Interface document, section 7.
+
+7.3 Modes
+---------
+
+The block has three timing modes, as the following table shows.
+
+======= ======================================= ==============================
+Mode    Clocks                                  Static pins
+======= ======================================= ==============================
+func    as in table 7.1                         scan_mode = 0, mbist_mode = 0
+shift   all clocks 10 ns                        scan_mode = 1, scan_en = 1
+bist    as in table 7.1                         mbist_mode = 1
+======= ======================================= ==============================
+
+Full scan is inserted by the flow with chains inside one clock domain. Chains
+4e + i (e = 0 .. 3, i = 0 .. 3) run through chain i of ``u_engine<e>``, and chains
+16 .. 23 are the top's own.
+
+The memory BIST runs March C- (w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down,
+r0 up) with all-0 and all-1 backgrounds. ``mbist_1p`` tests the four frame-buffer
+macros and each engine's ``mbist_2p`` its four register files, writing through the
+write port and reading through the read port.
+
+8 Floorplan
+===========
+
+The outline follows the data flow. Samples and the register port enter on the
+north edge, priors and extrinsics use the south edge, and the pass-through bus
+crosses from west to east. The four partitions stand in a 2 x 2 cluster on the east
+side, rail I in the north row and rail Q in the south row, so each boundary pair
+sits across one vertical channel of at most 12 um. Each rail's frame-buffer pair
+stands west of its partition row. The figures below are estimates of the plan and
+are replaced from the runs.
+
+=========================== ===========================================
+Item                        Estimate
+=========================== ===========================================
+partition cells             25,000 instances, about 3,500 um2
+partition core              about 8,600 um2, about 106 x 81 um (1.3:1)
+partition utilization       54 %
+top outline                 about 330 x 206 um (1.6:1)
+bumps                       50 um array, 7 x 4, VDD and VSS checkerboard
+=========================== ===========================================
+
+9 Power plan
+============
+
+Partitions route signals on M1 to M5 and bring VDD and VSS out as M5 pins. The top
+routes signals to M7 and carries power only on M8 and M9. The static IR-drop limit
+of 3 % at 1.25 times the heaviest workload is 2.4 % at the workload itself, shared
+as 1.6 % for the top and 0.8 % inside a partition. IR analysis feeds each bump over
+its pad footprint on the M9 straps. The first estimate of the workload's power is
+about 200 mW, of which the 20 SRAMs accessed every cycle take 64 mW (8 mW per
+256x256 and 2 mW per 128x64, estimated figures).
+
+10 Sizes and margins
+====================
+
+The main sizes and margins follow from the sections above, as the following table
+shows. Figures marked as estimates are replaced from the runs.
+
+================================= ============================================ ===========================
+Item                              Derivation                                   Figure
+================================= ============================================ ===========================
+throughput                        4 steps a cycle at 850 MHz                   3.4 x 10^9 steps/s
+pass length, no stalls            4,242 + four latency constants               at most 4,300 cycles
+frame buffer use                  2 banks x 2 rails x 254 of 256 words         99.2 %
+sample memory use                 4 slots x 16 words of 128, 56 of 64 bits     50 % of words
+forward-metric memory             2 windows x 64 words, 192 of 192 bits         128 of 128 words
+metric compare margin             2,047 - 2,044 at 16 states                   3 LSB
+metric spread margin              2,047 - 1,640 at 16 states                   407 LSB
+forward-metric overwrite margin   section 5.3                                  64 ticks
+partition cells                   plan                                         25,000 (estimate)
+top cells                         plan                                         17,000 (estimate)
+================================= ============================================ ===========================
+
+11 Reference model and test cases
+=================================
+
+11.1 Model
+----------
+
+The reference model in ``model/`` is bit-accurate to sections 2 to 5. The engine
+model is a function of one partition's samples, priors, settings and received
+boundary metrics that returns its extrinsics in output order and its boundary
+metrics. The model runs every recursion also on unbounded integers and stops if the
+12-bit modulo result differs or if a metric spread or a compared difference reaches
+2,048. A second engine model steps through the schedule tick by tick, with tagged
+sample and forward-metric memories, and must give the same extrinsics in the ticks
+of section 4.3. ``python3 model/self_test.py`` checks the max* table, the clip
+constants, the modulo max*, the FIR, both engine models against each other and
+against a floating-point log-MAP, and the memory orders.
+
+11.2 Channel of the test cases
+------------------------------
+
+The cases are seeded simulations of the channel described in the following table.
+
+======================= ==================================================================
+Parameter               Value
+======================= ==================================================================
+modulation              QPSK, 8,100 symbols a frame, each rail detected as BPSK
+pulse                   root-raised cosine, roll-off 0.3, truncated to +-12 T
+signalling              faster than Nyquist, symbol spacing tau = 0.8 T
+simulation              10 samples per T, frames preceded and followed by silence
+receiver                matched filter, one sample per symbol
+noise                   AWGN, Eb/N0 per rail bit at the matched-filter output
+quantization            8 bits per rail, noiseless peak plus 4 sigma = 120 LSB,
+                        rail Q with 0.5 dB more gain
+sample alignment        beat n carries the sample at symbol time n + 7
+whitening design        8-tap FIR and 5-tap target with h0 = 1, unit-tap-constrained
+                        MMSE, at the delay of 0 .. 7 with the smallest error and a
+                        minimum-phase target (7 for every case)
+tap scaling             largest FIR tap 120 (1.875), or ISI taps of 100 LSB in total
+                        magnitude if that is smaller, ISI taps rounded in whitened LSB
+bm_shift                round(log2(sigma^2 / 4)), sigma^2 the whitened noise, residual
+                        ISI and rounding variance averaged over the rails
+priors                  consistent Gaussian LLRs of mean mu nats and variance 2 mu,
+                        in 1/2 nat, saturated to 6 bits
+======================= ==================================================================
+
+11.3 Cases
+----------
+
+``python3 model/gen_cases.py --out tests/cases`` writes every case in about 11 s and
+gives identical files on every run. Only word 8 of ``meta.hex`` depends on the RTL,
+through the constants of section 4.5. The cases are listed in the following table, with the
+largest metric spread and compared difference that the model saw in any recursion.
+
+=========== ======= ======= ========== ======== ============================================= ======== ========
+Case        Frames  Passes  Eb/N0      bm_shift Priors of passes 1, 2                         Spread   Compared
+=========== ======= ======= ========== ======== ============================================= ======== ========
+workload    1       2       1.0 dB     8        near zero, in -1 .. 1                         382      160
+multipass   2       3       4.0 dB     7        mu = 1 and 3                                  1,048    396
+extremes    1       2       none       0        +31 and -32 only                              1,607    1,502
+settings    3       1       4.0, 7.0   7, 7     none                                          916      377
+=========== ======= ======= ========== ======== ============================================= ======== ========
+
+The extremes case uses full-scale random samples and large FIR and ISI taps, so it
+hits both FIR saturations, the distance clip, the channel clip, the largest prior
+penalty and both extrinsic saturations (review R9). The generator stops if it
+misses one. In the settings case frames 0 and 1 use set A (``regs.hex``) and frame 2
+uses set B (``regs_b.hex``, 7.0 dB, ``bnd_enable`` = 0). The testbench writes set A
+after reset and set B after the first sample of frame 1 has been accepted.
+
+11.4 Vector files
+-----------------
+
+Every file is ``$readmemh`` text with one value a line, after a first comment line
+that names the generator, the case and the seed. The top-level files are listed in
+the following table.
+
+=========== =====================================================================
+File        Content
+=========== =====================================================================
+regs.hex    address and data lines of the register writes after reset (set A)
+regs_b.hex  address and data lines of set B, settings case only
+smp.hex     one sample beat a line, {smp_data_i, smp_data_q}
+pri.hex     one prior beat a line for every pass p >= 1, pri_llr
+ext.hex     one extrinsic beat a line for every pass, ext_llr
+meta.hex    ten 32-bit words, listed below
+engine<e>_* per-engine vectors, listed below
+=========== =====================================================================
+
+The words of ``meta.hex`` are given in the following table.
+
+===== ===============================================================================
+Word  Content
+===== ===============================================================================
+0     frames
+1     passes per frame
+2     sample beats
+3     prior beats
+4     extrinsic beats
+5     register writes in regs.hex
+6     register writes in regs_b.hex (0 when there is no set B)
+7     frame whose first accepted sample is followed by the set B writes
+8     expected pass cycles of section 2.4 (0 while a constant of section 4.5 is not set)
+9     seed
+===== ===============================================================================
+
+For a testbench of one ``bcjr_engine``, each case holds the files below for each
+engine e. Each file has one block a pass, in the order of the passes.
+
+=========================== ===================================================================
+File                        Content of one pass
+=========================== ===================================================================
+engine<e>_cfg.hex           one line, {ctl_first, cfg_bnd_enable, cfg_bm_shift, cfg_isi} at bits
+                            45, 44, 43 .. 40 and 39 .. 0
+engine<e>_smp.hex           4,050 lines, whitened sample of quarter step n
+engine<e>_pri.hex           4,050 lines, prior of quarter step n (0 on a first pass)
+engine<e>_ext.hex           4,050 lines, extrinsics in output order
+engine<e>_bnd_alpha_in.hex  N lines, metrics arriving on bnd_alpha_in during the pass
+engine<e>_bnd_beta_in.hex   N lines, metrics arriving on bnd_beta_in during the pass
+engine<e>_bnd_alpha_out.hex N lines, expected bnd_alpha_out beats, state 0 first
+engine<e>_bnd_beta_out.hex  N lines, expected bnd_beta_out beats, state 0 first
+=========================== ===================================================================
+
+The inputs that the top ties off (``bnd_alpha_in`` of engines 0 and 2, ``bnd_beta_in``
+of engines 1 and 3) are listed as 0. A unit testbench delivers the ``bnd_beta_in``
+beats of a pass before tick 4,096 + REC_OFFSET, and the ``bnd_alpha_in`` beats of a
+pass before the next pass starts.
