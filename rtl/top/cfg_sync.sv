@@ -1,0 +1,154 @@
+// ============================================================================
+// cfg_sync.sv : settings and status crossing between clk_reg and clk_core
+// ============================================================================
+module cfg_sync #(
+  parameter int SETTINGS_W = 217,
+  parameter int STATUS_W   = 58
+) (
+  input  logic                  clk_reg,
+  input  logic                  reg_rst_n,
+  input  logic                  clk_core,
+  input  logic                  core_rst_n,
+
+  // clk_reg side
+  input  logic [SETTINGS_W-1:0] settings_reg,
+  output logic [STATUS_W-1:0]   status_reg,
+
+  // clk_core side
+  output logic [SETTINGS_W-1:0] settings_core,
+  output logic                  copy_valid,
+  input  logic [STATUS_W-1:0]   status_core
+);
+
+  // After a core reset the status request stays low for this many core
+  // cycles, longer than clk_reg needs to see the request fall, so that a
+  // request cut short by the reset is never taken with a changing word.
+  localparam int HOLDOFF_W = 6;
+
+  logic                  settings_req;
+  logic                  settings_req_core;
+  logic                  settings_ack;
+  logic                  settings_ack_reg;
+  logic [SETTINGS_W-1:0] settings_shadow;
+
+  logic                  status_req;
+  logic                  status_req_reg;
+  logic                  status_ack;
+  logic                  status_ack_core;
+  logic [STATUS_W-1:0]   status_shadow;
+  logic [HOLDOFF_W-1:0]  holdoff;
+  logic                  status_start;
+
+  // ==========================================================================
+  // Settings, clk_reg to clk_core
+  // ==========================================================================
+
+  // The word is loaded while the handshake is idle and held through it.
+  always_ff @(posedge clk_reg) begin
+    if (!settings_req && !settings_ack_reg) begin
+      settings_shadow <= settings_reg;
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (!reg_rst_n) begin
+      settings_req <= 1'b0;
+    end else if (!settings_req && !settings_ack_reg) begin
+      settings_req <= 1'b1;
+    end else if (settings_req && settings_ack_reg) begin
+      settings_req <= 1'b0;
+    end
+  end
+
+  sync_2ff u_settings_req_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (settings_req),
+    .q     (settings_req_core)
+  );
+
+  // capture and acknowledge
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      settings_ack <= 1'b0;
+      copy_valid   <= 1'b0;
+    end else if (settings_req_core && !settings_ack) begin
+      settings_ack <= 1'b1;
+      copy_valid   <= 1'b1;
+    end else if (!settings_req_core && settings_ack) begin
+      settings_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (settings_req_core && !settings_ack) begin
+      settings_core <= settings_shadow;
+    end
+  end
+
+  sync_2ff u_settings_ack_sync (
+    .clk   (clk_reg),
+    .rst_n (reg_rst_n),
+    .d     (settings_ack),
+    .q     (settings_ack_reg)
+  );
+
+  // ==========================================================================
+  // Status, clk_core to clk_reg
+  // ==========================================================================
+
+  // holdoff after core reset
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      holdoff <= '0;
+    end else if (holdoff != '1) begin
+      holdoff <= holdoff + 1'b1;
+    end
+  end
+
+  assign status_start = !status_req && !status_ack_core && (holdoff == '1);
+
+  always_ff @(posedge clk_core) begin
+    if (status_start) begin
+      status_shadow <= status_core;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      status_req <= 1'b0;
+    end else if (status_start) begin
+      status_req <= 1'b1;
+    end else if (status_req && status_ack_core) begin
+      status_req <= 1'b0;
+    end
+  end
+
+  sync_2ff u_status_req_sync (
+    .clk   (clk_reg),
+    .rst_n (reg_rst_n),
+    .d     (status_req),
+    .q     (status_req_reg)
+  );
+
+  // capture and acknowledge
+  always_ff @(posedge clk_reg) begin
+    if (!reg_rst_n) begin
+      status_ack <= 1'b0;
+      status_reg <= '0;
+    end else if (status_req_reg && !status_ack) begin
+      status_ack <= 1'b1;
+      status_reg <= status_shadow;
+    end else if (!status_req_reg && status_ack) begin
+      status_ack <= 1'b0;
+    end
+  end
+
+  sync_2ff u_status_ack_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (status_ack),
+    .q     (status_ack_core)
+  );
+
+endmodule
