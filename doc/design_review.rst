@@ -1,0 +1,115 @@
+.. ===========================================================================
+.. design_review.rst : findings of the plan's review and their coverage
+.. ===========================================================================
+
+=================================
+Ilvaite-BCJR design review record
+=================================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements by reviewers who had no part in it. Each finding
+below came with a failing case worked through the plan. The plan was then fixed, and each fix is
+covered by a testbench run, an assertion or a flow run of this repository. Findings R1 to R10
+come from the first review of the plan, and S1 from a second reading of the plan.
+
+2. Findings
+===========
+
+The table gives each finding, its severity, the fix that the specification now states, and the
+test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level testbench.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The step enable waited for a prior on all lanes, but the last 192 extrinsics of a pass
+       have no prior to pair with, so every pass deadlocked at its end.
+     - high
+     - A pass takes 4,050 priors and then drains with ``pri_ready`` low. The enable needs a
+       prior only while one is due. Pass 0 of a frame runs on zero priors made inside the block.
+     - ``+test=workload`` and ``+test=multipass`` (all extrinsics of every lane arrive with no
+       prior after the 4,050th, pass cycles within 4,300); a bench check that ``pri_ready`` is
+       low through every drain.
+   * - R2
+     - A toggle crossing made a reset of one domain depend on the number of earlier settings
+       writes.
+     - high
+     - Four-phase request and acknowledge that either reset returns to idle. The register side
+       resends the whole settings word continuously, so the core holds a full copy after its own
+       reset.
+     - ``+test=resets``: each reset alone after odd and even write counts and in each cycle of a
+       transfer, with register readback and the next frame's result checked.
+   * - R3
+     - A synchronous reset could not pass a closed clock gate, so a reset during a stall left the
+       gated pass state in place.
+     - high
+     - Every clock gate's enable includes the synchronized reset, and ``mbist_mode`` for the
+       memory and BIST clocks.
+     - ``+test=resets``: ``rst_core_n`` asserted during a stall, then a full pass compared with
+       the model from a clean start.
+   * - R4
+     - Registered ready and valid outputs stayed high for a cycle after a reset began, so a
+       transfer could complete into logic in reset.
+     - medium
+     - Each ready, valid and acknowledge output is gated by its domain's synchronized reset,
+       which is asserted asynchronously.
+     - ``+test=resets``: a bench assertion that no handshake completes on any port while its
+       domain's reset is asserted, with resets at random phases.
+   * - R5
+     - The extrinsic skid buffer was sized on the enable latency only, and a prior taken in the
+       cycle that ``pri_ready`` fell had no place.
+     - medium
+     - The extrinsic skid is sized on the whole loop from ``ext_ready`` to the last extrinsic in
+       flight, and a prior skid of at least two entries sits ahead of the enable.
+     - ``+test=stalls``: random and worst-case ``ext_ready`` and ``pri_valid`` patterns compared
+       word for word with the model; skid overflow and underflow assertions in the RTL.
+   * - R6
+     - The add-compare-select loop closes at 850 MHz only with log-depth adders; a ripple of
+       full-adder cells needs about 1.45 ns.
+     - medium
+     - The loop's adders and comparator are written as parallel-prefix structures, and
+       synthesis maps no full-adder chains.
+     - The first placed timing run of ``bcjr_engine`` at SS reports the loop's path and slack.
+   * - R7
+     - One feed point per bump reads 9 to 16 mV of drop, against the top's share of 11.2 mV.
+     - medium
+     - IR analysis feeds each bump over its pad footprint on the M9 straps, and the bump map
+       states the pad size.
+     - The top's IR run with the bump map as sources (power-grid stage, not yet run).
+   * - R8
+     - With one address order in both windows, a forward-metric word was read one cycle before
+       the next window overwrote it.
+     - low
+     - The address direction alternates every two windows, so each word is read at least 60
+       ticks before it is overwritten.
+     - Assertions in ``window_seq`` that no word is overwritten before it is read and none is
+       read before it is written, active in every bench run.
+   * - R9
+     - A raw sum of forward, branch and backward metrics spreads several times wider than the
+       12-bit modulo range.
+     - low
+     - Branch metrics are clipped, and the LLR unit re-references both metric sets before the
+       sums. The specification derives the widths.
+     - ``+test=extremes``: full-scale samples and saturated priors compared bit for bit with the
+       model, which also reports the largest metric spread.
+   * - R10
+     - The kit's SRAM models write by OR, and the register file's model has one port.
+     - low
+     - The project's own models of both macros are named under each level's macro entry.
+     - ``+test=mbist`` on the RTL and on the final netlist; every bench run writes words over
+       different old contents and reads them back.
+   * - S1
+     - Settings written while frame 2 fills, meant for frame 3, were applied by the engines to
+       frame 2, which had been whitened with the old taps.
+     - high
+     - The settings in force at a frame's first sample are latched with that frame's bank, and
+       every pass over the bank uses that copy.
+     - ``+test=settings``: new settings written during frame 1's fill apply from frame 2 only.

@@ -1,0 +1,1319 @@
+// ============================================================================
+// ilvaite_bcjr_tb.sv : self-checking top-level testbench
+// ============================================================================
+`timescale 1ns/1ps
+
+module ilvaite_bcjr_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam int STEPS        = 4050;     // priors and extrinsics a lane a pass
+  localparam int FRAME_BEATS  = 8100;
+  localparam int PASS_LIMIT   = 4300;
+  localparam int SKID_SLACK   = 16;       // extrinsics still queued when a pass ends
+  localparam int MAX_BEATS    = 32768;
+  localparam int MAX_PASSES   = 64;
+  localparam int MAX_FRAMES   = 8;
+  localparam int MAX_WRITES   = 256;
+  localparam int SETTLE_REG   = 20;       // clk_reg cycles for settings or status to cross
+  localparam int BIST_LIMIT   = 25000;    // clk_core cycles from reset release to mbist_done
+  localparam realtime GUARD   = 0.025;
+
+  // meta.hex fields
+  localparam int META_FRAMES  = 0;
+  localparam int META_PASSES  = 1;
+  localparam int META_SAMPLES = 2;
+  localparam int META_PRIORS  = 3;
+  localparam int META_EXTS    = 4;
+  localparam int META_WRITES  = 5;
+  localparam int META_WRITES_B = 6;
+  localparam int META_B_FRAME = 7;
+  localparam int META_CYCLES  = 8;
+
+  // register map
+  localparam logic [15:0] ADDR_ID       = 16'h0000;
+  localparam logic [15:0] ADDR_PASS_CFG = 16'h0001;
+  localparam logic [15:0] ADDR_STATUS   = 16'h0010;
+  localparam logic [15:0] ADDR_PASSES   = 16'h0011;
+  localparam logic [31:0] ID_VALUE      = 32'h1C7B_0001;
+
+  // ext_ready shapes
+  localparam int READY_ON       = 0;
+  localparam int READY_RANDOM   = 1;
+  localparam int READY_PERIODIC = 2;
+  localparam int READY_BURST    = 3;
+  localparam int READY_OFF      = 4;
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+  logic         clk_core;
+  logic         clk_reg;
+  logic         clk_pt;
+  logic         rst_core_n;
+  logic         rst_reg_n;
+  logic         rst_pt_n;
+  logic         smp_valid;
+  logic         smp_ready;
+  logic [7:0]   smp_data_i;
+  logic [7:0]   smp_data_q;
+  logic         pri_valid;
+  logic         pri_ready;
+  logic [23:0]  pri_llr;
+  logic         ext_valid;
+  logic         ext_ready;
+  logic [23:0]  ext_llr;
+  logic         reg_req;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         pt_in_valid;
+  logic [511:0] pt_in_data;
+  logic         pt_out_valid;
+  logic [511:0] pt_out_data;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [23:0]  scan_in;
+  logic [23:0]  scan_out;
+  logic         mbist_mode;
+  logic         mbist_done;
+  logic         mbist_fail;
+
+  ilvaite_bcjr dut (
+    .clk_core     (clk_core),
+    .clk_reg      (clk_reg),
+    .clk_pt       (clk_pt),
+    .rst_core_n   (rst_core_n),
+    .rst_reg_n    (rst_reg_n),
+    .rst_pt_n     (rst_pt_n),
+    .smp_valid    (smp_valid),
+    .smp_ready    (smp_ready),
+    .smp_data_i   (smp_data_i),
+    .smp_data_q   (smp_data_q),
+    .pri_valid    (pri_valid),
+    .pri_ready    (pri_ready),
+    .pri_llr      (pri_llr),
+    .ext_valid    (ext_valid),
+    .ext_ready    (ext_ready),
+    .ext_llr      (ext_llr),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .pt_in_valid  (pt_in_valid),
+    .pt_in_data   (pt_in_data),
+    .pt_out_valid (pt_out_valid),
+    .pt_out_data  (pt_out_data),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .mbist_mode   (mbist_mode),
+    .mbist_done   (mbist_done),
+    .mbist_fail   (mbist_fail)
+  );
+
+  reg_host u_reg (
+    .clk_reg   (clk_reg),
+    .rst_reg_n (rst_reg_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  pt_traffic u_pt (
+    .clk_pt       (clk_pt),
+    .rst_pt_n     (rst_pt_n),
+    .pt_in_valid  (pt_in_valid),
+    .pt_in_data   (pt_in_data),
+    .pt_out_valid (pt_out_valid),
+    .pt_out_data  (pt_out_data)
+  );
+
+  // ==========================================================================
+  // Vectors of one case
+  // ==========================================================================
+  string       case_name;
+  logic [31:0] meta     [32];
+  logic [15:0] smp_vec  [MAX_BEATS];
+  logic [23:0] pri_vec  [MAX_BEATS];
+  logic [23:0] ext_vec  [MAX_BEATS];
+  logic [31:0] reg_vec  [2 * MAX_WRITES];
+  logic [31:0] reg_b_vec [2 * MAX_WRITES];
+
+  int frames;
+  int smp_total;
+  int pri_total;
+  int ext_total;
+  int write_total;
+  int write_b_total;
+  int b_frame;
+  int expected_cycles;
+
+  // passes in order; each has STEPS extrinsic beats, those with p >= 1 STEPS priors
+  int pass_total;
+  int pass_frame       [MAX_PASSES];
+  int pass_number      [MAX_PASSES];
+  int prior_pass       [MAX_PASSES];
+  int frame_passes     [MAX_FRAMES];
+  int frame_ext_end    [MAX_FRAMES];
+  longint pass_first_prior [MAX_PASSES];
+  longint pass_last_prior  [MAX_PASSES];
+  longint pass_first_ext   [MAX_PASSES];
+  longint pass_last_ext    [MAX_PASSES];
+  realtime pass_start_ns   [MAX_PASSES];
+  realtime pass_end_ns     [MAX_PASSES];
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+  string   test_name;
+  int      seed;
+  realtime core_period;
+  realtime deadline;
+  int      errors      = 0;
+  int      mismatches  = 0;
+  bit      finished    = 1'b0;
+
+  longint  core_cycle  = 0;
+  bit      judge       = 1'b0;
+  bit      strict      = 1'b0;   // no backpressure and priors every cycle
+  bit      compare     = 1'b1;   // extrinsics checked against ext.hex
+  bit      noise       = 1'b1;
+
+  int      smp_index   = 0;
+  int      pri_index   = 0;
+  int      ext_index   = 0;
+  int      smp_limit   = 0;
+  bit      smp_pending = 1'b0;
+  bit      pri_pending = 1'b0;
+  int      smp_gap_pct = 0;
+  int      pri_gap_pct = 0;
+  int      ready_mode  = READY_ON;
+  int      ready_pct   = 100;
+  int      ready_period = 4;
+  int      burst_length = 100;
+  int      burst_period = 1000;
+  longint  last_transfer_cycle = 0;
+  bit      patterns_on = 1'b1;
+  longint  ext_held_cycles = 0;
+  longint  prior_wait_cycles = 0;
+  longint  longest_pass = 0;
+  int      mode_clear_edges = 0;
+
+  // values seen just before the latest clk_core edge
+  bit          seen_rst_n     = 1'b1;
+  bit          seen_smp_fire  = 1'b0;
+  bit          seen_pri_fire  = 1'b0;
+  bit          seen_ext_fire  = 1'b0;
+  logic [23:0] seen_ext_llr   = '0;
+  bit          held_ext_valid = 1'b0;
+  logic [23:0] held_ext_llr   = '0;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+  function automatic void complain(input string text);
+    errors++;
+    if (errors <= 30) begin
+      $display("ERROR %0.3f ns core cycle %0d: %s", $realtime, core_cycle, text);
+    end
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_reg.errors + u_pt.errors;
+  endfunction
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (u_pt.latency >= 0) begin
+      $display("FIGURE pt_latency_cycles %0d", u_pt.latency);
+    end
+    $display("summary: test %s case %s, %0d samples, %0d priors, %0d extrinsics (%0d mismatched), %0d pass-through beats, %0d register accesses",
+             test_name, case_name, smp_index, pri_index, ext_index, mismatches, u_pt.checked, u_reg.accesses);
+    $display("summary: %0d cycles with an extrinsic held, %0d cycles waiting for a prior, longest pass with priors %0d cycles",
+             ext_held_cycles, prior_wait_cycles, longest_pass);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors (core %0d, register port %0d, pass-through %0d)",
+               total_errors(), errors, u_reg.errors, u_pt.errors);
+    end
+    $finish;
+  endtask
+
+  // the caller stops here while the simulator completes the time step
+  task automatic give_up(input string text);
+    complain(text);
+    finish_run();
+    forever #1000.0;
+  endtask
+
+  // ==========================================================================
+  // Case loading
+  // ==========================================================================
+  function automatic int passes_of(input logic [31:0] pass_cfg);
+    return (pass_cfg[3:0] == 4'd0) ? 1 : int'(pass_cfg[3:0]);
+  endfunction
+
+  // PASS_CFG in force after set A, and set B if asked for, from reset
+  function automatic logic [31:0] pass_cfg_after(input bit with_b);
+    logic [31:0] value;
+    value = 32'h0001_0601;
+    for (int i = 0; i < write_total; i++) begin
+      if (reg_vec[2 * i][15:0] == ADDR_PASS_CFG) begin
+        value = reg_vec[2 * i + 1];
+      end
+    end
+    for (int i = 0; with_b && i < write_b_total; i++) begin
+      if (reg_b_vec[2 * i][15:0] == ADDR_PASS_CFG) begin
+        value = reg_b_vec[2 * i + 1];
+      end
+    end
+    return value;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    int    priors;
+    folder    = {"tests/cases/", name, "/"};
+    case_name = name;
+    compare   = 1'b1;
+    for (int i = 0; i < 32; i++) begin
+      meta[i] = 32'hFFFF_FFFF;
+    end
+    $readmemh({folder, "meta.hex"}, meta);
+    $readmemh({folder, "regs.hex"}, reg_vec);
+    $readmemh({folder, "smp.hex"}, smp_vec);
+    $readmemh({folder, "ext.hex"}, ext_vec);
+    frames          = int'(meta[META_FRAMES]);
+    smp_total       = int'(meta[META_SAMPLES]);
+    pri_total       = int'(meta[META_PRIORS]);
+    ext_total       = int'(meta[META_EXTS]);
+    write_total     = int'(meta[META_WRITES]);
+    write_b_total   = int'(meta[META_WRITES_B]);
+    b_frame         = int'(meta[META_B_FRAME]);
+    expected_cycles = int'(meta[META_CYCLES]);
+    if (meta[META_CYCLES] == 32'hFFFF_FFFF || frames < 1 || frames > MAX_FRAMES
+        || smp_total > MAX_BEATS || pri_total > MAX_BEATS || ext_total > MAX_BEATS
+        || write_total > MAX_WRITES || write_b_total > MAX_WRITES || b_frame >= frames) begin
+      give_up({"cannot read a consistent meta.hex in ", folder});
+    end
+    if (pri_total > 0) begin
+      $readmemh({folder, "pri.hex"}, pri_vec);
+    end
+    if (write_b_total > 0) begin
+      $readmemh({folder, "regs_b.hex"}, reg_b_vec);
+    end
+
+    // set B applies from the frame after the one during which it is written
+    pass_total = 0;
+    priors     = 0;
+    for (int f = 0; f < frames; f++) begin
+      frame_passes[f] = passes_of(pass_cfg_after(write_b_total > 0 && f > b_frame));
+      for (int p = 0; p < frame_passes[f]; p++) begin
+        if (pass_total >= MAX_PASSES) begin
+          give_up("too many passes in the case");
+        end
+        pass_frame[pass_total]  = f;
+        pass_number[pass_total] = p;
+        if (p > 0) begin
+          prior_pass[priors] = pass_total;
+          priors++;
+        end
+        pass_total++;
+      end
+      frame_ext_end[f] = pass_total * STEPS;
+    end
+    if (frame_passes[0] != int'(meta[META_PASSES]) || smp_total != frames * FRAME_BEATS
+        || ext_total != pass_total * STEPS || pri_total != priors * STEPS) begin
+      give_up($sformatf("case %s: meta.hex (%0d frames, %0d passes, %0d/%0d/%0d beats) disagrees with its register writes",
+                        name, frames, meta[META_PASSES], smp_total, pri_total, ext_total));
+    end
+    $display("case %s: %0d frames, %0d passes, %0d register writes, expected pass cycles %0d",
+             name, frames, pass_total, write_total, expected_cycles);
+  endtask
+
+  // ==========================================================================
+  // Stream bookkeeping
+  // ==========================================================================
+  function automatic void restart_streams();
+    smp_index   = 0;
+    pri_index   = 0;
+    ext_index   = 0;
+    smp_pending = 1'b0;
+    pri_pending = 1'b0;
+    held_ext_valid = 1'b0;
+    for (int q = 0; q < MAX_PASSES; q++) begin
+      pass_first_prior[q] = -1;
+      pass_last_prior[q]  = -1;
+      pass_first_ext[q]   = -1;
+      pass_last_ext[q]    = -1;
+    end
+  endfunction
+
+  // A prior may be asked for only in a pass that takes priors, and only once
+  // the pass before it has presented nearly all of its extrinsics.
+  function automatic bit prior_may_be_due();
+    int q;
+    if (pri_index >= pri_total) begin
+      return 1'b0;
+    end
+    q = prior_pass[pri_index / STEPS];
+    return ext_index >= q * STEPS - SKID_SLACK;
+  endfunction
+
+  // A bank is free once the frame two back has presented nearly all extrinsics.
+  function automatic bit bank_may_be_free();
+    int f;
+    if (smp_index >= smp_total) begin
+      return 1'b1;
+    end
+    f = smp_index / FRAME_BEATS;
+    return f < 2 || ext_index >= frame_ext_end[f - 2] - SKID_SLACK;
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  // ==========================================================================
+  // clk_core domain
+  // ==========================================================================
+  initial begin
+    clk_core = 1'b0;
+    smp_valid = 1'b0;
+    smp_data_i = '0;
+    smp_data_q = '0;
+    pri_valid = 1'b0;
+    pri_llr = '0;
+    ext_ready = 1'b0;
+    core_period = 1.176;
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      $display("clk_core period %0.3f ns", core_period);
+    end
+    #(0.6);
+    forever begin
+      clk_core = 1'b1;
+      core_edge();
+      #(0.3 * core_period);
+      core_drive();
+      #(0.2 * core_period);
+      clk_core = 1'b0;
+      #(0.5 * core_period - GUARD);
+      core_sample();
+      #(GUARD);
+    end
+  end
+
+  function automatic void core_drive();
+    // samples
+    if (!smp_pending) begin
+      if (smp_index < smp_limit && smp_index < smp_total && !chance(smp_gap_pct)) begin
+        smp_valid   = 1'b1;
+        smp_data_i  = smp_vec[smp_index][15:8];
+        smp_data_q  = smp_vec[smp_index][7:0];
+        smp_pending = 1'b1;
+      end else begin
+        smp_valid = 1'b0;
+        if (noise) begin
+          {smp_data_i, smp_data_q} = 16'($urandom);
+        end
+      end
+    end
+
+    // priors
+    if (!pri_pending) begin
+      if (pri_index < pri_total && !chance(pri_gap_pct)) begin
+        pri_valid   = 1'b1;
+        pri_llr     = pri_vec[pri_index];
+        pri_pending = 1'b1;
+      end else begin
+        pri_valid = 1'b0;
+        if (noise) begin
+          pri_llr = 24'($urandom);
+        end
+      end
+    end
+
+    // extrinsic backpressure
+    case (ready_mode)
+      READY_ON:       ext_ready = 1'b1;
+      READY_RANDOM:   ext_ready = chance(ready_pct);
+      READY_PERIODIC: ext_ready = (core_cycle % ready_period) != 0;
+      READY_BURST:    ext_ready = (core_cycle % burst_period) >= burst_length;
+      default:        ext_ready = 1'b0;
+    endcase
+  endfunction
+
+  function automatic void core_sample();
+    seen_rst_n     = rst_core_n;
+    seen_smp_fire  = smp_valid && smp_ready;
+    seen_pri_fire  = pri_valid && pri_ready;
+    seen_ext_fire  = ext_valid && ext_ready;
+    seen_ext_llr   = ext_llr;
+    if (!judge) begin
+      return;
+    end
+
+    // no transfer while in reset or in memory test
+    if (!seen_rst_n && (smp_ready || pri_ready || ext_valid)) begin
+      complain($sformatf("smp_ready %0b pri_ready %0b ext_valid %0b while rst_core_n is asserted",
+                         smp_ready, pri_ready, ext_valid));
+    end
+    if (mbist_mode && (smp_ready || pri_ready || ext_valid)) begin
+      complain("a functional port is active with mbist_mode set");
+    end
+    // mbist_mode is a static pin, so the result may take the reset's three
+    // edges to clear after the pin falls
+    if (mode_clear_edges >= 3 && (mbist_done || mbist_fail)) begin
+      complain("mbist_done or mbist_fail is high with mbist_mode clear");
+    end
+    if (!seen_rst_n || mbist_mode) begin
+      held_ext_valid = 1'b0;
+      return;
+    end
+
+    // extrinsic source keeps its beat until it is taken
+    if (held_ext_valid && (!ext_valid || ext_llr != held_ext_llr)) begin
+      complain("ext_valid or ext_llr changed before the beat was taken");
+    end
+    held_ext_valid = ext_valid && !ext_ready;
+    held_ext_llr   = ext_llr;
+
+    if (ext_valid && !ext_ready) begin
+      ext_held_cycles++;
+    end
+    if (pri_ready && !pri_valid) begin
+      prior_wait_cycles++;
+    end
+    if (ext_valid && ext_index >= ext_total) begin
+      complain($sformatf("ext_valid with all %0d extrinsic beats already taken", ext_total));
+    end
+    if (pri_ready && !prior_may_be_due()) begin
+      complain($sformatf("pri_ready is high with no prior due (prior %0d, extrinsic %0d)", pri_index, ext_index));
+    end
+    if (smp_ready && !bank_may_be_free()) begin
+      complain($sformatf("smp_ready is high for sample %0d while both banks are taken", smp_index));
+    end
+  endfunction
+
+  function automatic void core_edge();
+    int q;
+    if (seen_smp_fire) begin
+      smp_index++;
+      smp_pending = 1'b0;
+      last_transfer_cycle = core_cycle;
+    end
+    if (seen_pri_fire) begin
+      if (pri_index < pri_total) begin
+        q = prior_pass[pri_index / STEPS];
+        if (pri_index % STEPS == 0) begin
+          pass_first_prior[q] = core_cycle;
+          pass_start_ns[q]    = $realtime;
+        end
+        if (pri_index % STEPS == STEPS - 1) begin
+          pass_last_prior[q] = core_cycle;
+        end
+      end
+      pri_index++;
+      pri_pending = 1'b0;
+      last_transfer_cycle = core_cycle;
+    end
+    if (seen_ext_fire) begin
+      if (ext_index < ext_total) begin
+        take_extrinsic();
+      end
+      ext_index++;
+      last_transfer_cycle = core_cycle;
+    end
+    mode_clear_edges = mbist_mode ? 0 : mode_clear_edges + 1;
+    core_cycle++;
+  endfunction
+
+  function automatic void take_extrinsic();
+    int q;
+    int beat;
+    q    = ext_index / STEPS;
+    beat = ext_index % STEPS;
+    if (compare && seen_ext_llr != ext_vec[ext_index]) begin
+      mismatches++;
+      if (mismatches <= 8) begin
+        complain($sformatf("extrinsic beat %0d (frame %0d pass %0d beat %0d): got %s expected %s",
+                           ext_index, pass_frame[q], pass_number[q], beat,
+                           lanes(seen_ext_llr), lanes(ext_vec[ext_index])));
+      end else begin
+        errors++;
+      end
+    end
+    if (beat == 0) begin
+      pass_first_ext[q] = core_cycle;
+    end
+    if (beat == STEPS - 1) begin
+      pass_last_ext[q] = core_cycle;
+      pass_end_ns[q]   = $realtime;
+      pass_done(q);
+    end
+  endfunction
+
+  function automatic string lanes(input logic [23:0] beat);
+    return $sformatf("[%0d %0d %0d %0d]", $signed(beat[5:0]), $signed(beat[11:6]),
+                     $signed(beat[17:12]), $signed(beat[23:18]));
+  endfunction
+
+  function automatic longint pass_cycles(input int q);
+    return pass_last_ext[q] - pass_first_prior[q] + 1;
+  endfunction
+
+  // Without backpressure every cycle of a pass is a step, so extrinsics leave
+  // on consecutive cycles and priors are taken one a cycle.
+  function automatic void pass_done(input int q);
+    if (pass_number[q] > 0 && pass_first_prior[q] >= 0 && pass_cycles(q) > longest_pass) begin
+      longest_pass = pass_cycles(q);
+    end
+    if (!strict) begin
+      return;
+    end
+    if (pass_last_ext[q] - pass_first_ext[q] + 1 != STEPS) begin
+      complain($sformatf("pass %0d of frame %0d: extrinsics took %0d cycles, not %0d", pass_number[q], pass_frame[q],
+                         pass_last_ext[q] - pass_first_ext[q] + 1, STEPS));
+    end
+    if (pass_number[q] == 0) begin
+      return;
+    end
+    if (pass_first_prior[q] < 0) begin
+      complain($sformatf("pass %0d of frame %0d ended with no prior taken", pass_number[q], pass_frame[q]));
+      return;
+    end
+    if (pass_last_prior[q] - pass_first_prior[q] + 1 > STEPS + SKID_SLACK) begin
+      complain($sformatf("pass %0d of frame %0d: priors took %0d cycles", pass_number[q], pass_frame[q],
+                         pass_last_prior[q] - pass_first_prior[q] + 1));
+    end
+    if (pass_cycles(q) > PASS_LIMIT) begin
+      complain($sformatf("pass %0d of frame %0d took %0d cycles, over %0d", pass_number[q], pass_frame[q],
+                         pass_cycles(q), PASS_LIMIT));
+    end
+    if (expected_cycles != 0 && pass_cycles(q) != expected_cycles) begin
+      complain($sformatf("pass %0d of frame %0d took %0d cycles, expected %0d", pass_number[q], pass_frame[q],
+                         pass_cycles(q), expected_cycles));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+  initial begin
+    deadline = 2_000_000.0;
+    forever begin
+      #(1000.0);
+      if ($realtime > deadline) begin
+        give_up($sformatf("watchdog: the run passed %0.0f ns", deadline));
+      end
+    end
+  end
+
+  task automatic wait_core(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_extrinsics(input int count, input int limit);
+    while (ext_index < count) begin
+      @(posedge clk_core);
+      if (core_cycle - last_transfer_cycle > limit) begin
+        give_up($sformatf("no transfer for %0d cycles, waiting for extrinsic %0d of %0d (samples %0d, priors %0d)",
+                          limit, ext_index, count, smp_index, pri_index));
+      end
+    end
+  endtask
+
+  task automatic wait_samples(input int count, input int limit);
+    while (smp_index < count) begin
+      @(posedge clk_core);
+      if (core_cycle - last_transfer_cycle > limit) begin
+        give_up($sformatf("no transfer for %0d cycles, waiting for sample %0d", limit, count));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets at random phases, away from their clock edges
+  // ==========================================================================
+  // A reset pin falls at a random point of a cycle and rises at least as far
+  // into the cycle after the given number of edges, so it is held low for at
+  // least that many whole periods.
+  function automatic real fraction();
+    return 0.1 + 0.8 * $urandom_range(1000) / 1000.0;
+  endfunction
+
+  function automatic real later(input real first);
+    return first + (0.9 - first) * $urandom_range(1000) / 1000.0;
+  endfunction
+
+  // the bench streams restart with the core
+  task automatic core_reset(input int cycles);
+    real start;
+    start = fraction();
+    @(posedge clk_core);
+    #(core_period * start);
+    rst_core_n = 1'b0;
+    restart_streams();
+    repeat (cycles) @(posedge clk_core);
+    #(core_period * later(start));
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic reg_reset(input int cycles);
+    real start;
+    start = fraction();
+    @(posedge clk_reg);
+    #(10.0 * start);
+    rst_reg_n = 1'b0;
+    reset_shadow();
+    repeat (cycles) @(posedge clk_reg);
+    #(10.0 * later(start));
+    rst_reg_n = 1'b1;
+  endtask
+
+  task automatic pt_reset(input int cycles);
+    real start;
+    start = fraction();
+    @(posedge clk_pt);
+    #(1.0 * start);
+    rst_pt_n = 1'b0;
+    repeat (cycles) @(posedge clk_pt);
+    #(1.0 * later(start));
+    rst_pt_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Register map model
+  // ==========================================================================
+  logic [31:0] shadow [10];
+
+  function automatic logic [31:0] reset_value(input int address);
+    case (address)
+      0:       return ID_VALUE;
+      1:       return 32'h0001_0601;
+      2, 4, 6: return 32'h0000_0040;
+      8:       return 32'h0000_0040;
+      default: return 32'h0000_0000;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] write_mask(input int address);
+    case (address)
+      0:       return 32'h0000_0000;
+      1:       return 32'h0001_0F0F;
+      7, 9:    return 32'h0000_00FF;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic void reset_shadow();
+    for (int a = 0; a < 10; a++) begin
+      shadow[a] = reset_value(a);
+    end
+  endfunction
+
+  task automatic set_register(input logic [15:0] address, input logic [31:0] data);
+    u_reg.write(address, data);
+    if (address < 16'd10) begin
+      shadow[address] = data & write_mask(address);
+      if (address == 16'd0) begin
+        shadow[0] = ID_VALUE;
+      end
+    end
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string when);
+    logic [31:0] data;
+    u_reg.read(address, data);
+    if (data != expected) begin
+      complain($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h %s", address, data, expected, when));
+    end
+  endtask
+
+  task automatic expect_shadow(input string when);
+    for (int a = 0; a < 10; a++) begin
+      expect_register(16'(a), shadow[a], when);
+    end
+  endtask
+
+  // ==========================================================================
+  // Bring-up and settings
+  // ==========================================================================
+  task automatic power_up(input bit bist);
+    mbist_mode = bist;
+    scan_mode  = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+    rst_core_n = 1'b1;
+    rst_reg_n  = 1'b1;
+    rst_pt_n   = 1'b1;
+    #(0.5);
+    rst_core_n = 1'b0;
+    rst_reg_n  = 1'b0;
+    rst_pt_n   = 1'b0;
+    restart_streams();
+    reset_shadow();
+    judge       = 1'b1;
+    u_reg.judge = 1'b1;
+    u_pt.judge  = 1'b1;
+    #(60.0);
+    fork
+      begin @(posedge clk_core); #(core_period * fraction()); rst_core_n = 1'b1; end
+      begin @(posedge clk_reg);  #(10.0 * fraction());        rst_reg_n  = 1'b1; end
+      begin @(posedge clk_pt);   #(1.0 * fraction());         rst_pt_n   = 1'b1; end
+    join
+  endtask
+
+  // set A of the case, or set B, then the time the core copy may take
+  task automatic write_settings(input bit set_b);
+    if (set_b) begin
+      for (int i = 0; i < write_b_total; i++) begin
+        set_register(reg_b_vec[2 * i][15:0], reg_b_vec[2 * i + 1]);
+      end
+    end else begin
+      for (int i = 0; i < write_total; i++) begin
+        set_register(reg_vec[2 * i][15:0], reg_vec[2 * i + 1]);
+      end
+    end
+    u_reg.wait_cycles(SETTLE_REG);
+  endtask
+
+  task automatic read_status(output logic [31:0] status, output logic [31:0] passes);
+    u_reg.read(ADDR_STATUS, status);
+    u_reg.read(ADDR_PASSES, passes);
+  endtask
+
+  // counters after all passes of the case, read once the status has crossed over
+  task automatic check_counters(input int frames_done, input int passes_done);
+    logic [31:0] status;
+    logic [31:0] passes;
+    u_reg.wait_cycles(SETTLE_REG);
+    read_status(status, passes);
+    if (status[15:0] != 16'(frames_done) || passes != 32'(passes_done) || status[20]) begin
+      complain($sformatf("STATUS 0x%08h PASSES %0d after %0d frames and %0d passes", status, passes,
+                         frames_done, passes_done));
+    end
+    if (!status[23]) begin
+      complain("STATUS shows no valid settings copy");
+    end
+    if (status[21] != frames_done[0]) begin
+      complain($sformatf("STATUS shows fill bank %0d after %0d frames", status[21], frames_done));
+    end
+  endtask
+
+  // one case from reset, all vectors compared
+  task automatic run_case(input string name);
+    load_case(name);
+    power_up(1'b0);
+    write_settings(1'b0);
+    smp_limit = smp_total;
+    wait_extrinsics(ext_total, 20000);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  task automatic test_workload();
+    int q;
+    // idle inputs hold their last beat, as a real source would, so that the
+    // activity for power comes from the traffic alone
+    strict         = 1'b1;
+    noise          = 1'b0;
+    u_pt.valid_pct = 100;
+    run_case("workload");
+    wait_core(100);
+    check_counters(frames, pass_total);
+    q = 1;
+    if (pass_total < 2 || pass_last_ext[q] < 0 || pass_first_prior[q] < 0) begin
+      complain("the workload has no pass with priors to time");
+    end else begin
+      $display("FIGURE pass_cycles %0d", pass_cycles(q));
+      $display("FIGURE pass_start_ns %0.3f", pass_start_ns[q]);
+      $display("FIGURE pass_end_ns %0.3f", pass_end_ns[q]);
+    end
+  endtask
+
+  task automatic test_multipass();
+    strict = 1'b1;
+    u_pt.valid_pct = 80;
+    run_case("multipass");
+    wait_core(100);
+    check_counters(frames, pass_total);
+  endtask
+
+  task automatic test_extremes();
+    strict = 1'b1;
+    u_pt.valid_pct = 80;
+    run_case("extremes");
+    wait_core(100);
+    check_counters(frames, pass_total);
+  endtask
+
+  // random bubbles on every source and random backpressure on the first frame,
+  // then fixed patterns of ext_ready against the skid loop
+  task automatic test_stalls();
+    u_pt.valid_pct = 70;
+    load_case("multipass");
+    power_up(1'b0);
+    write_settings(1'b0);
+    smp_gap_pct = 20;
+    pri_gap_pct = 30;
+    ready_mode  = READY_RANDOM;
+    ready_pct   = 55;
+    smp_limit   = smp_total;
+    fork
+      stall_patterns();
+    join_none
+    wait_extrinsics(ext_total, 20000);
+    patterns_on = 1'b0;
+    ready_mode  = READY_ON;
+    wait_core(100);
+    check_counters(frames, pass_total);
+  endtask
+
+  task automatic stall_patterns();
+    int periods [9] = '{2, 3, 4, 5, 6, 7, 8, 11, 16};
+    int step;
+    while (ext_index < frame_ext_end[0]) begin
+      @(posedge clk_core);
+    end
+    pri_gap_pct = 0;
+    smp_gap_pct = 0;
+    step = 0;
+    while (patterns_on) begin
+      if (step % 4 == 3) begin
+        ready_mode   = READY_BURST;
+        burst_length = 20 + $urandom_range(200);
+        burst_period = burst_length + 50 + $urandom_range(300);
+      end else begin
+        ready_mode   = READY_PERIODIC;
+        ready_period = periods[step % 9];
+      end
+      pri_gap_pct = (step % 3 == 1) ? 40 : 0;
+      wait_core(400 + $urandom_range(400));
+      step++;
+    end
+  endtask
+
+  // settings written during the first frame's fill apply from the second frame
+  task automatic test_settings();
+    strict = 1'b1;
+    u_pt.valid_pct = 80;
+    load_case("settings");
+    power_up(1'b0);
+    if (write_b_total == 0) begin
+      give_up("the settings case has no set B");
+    end
+    write_settings(1'b0);
+    smp_limit = (b_frame + 1) * FRAME_BEATS;
+    wait_samples(b_frame * FRAME_BEATS + 1 + $urandom_range(2000), 20000);
+    write_settings(1'b1);
+    smp_limit = smp_total;
+    wait_extrinsics(ext_total, 20000);
+    wait_core(100);
+    check_counters(frames, pass_total);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register port
+  // --------------------------------------------------------------------------
+  task automatic test_regport();
+    logic [15:0] unmapped [16] = '{16'h000A, 16'h000B, 16'h000C, 16'h000D, 16'h000E, 16'h000F,
+                                   16'h0012, 16'h001F, 16'h0020, 16'h0101, 16'h0110, 16'h1001,
+                                   16'h4006, 16'h8001, 16'h8011, 16'hFFFF};
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] passes;
+    u_pt.valid_pct = 80;
+    load_case("workload");
+    power_up(1'b0);
+    u_reg.wait_cycles(SETTLE_REG);
+
+    // reset values
+    expect_shadow("after reset");
+    read_status(status, passes);
+    if (status != 32'h0080_0000 || passes != 0) begin
+      complain($sformatf("STATUS 0x%08h PASSES 0x%08h after reset, expected 0x00800000 and 0", status, passes));
+    end
+
+    // every writable bit, both ways
+    for (int a = 1; a < 10; a++) begin
+      set_register(16'(a), 32'hFFFF_FFFF);
+      expect_register(16'(a), write_mask(a), "after writing all ones");
+      set_register(16'(a), 32'h0000_0000);
+      expect_register(16'(a), 32'h0000_0000, "after writing zero");
+      value = $urandom;
+      set_register(16'(a), value);
+      expect_register(16'(a), value & write_mask(a), "after a random write");
+    end
+    expect_shadow("after the write pass");
+
+    // read-only registers ignore writes
+    u_reg.write(ADDR_ID, ~ID_VALUE);
+    u_reg.write(ADDR_STATUS, 32'hFFFF_FFFF);
+    u_reg.write(ADDR_PASSES, 32'h1234_5678);
+    expect_register(ADDR_ID, ID_VALUE, "after a write to a read-only register");
+    read_status(status, passes);
+    if (status != 32'h0080_0000 || passes != 0) begin
+      complain($sformatf("STATUS 0x%08h PASSES 0x%08h after writes to them", status, passes));
+    end
+
+    // unmapped addresses read 0, take no write and alias nothing
+    for (int i = 0; i < 24; i++) begin
+      logic [15:0] address;
+      address = (i < 16) ? unmapped[i] : 16'(16'h0012 + $urandom_range(16'hFFED));
+      u_reg.write(address, $urandom | 32'h1);
+      expect_register(address, 32'h0, "at an unmapped address");
+    end
+    expect_shadow("after writes to unmapped addresses");
+
+    // back-to-back requests to one address
+    for (int a = 1; a < 10; a++) begin
+      value = $urandom;
+      set_register(16'(a), ~value);
+      set_register(16'(a), value);
+      expect_register(16'(a), value & write_mask(a), "after two writes back to back");
+      expect_register(16'(a), value & write_mask(a), "on the second of two reads");
+    end
+
+    // status while a frame runs: coherent words, counts that only grow
+    write_settings(1'b0);
+    smp_limit = smp_total;
+    poll_status(ext_total);
+    wait_core(100);
+    check_counters(frames, pass_total);
+  endtask
+
+  // A read that completes while a count changes returns the old or the new
+  // count, never more than the passes that have ended.
+  task automatic poll_status(input int last_beat);
+    logic [31:0] status;
+    logic [31:0] passes;
+    logic [31:0] last_passes;
+    logic [15:0] last_frames;
+    int          reads;
+    int          passes_ended;
+    int          passes_old;
+    last_passes = 0;
+    last_frames = 0;
+    reads       = 0;
+    while (ext_index < last_beat) begin
+      u_reg.read(ADDR_STATUS, status);
+      passes_ended = (ext_index + SKID_SLACK) / STEPS;
+      if (status[15:0] < last_frames || status[15:0] > 16'(passes_ended / frame_passes[0])) begin
+        complain($sformatf("STATUS frame count %0d after %0d, with %0d passes ended", status[15:0], last_frames, passes_ended));
+      end
+      if (status[20] && int'(status[19:16]) >= frame_passes[0]) begin
+        complain($sformatf("STATUS shows pass %0d of a %0d-pass frame", status[19:16], frame_passes[0]));
+      end
+      if (status[15:0] == 16'(frames) && status[20]) begin
+        complain("STATUS shows a pass in progress after the last frame ended");
+      end
+      last_frames = status[15:0];
+      u_reg.read(ADDR_PASSES, passes);
+      passes_ended = (ext_index + SKID_SLACK) / STEPS;
+      passes_old   = passes_before($realtime - 10.0 * (SETTLE_REG + 4));
+      if (passes < last_passes || passes > 32'(passes_ended) || passes < 32'(passes_old)) begin
+        complain($sformatf("PASSES reads %0d after %0d, with %0d passes ended, %0d of them %0d clk_reg cycles ago",
+                           passes, last_passes, passes_ended, passes_old, SETTLE_REG + 4));
+      end
+      last_passes = passes;
+      reads++;
+      if (core_cycle - last_transfer_cycle > 20000) begin
+        give_up("no transfer while polling the status");
+      end
+    end
+    $display("status read %0d times during the frame", reads);
+  endtask
+
+  // passes whose last extrinsic was taken before the given time
+  function automatic int passes_before(input realtime moment);
+    int count;
+    count = 0;
+    for (int q = 0; q < pass_total; q++) begin
+      if (pass_last_ext[q] >= 0 && pass_end_ns[q] < moment) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  // Samples are offered from the first cycle after every core reset, so their
+  // acceptance shows that the core holds a settings copy again.
+  task automatic expect_samples_resume(input string when);
+    longint start;
+    start = core_cycle;
+    while (smp_index == 0) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 600) begin
+        complain({"no sample accepted after ", when});
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    u_pt.valid_pct = 80;
+    load_case("workload");
+    power_up(1'b0);
+    write_settings(1'b0);
+    smp_limit = smp_total;
+
+    // core reset in a pass, with a register access in its shadow
+    wait_extrinsics(1500, 20000);
+    fork
+      core_reset(4 + $urandom_range(8));
+      begin
+        wait_core(2);
+        expect_register(ADDR_ID, ID_VALUE, "during a core reset");
+      end
+    join
+    u_reg.wait_cycles(SETTLE_REG);
+    expect_register(ADDR_PASSES, 32'h0, "after a core reset");
+    expect_shadow("after a core reset");
+    $display("resets: core reset in pass 0 done at %0.1f ns", $realtime);
+
+    // core reset while the pass stalls on ext_ready
+    wait_extrinsics(STEPS + 600, 20000);
+    ready_mode = READY_OFF;
+    wait_core(200 + $urandom_range(200));
+    core_reset(4 + $urandom_range(8));
+    ready_mode = READY_ON;
+    $display("resets: core reset in a stall done at %0.1f ns", $realtime);
+
+    // register and pass-through resets while the clean frame runs
+    wait_extrinsics(1000, 20000);
+    value = $urandom;
+    fork
+      set_register(16'h0003, value);
+      begin
+        @(posedge reg_req);
+        reg_reset(4 + $urandom_range(4));
+      end
+      begin
+        wait_core($urandom_range(3000));
+        pt_reset(4 + $urandom_range(8));
+      end
+    join
+    shadow[3] = value;
+    expect_shadow("after a register reset during a write");
+    write_settings(1'b0);
+    wait_extrinsics(ext_total, 20000);
+    wait_core(100);
+    check_counters(frames, pass_total);
+    $display("resets: clean frame compared at %0.1f ns", $realtime);
+
+    // Minimum-length resets through a settings transfer. A transfer takes at
+    // most 20 clk_reg cycles, so the offsets cover one in clk_core cycles and
+    // another in clk_reg cycles.
+    for (int k = 0; k < 180; k++) begin
+      reg_reset(4);
+      fork
+        expect_register(ADDR_PASS_CFG, shadow[1], "in the first cycle after a register reset");
+        begin
+          repeat (k) @(posedge clk_core);
+          core_reset(4);
+        end
+      join
+      expect_samples_resume($sformatf("a core reset %0d cycles after a register reset", k));
+    end
+    expect_reset_frame();
+    wait_extrinsics(ext_total, 20000);
+    wait_core(300);
+    $display("resets: reset-value frame after the clk_core sweep at %0.1f ns", $realtime);
+
+    load_case("workload");
+    for (int k = 0; k < 24; k++) begin
+      value = $urandom;
+      set_register(16'h0003, value);
+      core_reset(4);
+      repeat (k) @(posedge clk_reg);
+      reg_reset(4);
+      expect_samples_resume($sformatf("a register reset %0d cycles after a core reset", k));
+      expect_shadow("after a register reset");
+    end
+    $display("resets: transfer sweeps done at %0.1f ns", $realtime);
+
+    // together and alone, from random states
+    for (int i = 0; i < 6; i++) begin
+      wait_core($urandom_range(2000));
+      fork
+        core_reset(4);
+        reg_reset(4);
+        pt_reset(4);
+      join
+      expect_samples_resume("resets together");
+      expect_shadow("after resets together");
+    end
+    expect_reset_frame();
+    wait_extrinsics(ext_total, 20000);
+    wait_core(300);
+    load_case("workload");
+    for (int i = 0; i < 6; i++) begin
+      value = $urandom;
+      set_register(16'h0005, value);
+      wait_core($urandom_range(3000));
+      case (i % 3)
+        0: core_reset(4);
+        1: reg_reset(4);
+        default: pt_reset(4);
+      endcase
+      expect_shadow("after a reset alone");
+    end
+    $display("resets: random resets done at %0.1f ns", $realtime);
+
+    // the case settings again, then a clean frame
+    write_settings(1'b0);
+    core_reset(4);
+    wait_extrinsics(ext_total, 20000);
+    wait_core(100);
+    check_counters(frames, pass_total);
+
+    // A register reset alone returns the core copy to the reset values, which
+    // make one pass a frame where the case makes two.
+    reg_reset(4);
+    expect_shadow("after a register reset alone");
+    u_reg.wait_cycles(SETTLE_REG);
+    restart_streams();
+    expect_reset_frame();
+    wait_extrinsics(ext_total, 20000);
+    wait_core(500);
+    check_counters(2, 3);
+  endtask
+
+  // The register file holds its reset values, so the frame now streaming from
+  // the start of smp.hex makes one pass. Its extrinsics are counted, not
+  // compared.
+  function automatic void expect_reset_frame();
+    frames           = 1;
+    smp_total        = FRAME_BEATS;
+    pri_total        = 0;
+    ext_total        = STEPS;
+    pass_total       = 1;
+    frame_passes[0]  = 1;
+    frame_ext_end[0] = STEPS;
+    pass_frame[0]    = 0;
+    pass_number[0]   = 0;
+    compare          = 1'b0;
+  endfunction
+
+  // memory test from reset: bounded, passing, and with the functional ports idle
+  task automatic test_mbist();
+    longint start;
+    logic [31:0] status;
+    logic [31:0] passes;
+    u_pt.valid_pct = 80;
+    load_case("workload");
+    power_up(1'b1);
+    smp_limit = smp_total;
+    start = core_cycle;
+    while (!mbist_done) begin
+      @(posedge clk_core);
+      if (mbist_fail) begin
+        give_up("mbist_fail rose");
+      end
+      if (core_cycle - start > BIST_LIMIT) begin
+        give_up($sformatf("mbist_done did not rise within %0d cycles", BIST_LIMIT));
+      end
+    end
+    $display("mbist_done after %0d cycles", core_cycle - start);
+    repeat (500) begin
+      @(posedge clk_core);
+      if (!mbist_done || mbist_fail) begin
+        complain("mbist_done or mbist_fail changed after the test ended");
+      end
+    end
+    u_reg.wait_cycles(SETTLE_REG);
+    read_status(status, passes);
+    if (!status[24] || status[25]) begin
+      complain($sformatf("STATUS 0x%08h does not show the memory test done and passed", status));
+    end
+    if (smp_index != 0 || pri_index != 0 || ext_index != 0) begin
+      complain("a functional transfer took place during the memory test");
+    end
+
+    // a core reset clears the result, and the test runs again
+    core_reset(4);
+    wait_core(3);
+    if (mbist_done || mbist_fail) begin
+      complain("mbist_done or mbist_fail survived a core reset");
+    end
+    start = core_cycle;
+    while (!mbist_done) begin
+      @(posedge clk_core);
+      if (mbist_fail || core_cycle - start > BIST_LIMIT) begin
+        give_up("the memory test did not pass after a core reset");
+      end
+    end
+
+    // back to function with a core reset
+    fork
+      core_reset(4);
+      begin
+        @(negedge rst_core_n);
+        #(0.2);
+        mbist_mode = 1'b0;
+      end
+    join
+    write_settings(1'b0);
+    smp_limit = smp_total;
+    wait_samples(100, 2000);
+    if (mbist_done || mbist_fail) begin
+      complain("mbist_done or mbist_fail is high in function");
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+  initial begin
+    rst_core_n = 1'b1;
+    rst_reg_n  = 1'b1;
+    rst_pt_n   = 1'b1;
+    mbist_mode = 1'b0;
+    scan_mode  = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+    case_name  = "none";
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("test %s seed %0d", test_name, seed);
+    case (test_name)
+      "workload":  begin deadline = 60_000.0;  test_workload();  end
+      "multipass": begin deadline = 120_000.0; test_multipass(); end
+      "stalls":    begin deadline = 250_000.0; test_stalls();    end
+      "extremes":  begin deadline = 60_000.0;  test_extremes();  end
+      "settings":  begin deadline = 120_000.0; test_settings();  end
+      "resets":    begin deadline = 400_000.0; test_resets();    end
+      "regport":   begin deadline = 100_000.0; test_regport();   end
+      "mbist":     begin deadline = 100_000.0; test_mbist();     end
+      default:     complain({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
