@@ -49,7 +49,7 @@ include flow/top.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci:
-	bash flow/ci.sh
+	bash scripts/ci.sh
 
 clean:
 	rm -rf build/*

@@ -88,7 +88,7 @@ test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level 
      - With one address order in both windows, a forward-metric word was read one cycle before
        the next window overwrote it.
      - low
-     - The address direction alternates every two windows, so each word is read at least 60
+     - The address direction alternates every two windows, so each word is read at least 63
        ticks before it is overwritten.
      - Assertions in ``window_seq`` that no word is overwritten before it is read and none is
        read before it is written, active in every bench run.

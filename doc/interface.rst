@@ -1,3 +1,7 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and handshakes of the detector
+.. ===========================================================================
+
 ============================
 Ilvaite-BCJR Interface
 ============================
@@ -83,8 +87,8 @@ scan_in      in    24    chain inputs, chain 4e + i through chain i of u_engine<
                          in the top
 scan_out     out   24    chain outputs, tied low in the RTL and driven by the inserted chains
 mbist_mode   in    1     static, 1 selects memory BIST
-mbist_done   out   1     clk_core, 1 when the BIST of all 20 macros has finished, 0 when mbist_mode = 0
-mbist_fail   out   1     clk_core, 1 when any BIST read mismatched, 0 when mbist_mode = 0
+mbist_done   out   1     clk_core, 1 when the BIST of all 20 macros has finished (section 8)
+mbist_fail   out   1     clk_core, 1 when any BIST read mismatched (section 8)
 ============ ===== ===== ==========================================================================
 
 ``mbist_done`` and ``mbist_fail`` are constrained as south-edge outputs of clk_core
@@ -103,6 +107,13 @@ Ready may rise and fall in any cycle, and the block never makes ready depend
 combinationally on valid. Every ready and valid output of the block is forced to 0
 while the reset of its domain is asserted (section 7).
 
+The block registers ``smp_valid``, ``smp_data_i``, ``smp_data_q``, ``pri_valid`` and
+``pri_llr`` before any use. ``smp_ready``, ``pri_ready`` and ``ext_valid`` are
+register outputs ANDed with the synchronized core reset, and ``ext_llr`` is a
+register output. ``ext_ready`` enables the load of the extrinsic output register
+through one gate, so ``ext_valid`` and ``ext_llr`` move to the next beat at the
+edge of a transfer.
+
 3.2 Register port
 -----------------
 
@@ -110,12 +121,18 @@ The register port is a four-phase request and acknowledge in clk_reg.
 
 1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
    stable and holds them until it sees ``reg_ack`` = 1.
-2. The block raises ``reg_ack`` at least one and at most four clk_reg cycles after
-   it sees ``reg_req`` = 1. A write takes effect in the register file in the cycle
-   ``reg_ack`` rises. On a read, ``reg_rdata`` holds the data while ``reg_ack`` = 1.
+2. The block raises ``reg_ack`` one or more clk_reg edges after the edge at which it
+   first sees ``reg_req`` = 1. A write takes effect in the register file at the edge
+   at which ``reg_ack`` rises. On a read, ``reg_rdata`` holds the data while
+   ``reg_ack`` = 1.
 3. The host drops ``reg_req``. The block drops ``reg_ack`` after it sees
-   ``reg_req`` = 0, and ``reg_rdata`` returns to 0.
+   ``reg_req`` = 0.
 4. The host may start the next request once ``reg_ack`` is 0.
+
+``reg_rdata`` is 0 while ``reg_ack`` is 0, while ``rst_reg_n`` is asserted, and
+throughout the acknowledge of a write. All inputs of the port are registered, and
+``reg_ack`` and ``reg_rdata`` are register outputs ANDed with the synchronized
+register-port reset.
 
 3.3 Pass-through
 ----------------
@@ -135,10 +152,14 @@ starts with the beat after the 8,100th beat of the previous one. There is no fra
 marker on the port.
 
 ``smp_ready`` is 1 when the core holds a valid copy of the settings, the fill bank
-is free, the core is out of reset and ``mbist_mode`` is 0. It falls when a frame
-has been accepted and the other bank is still in use, and rises again when that
-bank is freed after the last pass of its frame. Between frames ``smp_ready`` may
-also be 0 for a few cycles while the FIR finishes the previous frame.
+is free, the core is out of reset and ``mbist_mode`` is 0. It falls after the last
+beat of a frame. When the other bank is free, it is 0 for nine clk_core cycles, so
+the first beat of the next frame is transferred at the tenth edge after the last
+beat of the previous one at the earliest. When the other bank is still in use,
+``smp_ready`` stays 0 until that bank is freed after the last pass of its frame.
+
+The settings of a frame are those of the core's copy at the clk_core edge after
+the transfer of the frame's first beat (section 6.3).
 
 5 Priors and extrinsics
 =======================
@@ -173,9 +194,15 @@ extrinsic beats. Passes and frames follow each other without overlap, so the
 beats of the ports come frame by frame and pass by pass.
 
 ``pri_ready`` is 1 only while a pass p >= 1 is active, fewer than 4,050 of its
-prior beats have been accepted, and the prior skid has room. It is 0 through pass
-0 of every frame, through the 192-tick drain at the end of each pass, and between
-frames.
+prior beats have been accepted, and the prior skid has room. ``pri_ready`` is 0
+through pass 0 of every frame, through the last 205 ticks of each pass, which need
+no prior, and between frames.
+
+A pass starts once the engines have finished the pass before it, which can be
+before the last extrinsic beats of that pass have been transferred. At most five
+extrinsic beats are held in the block or on their way to the port, so ``pri_ready``
+of a pass can rise while up to five extrinsic beats of the previous pass are still
+to be transferred.
 
 5.3 Extrinsic order
 -------------------
@@ -193,10 +220,16 @@ where len is 64 for w < 63 and 18 for w = 63. The first beats of a pass carry st
 5.4 Pass cycles
 ---------------
 
-With a prior offered in every cycle and ``ext_ready`` held at 1, a pass takes at
-most 4,300 clk_core cycles from the cycle in which its first prior is transferred
-to the cycle in which its last extrinsic is transferred, counting both. The exact
-count is given in the Ilvaite-BCJR Specification, section 2.4.
+With a prior offered in every cycle and ``ext_ready`` held at 1, a pass takes
+exactly 4,259 clk_core cycles from the cycle in which its first prior is transferred
+to the cycle in which its last extrinsic is transferred, counting both, against a
+limit of 4,300. The Ilvaite-BCJR Specification, section 2.4, derives the count.
+Under these conditions the extrinsic beats of a pass are transferred in 4,050
+consecutive cycles.
+
+While ``ext_ready`` is 0, ``ext_valid`` and ``ext_llr`` hold their beat, and the
+engines stop once five extrinsic beats are outstanding. A late prior stalls all
+engines until it arrives.
 
 6 Registers
 ===========
@@ -220,7 +253,7 @@ Address  Name       Access Reset value    Content
 0x0007   ISI_I1     RW     0x00000000     ISI tap h4 of rail I
 0x0008   ISI_Q0     RW     0x00000040     ISI taps h0 .. h3 of rail Q
 0x0009   ISI_Q1     RW     0x00000000     ISI tap h4 of rail Q
-0x0010   STATUS     RO     0x00000000     frame, pass, bank and BIST status
+0x0010   STATUS     RO     0x00000000     frame, pass, bank and BIST status, see below
 0x0011   PASSES     RO     0x00000000     passes completed since core reset
 ======== ========== ====== ============== ==================================================
 
@@ -243,7 +276,9 @@ Bits   Field         Reset  Function
 Each FIR and ISI register holds four 8-bit two's complement taps, the lowest-numbered
 tap in bits 7:0, the next in bits 15:8, then 23:16 and 31:24. ISI_I1 and ISI_Q1 hold
 h4 in bits 7:0 only. FIR taps are Q1.6 (0x40 is 1.0). ISI taps are in LSB of the
-whitened samples. At 8 trellis states h4 is ignored.
+whitened samples. The engines are built with 8 trellis states and use h0 to h3, so
+h4 is written, read back and latched with a frame, but has no effect on the
+extrinsics.
 
 The fields of STATUS are given in the following table.
 
@@ -251,28 +286,33 @@ The fields of STATUS are given in the following table.
 Bits   Field                 Function
 ====== ===================== ======================================================
 15:0   frames                frames completed since core reset, modulo 2^16
-19:16  pass                  pass in progress
-20     busy                  a pass is in progress
+19:16  pass                  pass of the frame being detected, 0 when idle
+20     busy                  a frame is being detected, from its first pass to the
+                             end of its last pass
 21     fill_bank             bank being filled, 0 = A, 1 = B
-22     active_bank           bank being detected, 0 = A, 1 = B
+22     active_bank           bank detected last or being detected, 0 = A, 1 = B
 23     copy_valid            the core holds a settings copy
 24     mbist_done            as the port
 25     mbist_fail            as the port
 ====== ===================== ======================================================
 
-PASSES counts the passes completed since the core reset, modulo 2^32.
+PASSES counts the passes completed since the core reset, modulo 2^32. STATUS reads
+0x00000000 after a reset of the register port and shows ``copy_valid`` = 1 within 20
+clk_reg cycles after the release of any reset.
 
 6.3 Settings and status transfer
 --------------------------------
 
 The RW registers reach clk_core as one word that holds all of them. The core takes
 a copy of the whole register file as it was at one instant, at most 20 clk_reg
-cycles after a write's ``reg_ack`` rises. At the first accepted sample of a frame,
-the core latches its copy for that frame's FIR and for all of that frame's passes.
+cycles after a write's ``reg_ack`` rises. At the clk_core edge after the transfer of
+a frame's first beat, the core latches its copy for that frame's FIR and for all of
+that frame's passes.
 
 STATUS and PASSES are read from one snapshot of the core's status that is at most
 20 clk_reg cycles old. A read returns the whole snapshot, so its fields are
-consistent with each other.
+consistent with each other. After a core reset the core sends no snapshot for 63
+clk_core cycles.
 
 7 Resets
 ========
@@ -290,9 +330,9 @@ following table.
 Reset       Cleared                                          Kept
 =========== ================================================ ================================================
 rst_core_n  Both banks (free, bank A fills next), frame and  The register file, the register port and the
-            beat counts, passes, skids, the engines and      pass-through.
-            their boundary registers, the STATUS and PASSES
-            counts, the BIST and the settings copy.
+            beat counts, passes, skids, the engines, the     pass-through. The boundary registers of the
+            STATUS and PASSES counts, the BIST and the       engines have no reset, and every pass refills
+            valid flag of the settings copy.                 them before it uses them.
 rst_reg_n   The register file (to its reset values), the     Everything in clk_core. Frames in progress keep
             register port and the clk_reg side of both       their latched settings, and the core copy takes
             transfers.                                       the reset values at its next transfer.
@@ -300,10 +340,12 @@ rst_pt_n    The two valid stages of the pass-through.        The pass-through da
                                                              reset.
 =========== ================================================ ================================================
 
-After ``rst_core_n`` the settings copy follows within 20 clk_reg cycles, and the
-next accepted sample starts a frame. STATUS and PASSES return the last snapshot
-taken before the core reset until the first new snapshot arrives. After
-``rst_reg_n`` they read 0 until the first new snapshot arrives. After ``rst_pt_n``
+After ``rst_core_n`` the settings copy follows within 20 clk_reg cycles, and
+``smp_ready`` stays 0 until it has arrived. The next accepted sample starts a
+frame. STATUS and PASSES return the last snapshot taken before the core reset until
+the first new snapshot arrives, within 20 clk_reg cycles. After ``rst_reg_n`` they
+read 0 until the first new snapshot arrives, and a request still held through the
+reset is served again after it, as a new request. After ``rst_pt_n``
 ``pt_out_valid`` is 0 until the first ``pt_in_valid`` taken after the release has
 passed both stages.
 
@@ -319,28 +361,30 @@ following table gives the edges that each reset needs while its pin is low.
 =========== ================== ==================================================================
 Reset       Minimum length     Edges needed
 =========== ================== ==================================================================
-rst_core_n  4 clk_core cycles  Three. The top's registers reset on the first edge, the registered
-                               copy for the engines loads on the second, and the engines reset on
-                               the third through their gated clock.
+rst_core_n  4 clk_core cycles  Two. The top's registers reset on the first edge, where the registered
+                               copy for the engines also falls, and the engines reset on the second
+                               through their gated clock, whose enable includes the reset.
 rst_reg_n   4 clk_reg cycles   One. The register port, the register file and the clk_reg side of
                                the transfers reset on the first edge.
 rst_pt_n    4 clk_pt cycles    One. Both valid stages reset on the first edge.
 =========== ================== ==================================================================
 
-Four cycles cover the most that any domain needs with one cycle of margin, so one
-length serves every reset. The synchronizer also keeps its reset asserted for two
+Four cycles cover the two edges that clk_core needs with two edges of margin, so
+one length serves every reset. The synchronizer also keeps its reset asserted for two
 more edges after the pin rises. No reset needs the other clocks to run, because
 each handshake between domains returns to idle from either side.
 
 8 Modes
 =======
 
-``scan_mode`` and ``mbist_mode`` are static. ``mbist_mode`` is set while
-``rst_core_n`` is asserted or after it, before the first sample is accepted, and
-is cleared only together with a core reset. With ``mbist_mode`` = 1 the functional
-logic is idle, ``smp_ready``, ``pri_ready`` and ``ext_valid`` stay 0, and the
-register port works as in function. ``mbist_done`` rises within 25,000 clk_core
-cycles, and it and ``mbist_fail`` hold their values until a core reset.
+``scan_mode`` and ``mbist_mode`` are static. ``mbist_mode`` changes only together
+with a core reset, while ``rst_core_n`` is asserted. With ``mbist_mode`` = 1 the
+functional logic is idle, ``smp_ready``, ``pri_ready`` and ``ext_valid`` stay 0, and
+the register port works as in function. The memory BIST starts when the core reset
+ends, and ``mbist_done`` rises within 3,000 clk_core cycles after the release of
+``rst_core_n``. ``mbist_done`` and ``mbist_fail`` then hold their values until a
+core reset. They clear within three clk_core edges after ``mbist_mode`` falls and
+stay 0 while it is 0.
 
 9 Concurrent requests
 =====================
@@ -352,8 +396,8 @@ the following table.
 Case                                            Outcome
 =============================================== ==============================================================
 Settings write during a pass or in mid-frame.   It applies from the first frame whose first sample is
-                                                accepted at least 20 clk_reg cycles after reg_ack rises, and
-                                                never to a frame that has started.
+                                                transferred at least 20 clk_reg cycles after reg_ack rises,
+                                                and never to a frame that has started.
 Several settings writes while a frame starts.   The frame gets the register file of one instant, which may
                                                 hold some of the writes and not others. Holding smp_valid at
                                                 0 while writing keeps a frame on one complete set.
@@ -365,18 +409,19 @@ Read and write to one address, back to back.    They are served in request order
                                                 returns the written value, and a write after a read does not
                                                 change the data already read.
 Write to an RO or unmapped address.             Acknowledged and ignored.
-rst_reg_n during a register transfer.           reg_ack falls at once and the register file returns to its
-                                                reset values. A request still held when the reset ends is
-                                                served as a new request.
+rst_reg_n during a register transfer.           reg_ack and reg_rdata fall at once and the register file
+                                                returns to its reset values. A request still held when the
+                                                reset ends is served again, as a new request.
 rst_core_n during a register transfer.          The transfer completes. A write reaches the core in its first
                                                 copy after the core reset.
 Priors before they are due.                     pri_ready stays 0 and the beat waits, through pass 0, the
                                                 drain of a pass and the time between frames.
-Priors late.                                    All engines stall. Nothing is lost, and the pass takes longer
-                                                by the delay.
+Priors late.                                    All engines stall until the prior arrives. Nothing is lost.
 ext_ready low.                                  ext_valid and ext_llr are held, and the engines stall once
                                                 the skid is full. Nothing is lost or duplicated.
 A prior and an extrinsic in the same cycle.     The ports are independent, and the order is free.
+A pass starts with extrinsics still queued.     The ports are independent. Up to five extrinsic beats of
+                                                the previous pass may follow the first prior of the new pass.
 Samples during a pass.                          The ports are independent. The FIR fills one bank while the
                                                 engines read the other.
 Samples, priors or extrinsics during BIST.      The ready and valid outputs stay 0.

@@ -1,3 +1,7 @@
+.. ===========================================================================
+.. spec.rst : function, schedule and sizes of the detector
+.. ===========================================================================
+
 ===============================
 Ilvaite-BCJR Specification
 ===============================
@@ -8,9 +12,10 @@ Ilvaite-BCJR Specification
 Ilvaite-BCJR is the faster-than-Nyquist detector of a satellite ground-terminal
 demodulator. It takes the matched-filter samples of a QPSK frame of 8,100 symbols
 (16,200 coded bits), whitens each rail with an 8-tap FIR, and detects each rail as a
-binary channel with a 5-tap minimum-phase ISI response. The detector is a
-sliding-window log-MAP (BCJR) engine over 16 trellis states. Every pass returns one
-6-bit extrinsic per coded bit to the LDPC decoder, and each decoder iteration
+binary channel with a minimum-phase ISI response of up to 5 taps. The detector is a
+sliding-window log-MAP (BCJR) engine over 8 trellis states, which uses the taps h0
+to h3 of the response. Section 10 gives the reason for 8 states. Every pass returns
+one 6-bit extrinsic per coded bit to the LDPC decoder, and each decoder iteration
 returns priors for the next pass.
 
 The block is the top level ``ilvaite_bcjr`` with four instances of the hardened
@@ -48,9 +53,10 @@ The engines take full banks oldest first.
 2.2 Settings of a frame
 -----------------------
 
-At the first accepted sample of a frame, the core's copy of the settings is latched
-into the settings registers of the fill bank. That frame's FIR uses the latched
-taps, and every pass over the bank uses the latched ISI response, ``bm_shift``,
+The core's copy of the settings is latched into the settings registers of the fill
+bank at the clk_core edge that follows the transfer of a frame's first sample, and
+the FIRs load their taps at the same edge. That frame's FIR uses the latched taps,
+and every pass over the bank uses the latched ISI response, ``bm_shift``,
 ``bnd_enable`` and passes per frame. A settings write therefore never changes a
 frame that has started. A value of 0 for passes per frame is treated as 1.
 
@@ -60,34 +66,72 @@ frame that has started. A value of 0 for passes per frame is treated as 1.
 A frame gets P passes, where P is its latched passes per frame. Pass 0 starts once
 the frame is completely written and the engines are idle. It uses priors of 0
 generated inside the block and takes nothing from the prior port. Pass p >= 1
-starts in the cycle after pass p - 1 ends and takes 4,050 prior beats. After
-pass P - 1 ends, the bank is free and the frame counter increments.
+starts after pass p - 1 ends and takes 4,050 prior beats. After pass P - 1 ends,
+the bank is free and the frame counter increments.
 
 All four engines advance together on one step enable, ``ctl_step``. A cycle with
 ``ctl_step`` = 1 is a tick. The step enable is 1 in a cycle of an active pass when
-the prior of the tick is not due or the prior skid holds one, and when no
-extrinsic is due to enter the extrinsic skid or the skid has room for every
-extrinsic that may be in flight. A missing prior or ``ext_ready`` = 0 therefore
-stalls all engines, and no extrinsic is lost or duplicated. With priors available
-in every cycle and no backpressure, every cycle of a pass is a tick.
+the tick needs no prior or the prior skid holds one, and when the tick presents no
+extrinsic or a place in the extrinsic skid is free for it. A missing prior or
+``ext_ready`` = 0 therefore stalls all engines, and no extrinsic is lost or
+duplicated. With priors available in every cycle and no backpressure, every cycle
+of a pass is a tick.
 
 Priors of a pass arrive in ascending step order, so beat n carries quarter step n of
-every lane. After the 4,050th prior beat the engines drain for 192 ticks with
-``pri_ready`` at 0. Extrinsics leave in window order, which is given in section 4.3.
+every lane. Ticks 4,050 to 4,254, the last 205 ticks of a pass, take no prior, and
+``pri_ready`` stays 0 through them. Extrinsics leave in window order, which is given
+in section 4.4.
 
 2.4 Pass cycles
 ---------------
 
-The pass cycle count (the figure ``bench_pass_cycles``) is the number of clk_core
-cycles from the cycle in which the first prior of a pass is transferred to the
-cycle in which the last extrinsic of that pass is transferred, counting both. It is
-defined for passes with priors, and is measured with a prior offered in every cycle
-and ``ext_ready`` held at 1. Under these conditions it is exactly::
+The pass cycle count is the number of clk_core cycles from the cycle in which the
+first prior of a pass is transferred to the cycle in which the last extrinsic of
+that pass is transferred, counting both. It is defined for passes with priors, with
+a prior offered in every cycle and ``ext_ready`` held at 1. Every cycle from tick 0
+is then a tick. Tick 0 comes PRI_TO_TICK cycles after the transfer of the first
+prior, the last extrinsic is presented in tick 4,241 + REC_OFFSET + LLR_LATENCY
+(section 4.4), and it is transferred TICK_TO_EXT cycles later. Counting both end
+cycles, with the constants of section 4.6::
 
     pass cycles = PRI_TO_TICK + 4,242 + REC_OFFSET + LLR_LATENCY + TICK_TO_EXT
+                = 2 + 4,242 + 7 + 6 + 2
+                = 4,259
 
-where the constants are those of section 4.5. The limit is 4,300 cycles, so the four
-constants must add up to at most 58.
+The limit is 4,300 cycles. The top-level testbench prints the count of its
+workload run as ``FIGURE pass_cycles``.
+
+2.5 Port pipelines
+------------------
+
+The clk_core inputs ``smp_valid``, ``smp_data_i``, ``smp_data_q``, ``pri_valid``
+and ``pri_llr`` go straight into registers. ``ext_ready`` is the exception, because
+it enables the load of the extrinsic output register through one gate. The prior
+path has a skid of two entries behind its port register, with a bypass from the
+port register to the engines while the skid is empty. ``pri_ready`` is a register
+whose logic counts the beat that the present ready may still bring, so the skid
+never overflows when the engines stall.
+
+The extrinsic path has five places, the output register and four skid entries. A
+place is reserved in the cycle before a tick that presents an extrinsic, and freed
+in the cycle after the port transfers a beat, four cycles later at best. Four places
+therefore keep the step enable at 1 while ``ext_ready`` is 1, and the fifth lets one
+cycle of ``ext_ready`` at 0 cost one tick instead of two.
+
+The latencies of the top are given in the following table. Edges are rising edges
+of clk_core, counted from the edge of the transfer.
+
+================================== ============================================== =================
+From                               To                                             Latency
+================================== ============================================== =================
+transfer of a sample beat          its whitened sample in the FIR output register 5 edges
+transfer of a frame's first beat   settings of the frame latched                  1 edge
+transfer of a frame's last beat    last buffer word written, bank full            7 edges
+transfer of a frame's last beat    first transfer of the next frame               10 edges or more
+transfer of a prior                tick that uses it (PRI_TO_TICK)                2 cycles
+tick that presents an extrinsic    its transfer (TICK_TO_EXT)                     2 cycles or more
+last tick of a pass                ``ctl_start`` of the next pass of the frame    6 cycles
+================================== ============================================== =================
 
 3 Arithmetic
 ============
@@ -108,19 +152,21 @@ eight products of magnitude at most 16,384, plus the rounding constant, lies in
 3.2 Trellis
 -----------
 
-The trellis has N = ``STATES`` states, 16 as built and 8 as the accepted reduced
-size, with memory nu = log2(N). Bit b in {0, 1} is sent as x = 1 - 2b. The state
-before step k is s = b[k-1] + 2 b[k-2] + ... + 2^(nu-1) b[k-nu], with the most recent
-bit in the least significant position. Branch (s, b) leads to
-s' = ((s << 1) | b) mod N, and the predecessors of s' are p0 = s' >> 1 and
-p1 = (s' >> 1) | N/2, both with b = s' & 1.
+The trellis has N = ``STATES`` states, 8 as built, with memory nu = log2(N) = 3. The
+arithmetic below also holds for 16 states, the size first planned. Bit b in {0, 1}
+is sent as x = 1 - 2b. The state before step k is
+s = b[k-1] + 2 b[k-2] + ... + 2^(nu-1) b[k-nu], with the most recent bit in the least
+significant position. Branch (s, b) leads to s' = ((s << 1) | b) mod N, and the
+predecessors of s' are p0 = s' >> 1 and p1 = (s' >> 1) | N/2, both with b = s' & 1.
 
 The expected value of branch (s, b) is::
 
     y(s, b) = h0 x(b) + h1 x(bit 0 of s) + ... + h_nu x(bit nu-1 of s)
 
-with the 8-bit taps h0 .. h4 of the frame's rail (h4 is unused at N = 8). Its
-magnitude is at most 5 x 128 = 640, so it is exact in 11 signed bits.
+with the 8-bit taps of the frame's rail. At 8 states the taps h0 to h3 are used,
+and h4 is read with the other taps but ignored by the engines. The magnitude of
+y(s, b) is at most (nu + 1) x 128 = 512 (640 at 16 states), so it is exact in 11
+signed bits.
 
 3.3 Branch metric
 -----------------
@@ -156,14 +202,14 @@ largest max* correction. Two candidates compared in one add-compare-select diffe
 by at most that spread plus one branch metric range, (nu + 1) CLIP + 6 nu. CLIP is
 the largest value that keeps this below 2,048, as the following table shows.
 
-====== ==== ====== ========= ================ ======================
-States nu   CLIP   CH_CLIP   Spread bound     Compared bound
-====== ==== ====== ========= ================ ======================
-16     4    404    276       4 x 410 = 1,640  5 x 404 + 24 = 2,044
-8      3    507    379       3 x 513 = 1,539  4 x 507 + 18 = 2,046
-====== ==== ====== ========= ================ ======================
+========== ==== ====== ========= ================ ======================
+States     nu   CLIP   CH_CLIP   Spread bound     Compared bound
+========== ==== ====== ========= ================ ======================
+8, built   3    507    379       3 x 513 = 1,539  4 x 507 + 18 = 2,046
+16         4    404    276       4 x 410 = 1,640  5 x 404 + 24 = 2,044
+========== ==== ====== ========= ================ ======================
 
-The smallest gamma is therefore 107 at 16 states and 4 at 8 states.
+The smallest gamma is therefore 4 at 8 states (107 at 16 states).
 
 3.5 max* correction
 -------------------
@@ -226,17 +272,18 @@ distance. Then::
     E     = Lfull - 4 L
     ext   = sat6((E + 2) >>> 2)
 
-where sat6 saturates to -32 .. 31. The widths follow from 12-bit signed a' and b',
-as the following table shows.
+where sat6 saturates to -32 .. 31. The widths follow from 12-bit signed a' and b'
+and the smallest gamma, as the following table shows for 8 states. The same widths
+hold at 16 states.
 
 ================ ========================= ========
-Value            Range                     Width
+Value            Range at 8 states         Width
 ================ ========================= ========
 a', b'           -2,048 .. 2,047           12
-S                -4,096 .. 4,605           14
-M_b              -4,096 .. 4,629           14
-Lfull            -8,725 .. 8,725           15
-E                -8,849 .. 8,853           15
+S                -4,092 .. 4,605           14
+M_b              -4,092 .. 4,623           14
+Lfull            -8,715 .. 8,715           15
+E                -8,839 .. 8,843           15
 ext              -32 .. 31                 6
 ================ ========================= ========
 
@@ -248,61 +295,100 @@ ext              -32 .. 31                 6
 
 A quarter of 4,050 steps is cut into 64 windows. Window w holds quarter steps
 64w .. 64w + len_w - 1, with len_w = 64 for w < 63 and len_63 = 18. The engine
-counts ticks t from 0 at the first tick after ``ctl_start``, and a slot is 64 ticks.
-Sample and prior of quarter step n are presented to the engine in tick n.
+counts ticks t from 0 at the first tick after ``ctl_start``, and slot s is the 64
+ticks from 64s + REC_OFFSET. Sample and prior of quarter step n are presented to
+the engine in tick n.
 
 4.2 Recursions by slot
 ----------------------
 
-A fixed offset D (``REC_OFFSET``) covers the sample write, the read-port phase, the
-read and the branch-metric pipeline. The recursions over window w run in the ticks
-given by the following table, with j and i counting 0 .. len - 1 and beta[4050] the
-quarter-end metric of section 4.4.
+The constant REC_OFFSET (D below) covers the sample write, the sample-memory read
+and the branch-metric pipeline. The recursions over window w run in the ticks given
+by the following table, with j and i counting 0 .. len_w - 1 and beta[4050] the
+quarter-end metric of section 4.5.
 
-========= ============ ================== ========================== =====================================
-Unit      Window       Ticks              Steps                      Start metric
-========= ============ ================== ========================== =====================================
-forward   w            64(w + 2) + D + j  64w + j                    alpha left by window w - 1, or
-                                                                     alpha[0] for w = 0
-warm-up   w + 1 <= 63  64(w + 2) + D + i  64(w + 1) + len - 1 - i    equal metrics for w + 2 <= 63, else
-                                                                     beta[4050]
-backward  w            64(w + 3) + D + i  64w + len - 1 - i          warm-up result for w < 63, beta[4050]
-                                                                     for w = 63
-========= ============ ================== ========================== =====================================
+========= ============ ====================== ========================== =====================================
+Unit      Window       Ticks                  Steps                      Start metric
+========= ============ ====================== ========================== =====================================
+forward   w            64(w + 2) + D - 2 + j  64w + j                    alpha left by window w - 1, or
+                                                                         alpha[0] for w = 0
+warm-up   w + 1 <= 63  64(w + 2) + D + i      64(w + 1) + len - 1 - i    equal metrics for w + 2 <= 63, else
+                                                                         beta[4050]
+backward  w            64(w + 3) + D + i      64w + len - 1 - i          warm-up result for w < 63, beta[4050]
+                                                                         for w = 63
+========= ============ ====================== ========================== =====================================
 
-The forward recursion stores alpha of every step in the forward-metric memory in
-the tick in which it processes that step. In each backward tick the LLR unit takes
-alpha[k] from that memory, gamma[k] and beta[k+1] for step k, and the engine
-presents the extrinsic LLR_LATENCY ticks later. The alpha of the last step of a
-window is read one tick after it is written, so the LLR path must forward or delay
-it, and LLR_LATENCY includes that delay.
+The forward recursion runs two ticks ahead of the slots. In the tick in which it
+processes step k it stores alpha[k] in the forward-metric memory. In each backward
+tick the LLR unit takes alpha[k], read from that memory in the tick before, gamma[k]
+and beta[k+1] of the descending unit, and the prior of step k, and the engine
+presents the extrinsic LLR_LATENCY ticks later. With the forward two ticks ahead,
+every forward metric is read two or more ticks after it is written and 63 ticks
+before it is overwritten (section 5.3), and the forward reads of the sample memory
+fall in a phase of their own (section 5.2).
 
-4.3 Extrinsic order
+The fixed ticks of a pass are given in the following table for REC_OFFSET = 7 and
+LLR_LATENCY = 6.
+
+================================ ============ ==================================================
+Tick                             Value        Event
+================================ ============ ==================================================
+125 + D                          132          the forward recursion loads alpha[0]
+126 + D                          133          first forward step (step 0)
+128 + D                          135          first warm-up step (window 1)
+192 + D                          199          first backward step (window 0, step 63)
+192 + D + LLR_LATENCY            205          first extrinsic presented
+255 + D                          262          last backward step of window 0, beta[0] complete
+257 + D + s                      264 + s      beat s of beta[0] on ``bnd_beta_out``
+4,095 + D                        4,102        ``u_warm`` loads beta[4050]
+4,175 + D                        4,182        last forward step (step 4,049)
+4,177 + D + s                    4,184 + s    beat s of alpha[4050] on ``bnd_alpha_out``
+4,223 + D                        4,230        ``u_bwd`` loads beta[4050]
+4,241 + D + LLR_LATENCY          4,254        last extrinsic presented, last tick of the pass
+================================ ============ ==================================================
+
+4.3 Descending units
+--------------------
+
+The warm-up and backward work is done by two identical descending units,
+``u_warm`` and ``u_bwd``, which take turns. A unit warms up one window in one slot
+and continues in the next slot, without a load, as the backward recursion over the
+window before it. ``u_warm`` warms up the odd windows in the even slots, and
+``u_bwd`` the even windows in the odd slots.
+
+A warm-up from equal metrics is loaded in the tick before it starts, which is the
+last tick of the unit's previous backward. The final step of that backward is not
+needed, because the LLR of that step uses the metric before it. The backward over
+window 0 is the exception, because its final step gives beta[0] for the neighbour.
+The warm-up over window 3 that follows it in ``u_warm`` therefore loads, in its
+first tick, the result of its first step from equal metrics (``equal_start``). The warm-up over window 63 and the backward over
+window 63 load beta[4050] in the tick before they start.
+
+4.4 Extrinsic order
 -------------------
 
 Extrinsics leave each lane window by window in ascending order, and within a window
 from its last step to its first. Extrinsic m of a pass (m = 0 .. 4,049) carries
 quarter step 64w + len_w - 1 - i with w = floor(m / 64) and i = m mod 64. The engine
-presents it in tick 192 + m + REC_OFFSET + LLR_LATENCY, so the 4,050 extrinsics of a
-pass occupy consecutive ticks and the last is presented in tick
-4,241 + REC_OFFSET + LLR_LATENCY. ``ctl_busy`` falls after it.
+presents it in tick 192 + m + REC_OFFSET + LLR_LATENCY (205 + m), so the 4,050
+extrinsics of a pass occupy consecutive ticks and the last is presented in tick
+4,241 + REC_OFFSET + LLR_LATENCY = 4,254. ``ctl_busy`` is 1 from the cycle after
+``ctl_start`` through that tick.
 
-4.4 Boundary metrics
+4.5 Boundary metrics
 --------------------
 
 The two partitions of one rail exchange metrics at their common boundary. The
 metrics are raw 12-bit modulo values, sent as N consecutive beats with valid = 1,
-state 0 first.
+state 0 first, and each receiver shifts N beats into its boundary register.
 
 - The right partition sends beta[0], its backward metric after step 0, on
-  ``bnd_beta_out``. It is held from tick 256 + D. The left partition uses it in the
-  same pass as its quarter-end metric beta[4050], first in tick 4,096 + D.
+  ``bnd_beta_out`` in ticks 264 + s (s = 0 .. N - 1). The left partition uses it in
+  the same pass as its quarter-end metric beta[4050], which ``u_warm`` loads in tick
+  4,095 + REC_OFFSET.
 - The left partition sends alpha[4050], its forward metric after step 4,049, on
-  ``bnd_alpha_out``. It is held from tick 4,178 + D. The right partition uses it in
-  the next pass of the frame as its initial metric alpha[0].
-
-Beat s of either transfer is presented in tick (ready tick) + BND_LATENCY + s. A
-receiver captures N beats into its boundary register.
+  ``bnd_alpha_out`` in ticks 4,184 + s. The right partition uses it in the next pass
+  of the frame as its initial metric alpha[0], loaded in tick 125 + REC_OFFSET.
 
 The initial forward metric alpha[0] is the metric received on ``bnd_alpha_in``
 during the previous pass if ``cfg_bnd_enable`` = 1, ``cfg_rail_start`` = 0 and the
@@ -311,27 +397,31 @@ metric beta[4050] is the metric received on ``bnd_beta_in`` during this pass if
 ``cfg_bnd_enable`` = 1 and ``cfg_rail_end`` = 0, and equal metrics otherwise. The
 ends of a rail and the first pass of a frame therefore start from equal metrics.
 
-4.5 Latency constants
+4.6 Latency constants
 ---------------------
 
-The pipeline constants are set once by the RTL, as localparams of the named
-package, and the reference model reads them from there. The following table lists
-them.
+The pipeline constants are set once in the RTL, as localparams of the named file.
+The reference model reads REC_OFFSET, LLR_LATENCY, PRI_TO_TICK and TICK_TO_EXT from
+there. The following table lists them.
 
-============= ========================= ===================================================== ==============
-Constant      Package                   Meaning                                               Value
-============= ========================= ===================================================== ==============
-REC_OFFSET    bcjr_pkg                  ticks from a step's input tick to its forward          set by the RTL
-                                        recursion tick, less 128
-LLR_LATENCY   bcjr_pkg                  ticks from a backward tick to the tick in which its    set by the RTL
-                                        extrinsic is presented
-BND_LATENCY   bcjr_pkg                  ticks from the ready tick of a boundary metric to its  set by the RTL
-                                        first beat
-PRI_TO_TICK   a top package             cycles from the transfer of a prior at ``pri_llr``    set by the RTL
-                                        to the tick in which the engine takes it
-TICK_TO_EXT   a top package             cycles from the tick in which an engine presents an   set by the RTL
-                                        extrinsic to its transfer at ``ext_llr``
-============= ========================= ===================================================== ==============
+============= ================ ===== ==========================================================
+Constant      Defined in       Value Meaning
+============= ================ ===== ==========================================================
+BM_LATENCY    bcjr_pkg         3     ticks from a sample and prior at a branch-metric unit to
+                                     its gamma
+REC_OFFSET    bcjr_pkg         7     the warm-up and backward of slot s start in tick
+                                     64s + REC_OFFSET
+LLR_LATENCY   bcjr_pkg         6     ticks from a backward tick to the tick in which its
+                                     extrinsic is presented
+PRI_TO_TICK   pass_ctrl        2     clk_core cycles from the transfer of a prior to the tick
+                                     that uses it
+TICK_TO_EXT   pass_ctrl        2     clk_core cycles from the tick that presents an extrinsic
+                                     to its transfer, without backpressure
+============= ================ ===== ==========================================================
+
+REC_OFFSET must lie in BM_LATENCY + 4 .. BM_LATENCY + 9, for the reasons given in
+section 5.2, and the lowest value is taken. The LLR unit has nu + 2 register
+stages, 5 at 8 states and 6 at 16, and pads its output to LLR_LATENCY = 6 for both.
 
 5 Memories
 ==========
@@ -343,8 +433,12 @@ Each bank holds one frame in two ``fakeram7_256x256`` macros, one per rail. Word
 of a rail's macro holds samples 32a .. 32a + 31 of that rail, with sample i at bits
 8 (i mod 32) + 7 .. 8 (i mod 32). A rail uses 254 words, and samples 8,100 .. 8,127
 of word 253 are 0. The FIR writes the fill bank while the engines read the other,
-so no macro is read and written in the same frame period. The two engines of a rail
-read that rail's macro, one word per 32 steps each.
+so no macro is read and written in the same frame period.
+
+The two engines of a rail read that rail's macro of the active bank, one word per
+32 ticks each. Before a pass, word 0 and word 126 are read for the left and right
+engine. The right engine starts at rail sample 4,050, lane 18 of word 126, so the
+two engines cross word boundaries 14 ticks apart and their reads never meet.
 
 5.2 Sample memory
 -----------------
@@ -353,45 +447,82 @@ Each engine keeps the samples and priors of four windows in one
 ``fakeregfile_128x64``. The word of window w with word index q = j >> 2 is at
 address 16 (w mod 4) + q. Step j of the window occupies bits 14 (j mod 4) + 13 ..
 14 (j mod 4) as {prior[5:0], sample[7:0]}. Bits 63 .. 56, and the unused lanes of
-the last partial word of window 63, are 0. A word is written once per four ticks,
-and the partial last word in the tick of step 4,049.
+the last partial word of window 63, are 0. The word of quarter steps 4m .. 4m + 3
+is written in tick 4m + 4, and the partial last word in tick 4,050. Window w is
+overwritten by window w + 4.
 
-Window w is written in slot w and overwritten by window w + 4. A word is readable
-from the tick after its write. When every recursion step reads its own word a
-fixed lead before its recursion tick, the reference model's schedule check gives
-the right word only for REC_OFFSET minus that lead in 0 .. 4. Reading a word once
-for its four steps and holding it extends the upper end.
+Three readers share the read port: the forward recursion, ``u_warm`` and
+``u_bwd``. A reader reads each word once and keeps it for its four steps. The word
+arrives in the tick after the read, is captured, and feeds the reader's
+branch-metric unit from the tick after that. A reader therefore reads BM_LATENCY + 2
+ticks before the recursion tick of the word's first step, and ``u_warm`` one tick
+earlier, because its reader has one more delay stage. The reads then fall in
+separate phases of the four-tick word cycle, as the following table shows for
+REC_OFFSET = 7 and BM_LATENCY = 3.
+
+============================================= ================
+Access                                        Tick mod 4
+============================================= ================
+forward read                                  0
+``u_warm`` read                               1
+``u_bwd`` read                                2
+``u_warm`` read in the warm-up of window 63   3 after its first
+write                                         0 (2 for tick 4,050)
+============================================= ================
+
+The descending units start window 63 on a word of two steps. The later reads of
+its warm-up therefore move to phase 3, and those of its backward in ``u_bwd`` to
+phase 0, after the forward recursion has ended. REC_OFFSET is bounded by two
+reads:
+
+- The warm-up over window w + 1 starts on the last word of that window, which is
+  written in tick 64(w + 2). ``u_warm``, the earlier reader, reads it in tick
+  64(w + 2) + REC_OFFSET - BM_LATENCY - 3, which must come after the write, so
+  REC_OFFSET >= BM_LATENCY + 4.
+- The backward over window w reads the first word of the window in tick
+  64(w + 3) + REC_OFFSET - BM_LATENCY + 58 in ``u_bwd`` (one tick earlier in
+  ``u_warm``). Window w + 4 overwrites that word in tick 64(w + 3) + 68, so
+  REC_OFFSET <= BM_LATENCY + 9.
+
+A read and a write of one word in the same tick would return the old word, and the
+sequencer checks by assertion that none occurs.
 
 5.3 Forward-metric memory
 -------------------------
 
 Three ``fakeregfile_128x64`` macros hold the forward metrics of two windows. The
-word of alpha[64w + j] holds alpha(s) at bits 12s + 11 .. 12s of a 192-bit word,
-and macro m holds bits 64m + 63 .. 64m. At N = 8 the upper 96 bits are 0. The
-address is::
+metric word of alpha[64w + j] holds alpha(s) at bits 12s + 11 .. 12s, 12N bits in
+all, and each macro holds one third of it in its low bits. At 8 states macro m
+holds bits 32m + 31 .. 32m of the 96-bit word in its bits 31 .. 0, and its bits
+63 .. 32 are 0. At 16 states each macro holds 64 bits. The address is::
 
     64 (w & 1) + (j if ((w >> 1) & 1) = 0, else 63 - j)
 
-so the direction alternates every two windows. With this order every word is read
-by the backward recursion one tick or more after its write and 64 ticks before it
-is overwritten (review R8).
+so the direction alternates every two windows. For w < 63, alpha[64w + j] is
+written in tick 64(w + 2) + REC_OFFSET - 2 + j and read in tick
+64(w + 3) + REC_OFFSET + 62 - j, 128 - 2j ticks later and so two ticks or more.
+Window w + 2 rewrites the address 63 ticks after that read. The words of window 63
+are read later still. The sequencer checks by assertion that no word is overwritten
+before it is read, and none is read before it is written.
 
 6 Partition
 ===========
 
-Each ``bcjr_engine`` holds the branch-metric units, the forward, warm-up and
-backward recursions, the LLR unit, the window sequencer and four two-port register
-files. Its registers run on a clock gated by ``ctl_step | ctl_start | ~rst |
-mbist_mode``, so every counter, recursion, memory port and output register advances
-once per tick and stalls are invisible to it. ``STATES`` is 16 and is not
-overridden at the top. The partition's ports are listed in the following table.
+Each ``bcjr_engine`` holds three branch-metric units (forward, ``u_warm`` and
+``u_bwd``), the forward recursion, the two descending units, the LLR unit, the
+window sequencer and four two-port register files. Its registers run on a clock
+gated by ``ctl_step | ctl_start | ~rst_core_n | mbist_mode``, so every counter,
+recursion, memory port and output register advances once per tick and stalls are
+invisible to it. ``STATES`` is a parameter with the default 8, which the top does not
+override. The partition's ports are listed in the following table.
 
 ================================== ===== ======= ==============================================================
 Port                               Dir   Width   Function
 ================================== ===== ======= ==============================================================
 clk_core                           in    1       core clock
 rst_core_n                         in    1       synchronous reset, synchronized and registered at the top
-cfg_isi                            in    40      h0 .. h4, h_i at bits 8i + 7 .. 8i, static during a pass
+cfg_isi                            in    40      h0 .. h4, h_i at bits 8i + 7 .. 8i, static during a pass,
+                                                 h4 ignored at 8 states
 cfg_bm_shift                       in    4       static during a pass
 cfg_bnd_enable                     in    1       static during a pass
 cfg_rail_start                     in    1       tied to 1 for engines 0 and 2
@@ -399,7 +530,7 @@ cfg_rail_end                       in    1       tied to 1 for engines 1 and 3
 ctl_start                          in    1       one-cycle pulse that starts a pass, never with ctl_step
 ctl_first                          in    1       with ctl_start, 1 for the first pass of a frame
 ctl_step                           in    1       step enable
-ctl_busy                           out   1       1 from ctl_start until the last extrinsic has been presented
+ctl_busy                           out   1       1 from the cycle after ctl_start through the last tick
 smp_data                           in    8       sample of quarter step n in tick n (n < 4,050)
 pri_llr                            in    6       prior of quarter step n in tick n
 ext_valid, ext_llr                 out   1, 6    extrinsic, captured by the top at the end of the tick
@@ -414,8 +545,10 @@ mbist_mode                         in    1       static BIST mode
 mbist_done, mbist_fail             out   1       BIST result of the four register files
 ================================== ===== ======= ==============================================================
 
-All outputs are registers, and the top registers every input. At the top,
-``u_engine0.bnd_alpha_out`` drives ``u_engine1.bnd_alpha_in`` and
+All functional outputs are registers. Every functional input other than a tie-off
+is driven by a register of the top, or by the output register of the neighbouring
+partition. At
+the top, ``u_engine0.bnd_alpha_out`` drives ``u_engine1.bnd_alpha_in`` and
 ``u_engine1.bnd_beta_out`` drives ``u_engine0.bnd_beta_in``, and likewise for
 ``u_engine2`` and ``u_engine3``. Unused boundary inputs are tied to 0.
 
@@ -440,8 +573,10 @@ four-phase request and acknowledge (``cfg_sync``). The register side loads its
 shadow word from the register file only while request and synchronized acknowledge
 are both 0, and holds it while the request is 1. The core side captures the word
 when it sees the request and then returns the acknowledge. Status returns from
-clk_core to clk_reg the same way. Every synchronizer is a ``sync_2ff``, and nothing
-crosses into or out of clk_pt.
+clk_core to clk_reg the same way. After a core reset the core side raises no status
+request for 63 clk_core cycles, longer than clk_reg needs to see an earlier request
+fall, so a request cut short by the reset is never captured while its word changes.
+Every synchronizer is a ``sync_2ff``, and nothing crosses into or out of clk_pt.
 
 Clock gates are the ICG cell behind the ``clock_gate`` wrapper. Every enable is
 ORed with the inverted synchronized reset of its domain, so a synchronous reset
@@ -454,9 +589,9 @@ test enable is ``scan_en``.
 Each reset pin is asserted asynchronously and released through a ``reset_sync`` in
 its own domain, with two flops on the release. ``scan_mode`` = 1 bypasses the
 synchronizer. All other flops reset synchronously from the synchronizer output or
-have no reset (pure data). The engines receive the core reset registered once more
-at the top. The behaviour of each reset at the ports and the minimum lengths are
-specified in the Ilvaite-BCJR Interface document, section 7.
+have no reset (pure data). The engines receive the core reset, and ``mbist_mode``,
+registered once more at the top. The behaviour of each reset at the ports and the
+minimum lengths are specified in the Ilvaite-BCJR Interface document, section 7.
 
 7.3 Modes
 ---------
@@ -515,6 +650,13 @@ about 200 mW, of which the 20 SRAMs accessed every cycle take 64 mW (8 mW per
 10 Sizes and margins
 ====================
 
+The partition was first synthesized at 16 states. The flow's hierarchical synthesis
+gave 121,429 cells, more than 1.5 times the 50,000 cells that the partition's
+limits allow. ``STATES`` was therefore set to 8, which halves the recursions, the
+branch metrics and the LLR tree. The throughput is unchanged, because an engine
+still takes one step a tick. At 8 states the engines use the taps h0 to h3, and h4
+is read but ignored. The run record in ``runs/`` holds the synthesis reports.
+
 The main sizes and margins follow from the sections above, as the following table
 shows. Figures marked as estimates are replaced from the runs.
 
@@ -522,13 +664,16 @@ shows. Figures marked as estimates are replaced from the runs.
 Item                              Derivation                                   Figure
 ================================= ============================================ ===========================
 throughput                        4 steps a cycle at 850 MHz                   3.4 x 10^9 steps/s
-pass length, no stalls            4,242 + four latency constants               at most 4,300 cycles
+pass length, no stalls            2 + 4,242 + 7 + 6 + 2 (section 2.4)          4,259 cycles, 41 below 4,300
+idle cycles between passes        section 2.5                                  5 cycles
 frame buffer use                  2 banks x 2 rails x 254 of 256 words         99.2 %
-sample memory use                 4 slots x 16 words of 128, 56 of 64 bits     50 % of words
-forward-metric memory             2 windows x 64 words, 192 of 192 bits         128 of 128 words
-metric compare margin             2,047 - 2,044 at 16 states                   3 LSB
-metric spread margin              2,047 - 1,640 at 16 states                   407 LSB
-forward-metric overwrite margin   section 5.3                                  64 ticks
+sample memory use                 4 windows x 16 words of 128, 56 of 64 bits   50 % of words
+forward-metric memory             2 windows x 64 words, 96 of 192 bits         128 of 128 words
+metric compare margin             2,047 - 2,046 at 8 states                    1 LSB
+metric spread margin              2,047 - 1,539 at 8 states                    508 LSB
+forward-metric read margin        section 5.3                                  2 ticks after the write
+forward-metric overwrite margin   section 5.3                                  63 ticks
+REC_OFFSET range                  BM_LATENCY + 4 .. BM_LATENCY + 9             7 .. 12, 7 taken
 partition cells                   plan                                         25,000 (estimate)
 top cells                         plan                                         17,000 (estimate)
 ================================= ============================================ ===========================
@@ -546,7 +691,9 @@ metrics. The model runs every recursion also on unbounded integers and stops if 
 12-bit modulo result differs or if a metric spread or a compared difference reaches
 2,048. A second engine model steps through the schedule tick by tick, with tagged
 sample and forward-metric memories, and must give the same extrinsics in the ticks
-of section 4.3. ``python3 model/self_test.py`` checks the max* table, the clip
+of section 4.4. It runs the forward recursion with the slots rather than two ticks
+ahead of them, which changes no value and no tick of an extrinsic, but gives its
+own memory margins. ``python3 model/self_test.py`` checks the max* table, the clip
 constants, the modulo max*, the FIR, both engine models against each other and
 against a floating-point log-MAP, and the memory orders.
 
@@ -581,18 +728,20 @@ priors                  consistent Gaussian LLRs of mean mu nats and variance 2 
 11.3 Cases
 ----------
 
-``python3 model/gen_cases.py --out tests/cases`` writes every case in about 11 s and
-gives identical files on every run. Only word 8 of ``meta.hex`` depends on the RTL,
-through the constants of section 4.5. The cases are listed in the following table, with the
-largest metric spread and compared difference that the model saw in any recursion.
+``python3 model/gen_cases.py --out tests/cases`` writes every case in about 12 s and
+gives identical files on every run. The generator takes the number of states from
+the ``STATES`` default of ``bcjr_engine`` and the constants of section 4.6 from the
+RTL, which enter word 8 of ``meta.hex``. The cases are listed in the following
+table, with the largest metric spread and compared difference that the model saw in
+any recursion at 8 states.
 
 =========== ======= ======= ========== ======== ============================================= ======== ========
 Case        Frames  Passes  Eb/N0      bm_shift Priors of passes 1, 2                         Spread   Compared
 =========== ======= ======= ========== ======== ============================================= ======== ========
-workload    1       2       1.0 dB     8        near zero, in -1 .. 1                         382      160
-multipass   2       3       4.0 dB     7        mu = 1 and 3                                  1,048    396
-extremes    1       2       none       0        +31 and -32 only                              1,607    1,502
-settings    3       1       4.0, 7.0   7, 7     none                                          916      377
+workload    1       2       1.0 dB     8        near zero, in -1 .. 1                         283      159
+multipass   2       3       4.0 dB     7        mu = 1 and 3                                  798      408
+extremes    1       2       none       0        +31 and -32 only                              913      882
+settings    3       1       4.0, 7.0   7, 7     none                                          745      405
 =========== ======= ======= ========== ======== ============================================= ======== ========
 
 The extremes case uses full-scale random samples and large FIR and ISI taps, so it
@@ -634,7 +783,8 @@ Word  Content
 5     register writes in regs.hex
 6     register writes in regs_b.hex (0 when there is no set B)
 7     frame whose first accepted sample is followed by the set B writes
-8     expected pass cycles of section 2.4 (0 while a constant of section 4.5 is not set)
+8     expected pass cycles of section 2.4, 4,259 (0 while a constant of section 4.6
+      is not set)
 9     seed
 ===== ===============================================================================
 
@@ -656,6 +806,6 @@ engine<e>_bnd_beta_out.hex  N lines, expected bnd_beta_out beats, state 0 first
 =========================== ===================================================================
 
 The inputs that the top ties off (``bnd_alpha_in`` of engines 0 and 2, ``bnd_beta_in``
-of engines 1 and 3) are listed as 0. A unit testbench delivers the ``bnd_beta_in``
-beats of a pass before tick 4,096 + REC_OFFSET, and the ``bnd_alpha_in`` beats of a
-pass before the next pass starts.
+of engines 1 and 3) are listed as 0. A unit testbench presents the last
+``bnd_beta_in`` beat of a pass no later than tick 4,094 + REC_OFFSET, and the
+``bnd_alpha_in`` beats of a pass before the next pass starts.

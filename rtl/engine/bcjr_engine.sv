@@ -256,6 +256,14 @@ module bcjr_engine
   logic [GAMMAS_W-1:0] unit_a_gamma;
   logic [GAMMAS_W-1:0] unit_b_gamma;
 
+  // the shift is static during a pass; registering it keeps the port path
+  // out of the branch metric's shift stage
+  logic [3:0] bm_shift;
+
+  always_ff @(posedge clk) begin
+    bm_shift <= cfg_bm_shift;
+  end
+
   bm_table #(
     .STATES (STATES)
   ) u_bm_table (
@@ -270,7 +278,7 @@ module bcjr_engine
     .clk          (clk),
     .sample       (fwd_sample),
     .prior        (fwd_prior),
-    .cfg_bm_shift (cfg_bm_shift),
+    .cfg_bm_shift (bm_shift),
     .y_table      (y_table),
     .gamma        (fwd_gamma)
   );
@@ -281,7 +289,7 @@ module bcjr_engine
     .clk          (clk),
     .sample       (unit_a_sample),
     .prior        (unit_a_prior),
-    .cfg_bm_shift (cfg_bm_shift),
+    .cfg_bm_shift (bm_shift),
     .y_table      (y_table),
     .gamma        (unit_a_gamma)
   );
@@ -292,7 +300,7 @@ module bcjr_engine
     .clk          (clk),
     .sample       (unit_b_sample),
     .prior        (unit_b_prior),
-    .cfg_bm_shift (cfg_bm_shift),
+    .cfg_bm_shift (bm_shift),
     .y_table      (y_table),
     .gamma        (unit_b_gamma)
   );

@@ -2,8 +2,8 @@
 // pass_ctrl.sv : frames, banks, passes, step enable and lanes
 // ============================================================================
 module pass_ctrl #(
-  parameter int REC_OFFSET  = 8,
-  parameter int LLR_LATENCY = 7
+  parameter int REC_OFFSET  = bcjr_pkg::REC_OFFSET,
+  parameter int LLR_LATENCY = bcjr_pkg::LLR_LATENCY
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -288,7 +288,7 @@ module bcjr_engine_tb;
       end
     end while (busy[0] || busy[1]);
     ctl_step = 1'b0;
-    last_tick = 4241 + gen_engine[0].dut.u_seq.REC_OFFSET + LLR_LATENCY;
+    last_tick = 4241 + REC_OFFSET + LLR_LATENCY;
     if (last_ext_tick != last_tick) begin
       $display("BENCH FAIL pass %0d: last extrinsic in tick %0d, not %0d", p, last_ext_tick,
                last_tick);
