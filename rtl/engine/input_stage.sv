@@ -15,14 +15,16 @@ module input_stage (
   logic [4*LANE_W-1:0] lanes;
 
   // Lane 0 clears the others, so the unused lanes of the short last word
-  // are written as zero.
+  // are written as zero. Constant lane slices keep every bit defined when
+  // the description is written out as a netlist.
   always_ff @(posedge clk) begin
     if (capture) begin
-      if (lane == 2'd0) begin
-        lanes <= {{3*LANE_W{1'b0}}, prior, sample};
-      end else begin
-        lanes[lane*LANE_W +: LANE_W] <= {prior, sample};
-      end
+      case (lane)
+        2'd0: lanes <= {{3*LANE_W{1'b0}}, prior, sample};
+        2'd1: lanes[1*LANE_W +: LANE_W] <= {prior, sample};
+        2'd2: lanes[2*LANE_W +: LANE_W] <= {prior, sample};
+        default: lanes[3*LANE_W +: LANE_W] <= {prior, sample};
+      endcase
     end
   end
 

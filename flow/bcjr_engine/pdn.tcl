@@ -1,0 +1,34 @@
+# ============================================================================
+# pdn.tcl : bcjr_engine power grid
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid
+# ----------------------------------------------------------------------------
+# M1 and M2 follow the rails. The M5 straps are the block's supply pins,
+# where the top lands from M6. A VDD and VSS pair every 5.4 um takes about
+# 7% of the M5 tracks, also over the recursions.
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# ----------------------------------------------------------------------------
+# Register files
+# ----------------------------------------------------------------------------
+# Their supplies are M4 bars across the whole macro. M5 straps over each
+# macro reach them, two pairs at least for every orientation.
+define_pdn_grid -name regfiles -macro -cells fakeregfile_128x64 \
+  -halo {2.16 2.16 2.16 2.16} -voltage_domains CORE
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.2
+add_pdn_connect -grid regfiles -layers {M4 M5}

@@ -1,0 +1,57 @@
+# ============================================================================
+# flow.mk : bcjr_engine partition targets
+# ============================================================================
+
+ENGINE_WORK     ?= build/flow/bcjr_engine
+ENGINE_CORES    ?= 8
+ENGINE_RESULTS   = $(ENGINE_WORK)/results/asap7/bcjr_engine/base
+
+# The platform sets DONT_USE_CELLS with '=', so the list must come from the
+# command line. DFFHQx4 has no scan twin and would escape the scan swap.
+ENGINE_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Synthesis maps to LVT alone. Given all three flavors, ABC took 37% SLVT
+# before any repair. Placement repair may then swap critical cells to SLVT.
+ENGINE_SYNTH_DONT_USE = $(ENGINE_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
+
+ENGINE_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                   DESIGN_CONFIG=$(abspath flow/bcjr_engine/config.mk) \
+                   WORK_HOME=$(abspath $(ENGINE_WORK)) \
+                   NUM_CORES=$(ENGINE_CORES)
+
+.PHONY: engine-synth engine-outline engine-floorplan engine-place engine-place-report engine-abstract engine-check engine-clean
+
+engine-synth:
+	$(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_SYNTH_DONT_USE)' synth
+
+# Outline for 54% utilization at 1.3:1 from the synthesized netlist. Its
+# result is copied into config.mk by hand, so that the top sees a fixed size.
+engine-outline: engine-synth
+	echo 'read_db $(abspath $(ENGINE_RESULTS)/1_synth.odb); source flow/common/outline.tcl; outline_from_synthesis 0.54 1.3 1.08' | \
+	openroad -exit -no_init -no_splash
+
+engine-floorplan: engine-synth
+	$(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' floorplan
+
+engine-place: engine-floorplan
+	$(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' place
+
+# Views for the top from the placed database, one corner a session so that
+# each view keeps its own clock-to-output.
+engine-abstract: engine-place
+	for corner in slow typ fast; do \
+	  $(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
+	done
+
+engine-check: engine-place
+	ENGINE_ODB=$(abspath $(ENGINE_RESULTS)/3_place.odb) \
+	ENGINE_CONFIG=$(abspath flow/bcjr_engine/config.mk) \
+	ENGINE_DONT_USE='$(ENGINE_DONT_USE)' \
+	openroad -exit -no_init -no_splash flow/check_floorplan.tcl
+
+engine-clean:
+	rm -rf $(ENGINE_WORK)/results $(ENGINE_WORK)/logs $(ENGINE_WORK)/reports $(ENGINE_WORK)/objects
+
+engine-place-report: engine-place
+	$(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' run \
+	  RUN_SCRIPT=$(abspath flow/bcjr_engine/report_place.tcl) RUN_LOG_NAME_STEM=3_place_report

@@ -1,0 +1,54 @@
+# ==============================================================================
+# pdn.tcl : M1 to M9 grid of the top, partitions joined on M6
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+# M8 and M9 carry power only, on a 12.5 um pitch so that every 50 um bump
+# lands on straps of its own net. M6 straps repeat every 10.8 um, which
+# leaves bands of about 10 um of free M6 tracks for the pass-through bus
+# over the partitions.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 4.65  -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 4.65  -pitch 12.5 -offset 2.0
+
+# Cut pitches keep the V6 and V8 arrays within the deck's via spacing.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+# The partitions bring VDD and VSS out on M5. The top's M6 straps cross
+# them and drop vias onto those pins.
+define_pdn_grid -name engines -macro -cells bcjr_engine -voltage_domains CORE \
+  -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid engines -layers {M5 M6}
+
+# ------------------------------------------------------------------------------
+# Frame-buffer SRAMs
+# ------------------------------------------------------------------------------
+# The SRAM's supply pins are M4 rails. M5 straps over it join them to M6.
+define_pdn_grid -name frame_ram -macro -cells fakeram7_256x256 -voltage_domains CORE \
+  -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid frame_ram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid frame_ram -layers {M4 M5}
+add_pdn_connect -grid frame_ram -layers {M5 M6}
