@@ -331,6 +331,22 @@ if {$stitched == $scan_chains && !$loose && !$plain} {
 }
 
 # ----------------------------------------------------------------------------
+# Legal placement and connected supplies
+# ----------------------------------------------------------------------------
+if {[catch {check_placement -verbose} message]} {
+  fail "illegal placement: $message"
+} else {
+  pass "placement legal, macros included"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    fail "supply $net not connected: $message"
+  } else {
+    pass "supply $net connected"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 if {[llength $failures]} {

@@ -10,7 +10,7 @@ rm -rf "$LOGS"
 mkdir -p "$LOGS"
 
 ENGINE_ODB=build/flow/bcjr_engine/results/asap7/bcjr_engine/base/3_place.odb
-TOP_NETLIST=build/flow/ilvaite_bcjr/results/asap7/ilvaite_bcjr/base/1_synth.v
+TOP_NETLIST=build/flow/ilvaite_bcjr/results/asap7/ilvaite_bcjr/base/1_2_yosys.v
 
 passed=0
 failed=0

@@ -14,3 +14,31 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "fakeram7_256x256"
 model = ["rtl/models/fakeram7_256x256.sv"]
+
+# ------------------------------------------------------------------------------
+# Timing modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/bcjr_engine/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/bcjr_engine/sdc/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/bcjr_engine/sdc/bist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Partition ports
+# ------------------------------------------------------------------------------
+# Every partition input comes from a register at the top and every output goes
+# to one, so each side keeps 40% of the period outside the partition. Inputs
+# are driven by BUFx4_ASAP7_75t_R and outputs drive 4 fF, as at the top.
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4

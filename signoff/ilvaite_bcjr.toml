@@ -14,3 +14,78 @@ model = ["rtl/models/fakeram7_256x256.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# The partition enters as its abstract from the partition flow; its Liberty
+# views join once they are written after the partition's clock tree.
+[[macro]]
+name = "bcjr_engine"
+lef  = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/bcjr_engine.lef"
+
+# ------------------------------------------------------------------------------
+# Timing modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/ilvaite_bcjr/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/ilvaite_bcjr/sdc/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/ilvaite_bcjr/sdc/bist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port electrical and test ports
+# ------------------------------------------------------------------------------
+# Every input is driven by BUFx4_ASAP7_75t_R and every output drives 4 fF.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan chains keep a fifth of their own clock's period outside, each end.
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 20]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 20]
+
+# BIST status leaves on the south edge with the lanes.
+[[timing.port]]
+name = "mbist_*"
+output_ns = [0.0, 0.59]
+
+# In scan shift the functional ports keep their functional budgets.
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "pri_*"
+modes = ["shift"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "ext_*"
+modes = ["shift"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "pt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]

@@ -26,9 +26,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 # ----------------------------------------------------------------------------
 # Register files
 # ----------------------------------------------------------------------------
-# Their supplies are M4 bars across the whole macro. M5 straps over each
-# macro reach them, two pairs at least for every orientation.
+# Their supplies are M4 bars across the whole macro. The core grid's M5
+# straps run on over each macro, and a macro grid of connections alone drops
+# vias from those straps to the bars, because the partition has no layer
+# above M5 to join a separate macro grid to the core grid.
 define_pdn_grid -name regfiles -macro -cells fakeregfile_128x64 \
   -halo {2.16 2.16 2.16 2.16} -voltage_domains CORE
-add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.2
 add_pdn_connect -grid regfiles -layers {M4 M5}

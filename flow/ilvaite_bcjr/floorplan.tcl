@@ -4,9 +4,9 @@
 
 # Outline (config.mk), for partitions of W x H = 143.424 x 110.16 um:
 #   cluster        2W + 10.8 by 2H + 10.8 = 297.648 x 231.12 um, east side
-#   north strip    12.96 um: FIRs, register file, settings crossing, about
-#                  1,800 um2 of cells from synthesis, 2,400 um2 with scan and
-#                  repair, 55% of its rows outside the macro halos
+#   north strip    12.96 um, sized for the FIRs, register file and settings
+#                  crossing (1,800 um2 from synthesis, 2,400 um2 with scan
+#                  and repair) at 55% of its rows outside the macro halos
 #   south strip    8.64 um: pass control, BIST and lane registers, 490 um2,
 #                  kept wide enough for the lower partitions' south pins
 #   core height    8.64 + 231.12 + 12.96 = 252.72 um (936 rows)

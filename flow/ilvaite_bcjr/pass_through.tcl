@@ -39,11 +39,15 @@ for {set bit 0} {$bit < 512} {incr bit} { lappend bits $bit }
 # Free site in a row
 # ------------------------------------------------------------------------------
 # Taps and end caps are already in the rows. Steps from the edge inwards, one
-# site at a time, to the first spot that none of them overlaps.
+# site at a time, to the first spot that none of those near the edges
+# overlaps.
+set reach [expr {round(20 * $dbu)}]
 set taps {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [string match TAPCELL* [[$inst getMaster] getName]]} {
-    lappend taps [$inst getBBox]
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < [$core xMin] + $reach || [$box xMin] > [$core xMax] - $reach} {
+    lappend taps $box
   }
 }
 

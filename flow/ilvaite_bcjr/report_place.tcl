@@ -42,8 +42,9 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format end
 # Strip utilization
 # ------------------------------------------------------------------------------
 # Strips are the free areas between the placed macros, taken from the
-# macros themselves. Standard-cell area is counted by cell centre, taps and
-# fill aside, over the strip's row area.
+# macros themselves. The SRAM columns count the rows above and below the
+# SRAMs, and the cluster counts its channels. Standard-cell area is counted
+# by cell centre, taps and fill aside, over the strip's row area.
 set core [$block getCoreArea]
 set boxes {}
 foreach inst [$block getInsts] {
@@ -70,8 +71,11 @@ set strips [list \
   north       [list [$core xMin] $engine_top [$core xMax] [$core yMax]] \
   south       [list [$core xMin] [$core yMin] [$core xMax] $engine_bottom] \
   pt_west     [list [$core xMin] $engine_bottom $ram_left $engine_top] \
+  ram_west    [list $ram_left $engine_bottom $ram_inner_right $engine_top] \
   ram_channel [list $ram_inner_right $engine_bottom $ram_inner_left $engine_top] \
+  ram_east    [list $ram_inner_left $engine_bottom $ram_right $engine_top] \
   word        [list $ram_right $engine_bottom $engine_left $engine_top] \
+  cluster     [list $engine_left $engine_bottom $engine_right $engine_top] \
   pt_east     [list $engine_right $engine_bottom [$core xMax] $engine_top]]
 
 puts [format "%-12s %10s %10s %8s" strip "rows um2" "cells um2" "util %"]

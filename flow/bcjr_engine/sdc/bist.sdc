@@ -32,6 +32,7 @@ set_case_analysis 1 [get_ports mbist_mode]
 # Port electrical
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
 set_load 4.0 [all_outputs]
 
 # ----------------------------------------------------------------------------

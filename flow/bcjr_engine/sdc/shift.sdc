@@ -33,6 +33,7 @@ set_case_analysis 1 [get_ports scan_en]
 # Port electrical
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
 set_load 4.0 [all_outputs]
 
 # ----------------------------------------------------------------------------

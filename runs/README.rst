@@ -1,0 +1,49 @@
+.. ===========================================================================
+.. README.rst : table of flow runs
+.. ===========================================================================
+
+=========================
+Ilvaite-BCJR flow runs
+=========================
+
+1. Runs
+=======
+
+Each run below is one pass of the flow from synthesis to the stage named. Slack is at SS
+(0.63 V, 100 C) with 5% OCV and ideal clocks before the tree. Overflow and DRC counts are
+only given from global and detailed routing on, so they are empty until a run reaches them.
+Runs that decided something have a record of their own in this folder.
+
+.. list-table:: Flow runs
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - E1
+     - bcjr_engine, 16 states
+     - placement
+     - -71.5
+     - -14,570
+     - -5.2 (FF)
+     - n/a
+     - n/a
+     - 13,400 um2 cells, die 193.968 x 149.040 um
+     - ``engine_states.rst``
+   * - E2
+     - bcjr_engine, 8 states
+     - placement
+     - +0.02
+     - 0
+     - -5.9 (FF)
+     - n/a
+     - n/a
+     - 6,845 um2 cells, die 143.424 x 110.160 um
+     - ``engine_states.rst``
