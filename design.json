@@ -90,14 +90,16 @@
       "+test=settings",
       "+test=resets +seed=3",
       "+test=regport",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=twins +seed=5"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/gen_cases.py",
   "macros": [
     "fakeram7_256x256",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "bcjr_engine"
   ],
   "platform": "asap7",
   "flow": {

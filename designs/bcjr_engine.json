@@ -69,7 +69,8 @@
       "+test=settings",
       "+test=resets +seed=3",
       "+test=regport",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=twins +seed=5"
     ]
   },
   "spec": "doc/spec.rst",

@@ -623,18 +623,33 @@ north edge, priors and extrinsics use the south edge, and the pass-through bus
 crosses from west to east. The four partitions stand in a 2 x 2 cluster on the east
 side, rail I in the north row and rail Q in the south row, so each boundary pair
 sits across one vertical channel of at most 12 um. Each rail's frame-buffer pair
-stands west of its partition row. The figures below are estimates of the plan and
-are replaced from the runs.
+stands west of its partition row, with the pin edges of each pair facing across a
+shared channel that holds the frame writer and reader. The pass-through flops are
+fixed in the row of their own pin at the west and east core edges.
 
-=========================== ===========================================
-Item                        Estimate
-=========================== ===========================================
-partition cells             25,000 instances, about 3,500 um2
-partition core              about 8,600 um2, about 106 x 81 um (1.3:1)
-partition utilization       54 %
-top outline                 about 330 x 206 um (1.6:1)
-bumps                       50 um array, 7 x 4, VDD and VSS checkerboard
-=========================== ===========================================
+The partition outline is derived from its synthesized cell area. At 8 states the
+cells take 6,844.6 um2, the scan flops add 186.1 um2 and the four register files
+1,123.6 um2, so a core at 54 % utilization is 15,100.5 um2, which at 1.3:1 and
+rounded to the row and track grid gives the figures below. The top outline is the
+2 x 2 cluster with 10.8 um channels plus the SRAM columns, the word-register strip,
+a north strip of 12.96 um, a south strip of 8.64 um and the pass-through strips,
+widened to 1.6:1. The following table gives the plan's estimates beside the sizes
+of the first placed runs.
+
+=========================== ================================ ================================
+Item                        Plan estimate                    First placed run
+=========================== ================================ ================================
+partition cells             25,000 instances, 3,500 um2      56,026 placed cells, 6,845 um2
+partition die               about 106 x 81 um (1.3:1)        143.424 x 110.160 um (1.302:1)
+partition utilization       54 %                             50.1 % after placement
+top die                     about 330 x 206 um (1.6:1)       407.808 x 254.880 um (1.6:1)
+channels                    at most 12 um                    10.8 um
+top's own cells             17,000 instances                 30,720 placed cells, 4,289 um2
+=========================== ================================ ================================
+
+The bump array covers the whole outline at a 50 um pitch, so the larger top die
+holds about 8 x 5 bumps instead of the planned 7 x 4. The bump map is written with
+the power grid.
 
 9 Power plan
 ============

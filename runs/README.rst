@@ -47,3 +47,13 @@ Runs that decided something have a record of their own in this folder.
      - n/a
      - 6,845 um2 cells, die 143.424 x 110.160 um
      - ``engine_states.rst``
+   * - T1
+     - ilvaite_bcjr
+     - placement
+     - +105.9 (clk_core), +921.8 (clk_reg), +186.7 (clk_pt)
+     - 0
+     - -1.0 (FF)
+     - n/a
+     - n/a
+     - 4,289 um2 own cells, die 407.808 x 254.880 um
+     - ``top_place.rst``

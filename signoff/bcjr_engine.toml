@@ -42,3 +42,14 @@ input_pct  = [0, 40]
 output_pct = [0, 40]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 4
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# The flow swaps flops for scan flops and stitches the chains after synthesis;
+# the RTL declares the scan ports with outputs tied low.
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains and scan flops are inserted by the flow after synthesis"

@@ -89,3 +89,14 @@ name = "pt_*"
 modes = ["shift"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# The flow swaps flops for scan flops and stitches the chains after synthesis;
+# the RTL declares the scan ports with outputs tied low.
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains and scan flops are inserted by the flow after synthesis"

@@ -17,7 +17,7 @@ module ilvaite_bcjr_tb;
   localparam int MAX_FRAMES   = 8;
   localparam int MAX_WRITES   = 256;
   localparam int SETTLE_REG   = 20;       // clk_reg cycles for settings or status to cross
-  localparam int BIST_LIMIT   = 25000;    // clk_core cycles from reset release to mbist_done
+  localparam int BIST_LIMIT   = 3000;     // clk_core cycles from reset release to mbist_done
   localparam realtime GUARD   = 0.025;
 
   // meta.hex fields
@@ -188,6 +188,7 @@ module ilvaite_bcjr_tb;
   bit      strict      = 1'b0;   // no backpressure and priors every cycle
   bit      compare     = 1'b1;   // extrinsics checked against ext.hex
   bit      noise       = 1'b1;
+  bit      twins       = 1'b0;   // both rails carry one stream, so lanes pair up
 
   int      smp_index   = 0;
   int      pri_index   = 0;
@@ -553,6 +554,15 @@ module ilvaite_bcjr_tb;
         complain($sformatf("extrinsic beat %0d (frame %0d pass %0d beat %0d): got %s expected %s",
                            ext_index, pass_frame[q], pass_number[q], beat,
                            lanes(seen_ext_llr), lanes(ext_vec[ext_index])));
+      end else begin
+        errors++;
+      end
+    end
+    if (twins && seen_ext_llr[11:0] != seen_ext_llr[23:12]) begin
+      mismatches++;
+      if (mismatches <= 8) begin
+        complain($sformatf("extrinsic beat %0d (frame %0d pass %0d beat %0d): rails differ %s",
+                           ext_index, pass_frame[q], pass_number[q], beat, lanes(seen_ext_llr)));
       end else begin
         errors++;
       end
@@ -929,6 +939,105 @@ module ilvaite_bcjr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Twin rails
+  // --------------------------------------------------------------------------
+  // Rails I and Q get one sample stream, one prior stream and one set of taps,
+  // so lane 0 must equal lane 2 and lane 1 lane 3 in every extrinsic beat.
+  // The samples come from a noisy ISI channel at low SNR, which keeps the
+  // extrinsics away from saturation. The first frame runs without the
+  // boundary exchange, the second with it and with other taps.
+  task automatic test_twins();
+    logic signed [7:0] isi [4];
+    logic        [31:0] isi_word;
+    logic        [31:0] fir_word;
+    logic        [31:0] fir_tail;
+    int                 symbols [4];
+    int                 level;
+    logic        [5:0]  prior_first;
+    logic        [5:0]  prior_second;
+    strict         = 1'b1;
+    twins          = 1'b1;
+    u_pt.valid_pct = 80;
+    case_name      = "twin rails";
+    power_up(1'b0);
+
+    // two frames of two passes each
+    frames          = 2;
+    smp_total       = 2 * FRAME_BEATS;
+    pri_total       = 2 * STEPS;
+    ext_total       = 4 * STEPS;
+    pass_total      = 4;
+    expected_cycles = 0;
+    compare         = 1'b0;
+    for (int f = 0; f < 2; f++) begin
+      frame_passes[f]        = 2;
+      pass_frame[2 * f]      = f;
+      pass_frame[2 * f + 1]  = f;
+      pass_number[2 * f]     = 0;
+      pass_number[2 * f + 1] = 1;
+      prior_pass[f]          = 2 * f + 1;
+      frame_ext_end[f]       = (2 * f + 2) * STEPS;
+    end
+
+    // channel and vectors
+    isi[0] = 8'(40 + $urandom_range(12));
+    isi[1] = 8'(8 + $urandom_range(10));
+    isi[2] = 8'(-12 + int'($urandom_range(6)));
+    isi[3] = 8'(2 + $urandom_range(4));
+    isi_word = {isi[3], isi[2], isi[1], isi[0]};
+    symbols  = '{1, 1, 1, 1};
+    for (int n = 0; n < smp_total; n++) begin
+      for (int k = 3; k > 0; k--) begin
+        symbols[k] = symbols[k - 1];
+      end
+      symbols[0] = $urandom_range(1) ? 1 : -1;
+      level = int'($urandom_range(80)) - 40;
+      for (int k = 0; k < 4; k++) begin
+        level += int'(isi[k]) * symbols[k];
+      end
+      level = (level > 127) ? 127 : (level < -127) ? -127 : level;
+      smp_vec[n] = {8'(level), 8'(level)};
+    end
+    for (int n = 0; n < pri_total; n++) begin
+      prior_first = 6'(int'($urandom_range(16)) - 8);
+      prior_second = 6'(int'($urandom_range(16)) - 8);
+      pri_vec[n] = {prior_second, prior_first, prior_second, prior_first};
+    end
+
+    // first frame: plain FIR, no boundary exchange, shift 8
+    set_register(16'h0001, 32'h0000_0802);
+    set_register(16'h0002, 32'h0000_0040);
+    set_register(16'h0003, 32'h0000_0000);
+    set_register(16'h0004, 32'h0000_0040);
+    set_register(16'h0005, 32'h0000_0000);
+    set_register(16'h0006, isi_word);
+    set_register(16'h0008, isi_word);
+    fir_tail = $urandom;
+    set_register(16'h0007, fir_tail);
+    set_register(16'h0009, fir_tail);
+    u_reg.wait_cycles(SETTLE_REG);
+    smp_limit = FRAME_BEATS;
+    wait_samples(FRAME_BEATS, 20000);
+
+    // second frame: random short FIR, boundary exchange, shift 7
+    fir_word = {8'(int'($urandom_range(8)) - 4), 8'(int'($urandom_range(12)) - 6),
+                8'(int'($urandom_range(16)) - 8), 8'(48 + $urandom_range(16))};
+    fir_tail = {8'd0, 8'd0, 8'(int'($urandom_range(4)) - 2), 8'(int'($urandom_range(4)) - 2)};
+    set_register(16'h0001, 32'h0001_0702);
+    set_register(16'h0002, fir_word);
+    set_register(16'h0003, fir_tail);
+    set_register(16'h0004, fir_word);
+    set_register(16'h0005, fir_tail);
+    u_reg.wait_cycles(SETTLE_REG);
+    smp_limit = smp_total;
+    wait_extrinsics(ext_total, 20000);
+    wait_core(100);
+    check_counters(frames, pass_total);
+    $display("twin rails: ISI 0x%08h, second FIR 0x%08h 0x%08h, %0d extrinsic beats paired",
+             isi_word, fir_word, fir_tail, ext_index);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register port
   // --------------------------------------------------------------------------
   task automatic test_regport();
@@ -1257,13 +1366,26 @@ module ilvaite_bcjr_tb;
     if (mbist_done || mbist_fail) begin
       complain("mbist_done or mbist_fail survived a core reset");
     end
+
+    // Core resets in the middle of the test leave words of both backgrounds
+    // behind, and the test that restarts must still pass. The two points fall
+    // in an ascending and a descending element of the register files' test.
+    for (int i = 0; i < 2; i++) begin
+      wait_core((i == 0) ? 150 + $urandom_range(200) : 900 + $urandom_range(200));
+      if (mbist_done || mbist_fail) begin
+        complain($sformatf("mbist_done %0b mbist_fail %0b before the interrupted test could end",
+                           mbist_done, mbist_fail));
+      end
+      core_reset(4);
+    end
     start = core_cycle;
     while (!mbist_done) begin
       @(posedge clk_core);
       if (mbist_fail || core_cycle - start > BIST_LIMIT) begin
-        give_up("the memory test did not pass after a core reset");
+        give_up("the memory test did not pass after a core reset in mid-test");
       end
     end
+    $display("mbist_done after %0d cycles, following core resets in mid-test", core_cycle - start);
 
     // back to function with a core reset
     fork
@@ -1311,6 +1433,7 @@ module ilvaite_bcjr_tb;
       "resets":    begin deadline = 400_000.0; test_resets();    end
       "regport":   begin deadline = 100_000.0; test_regport();   end
       "mbist":     begin deadline = 100_000.0; test_mbist();     end
+      "twins":     begin deadline = 100_000.0; test_twins();     end
       default:     complain({"unknown test ", test_name});
     endcase
     finish_run();
