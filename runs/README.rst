@@ -57,3 +57,13 @@ Runs that decided something have a record of their own in this folder.
      - n/a
      - 4,289 um2 own cells, die 407.808 x 254.880 um
      - ``top_place.rst``
+   * - E3
+     - bcjr_engine, 8 states
+     - placement
+     - +5.4
+     - 0
+     - -4.5 (FF)
+     - n/a
+     - n/a
+     - 7,645 um2 with macros, die 143.424 x 110.160 um
+     - ``engine_states.rst``

@@ -72,3 +72,19 @@ estimate is not met and is reported as such.
 
 Not checked in either run: timing after the clock tree, routing, and the shift and BIST modes,
 whose gated registers OpenSTA leaves untimed while the gate's test enable is held at 1.
+
+4. Run E3: register files joined to the grid
+============================================
+
+The floorplan check, extended with ``check_power_grid``, failed on E2's database::
+
+    [WARNING PSM-0039] Unconnected instance u_alpha_ram0/u_macro/VDD at location (92.740um, 55.824um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The register files had a macro grid of their own M5 straps, which no layer above M5 could join
+to the core grid. The core grid's M5 straps now run over the macros, and a macro grid with
+connections alone drops vias from them to the macros' M4 bars. Run E3 repeated the flow from the
+power grid: both supplies are connected, 55,769 cells are placed, the worst setup slack at SS is
++5.4 ps, hold at FF before the tree -4.5 ps, and the three loops have +95.5, +93.8 and +88.4 ps.
+SLVT is 2 cells. signoff's early run on this database gives SIGNOFF PARTIAL with lock,
+placement (taps), constrained, exceptions and sdc passing.

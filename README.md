@@ -15,22 +15,23 @@ decoder on every pass. Each partition has four 128x64 two-port register files, s
 
 The design is **not signed off**. The RTL, the reference model, the testbench and both levels'
 placement exist at full size; clock trees, routing, the power grid analysis and a full `signoff
-run` have not been done yet. Figures below come from the runs named in `runs/` on commit
-`61dd97e` of this repository, except where a row says otherwise.
+run` have not been done yet. Figures below come from the runs named in `runs/`; E3 and the bench
+figures were made on commit `970644d`, T1 on the same RTL and top flow with the partition's
+placed views of run E2.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns | partition WNS +0.02 ps, top clk_core +105.9 ps, placed with ideal clocks | E2, T1 |
-| ACS loop (review R6) | one cycle | +47.9 ps slack on the forward loop, placed | E2 |
+| Core clock, setup at SS with 5% OCV | 1.176 ns | partition WNS +5.4 ps, top clk_core +105.9 ps, placed with ideal clocks | E3, T1 |
+| ACS loop (review R6) | one cycle | +88.4 ps slack on the worst of the three loops, placed | E3 |
 | Pass latency | at most 4,300 cycles | 4,259 | bench `+test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 | bench `+test=workload` |
-| SLVT share | at most 32% of cells | partition 0.2%, top 21.3%, placed | E2, T1 |
-| Partition utilization | 54% | outline sized for 54%; 50.1% after placement | E2 |
-| Outline aspect | top 1.6:1, partition 1.3:1 | 407.808 x 254.880 um (1.6:1), 143.424 x 110.160 um (1.302:1) | T1, E2 |
+| SLVT share | at most 32% of cells | partition 0.0% (2 cells), top 21.3%, placed | E3, T1 |
+| Partition utilization | 54% | outline sized for 54%; 50.1% after placement | E3 |
+| Outline aspect | top 1.6:1, partition 1.3:1 | 407.808 x 254.880 um (1.6:1), 143.424 x 110.160 um (1.302:1) | T1, E3 |
 | Channels between partitions | at most 12 um | 10.8 um | T1 |
 | Hold at SS and FF | no negative slack | not run (no clock tree yet) | |
 | Static IR drop at 1.25 times the heaviest workload | at most 3% | not run | |
-| Instance count | about 117,000 with 20 SRAMs (estimate) | about 255,000 placed: 4 x 56,026 + 30,720 | E2, T1 |
+| Instance count | about 117,000 with 20 SRAMs (estimate) | about 254,000 placed: 4 x 55,769 + 30,720 | E3, T1 |
 | Sign-off | SIGNOFF PASS at both levels | not run in full | |
 
 Closed: function against the reference model (signoff's lock, design, bench, coverage and
