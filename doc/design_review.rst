@@ -45,8 +45,10 @@ test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level 
      - Four-phase request and acknowledge that either reset returns to idle. The register side
        resends the whole settings word continuously, so the core holds a full copy after its own
        reset.
-     - ``+test=resets``: each reset alone after odd and even write counts and in each cycle of a
-       transfer, with register readback and the next frame's result checked.
+     - ``+test=resets``: each reset alone at its minimum length in each cycle of a settings
+       transfer (a core reset in each of 180 core cycles, a register-port reset in each of 24
+       register cycles), with register readback and the next frame's pass checked. The settings
+       word is resent continuously, so no write count enters the protocol.
    * - R3
      - A synchronous reset could not pass a closed clock gate, so a reset during a stall left the
        gated pass state in place.
