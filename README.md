@@ -34,8 +34,9 @@ placed views of run E2.
 | Instance count | about 117,000 with 20 SRAMs (estimate) | about 254,000 placed: 4 x 55,769 + 30,720 | E3, T1 |
 | Sign-off | SIGNOFF PASS at both levels | not run in full | |
 
-Closed: function against the reference model (signoff's lock, design, bench, coverage and
-mutant checks pass at the top), and placement of both levels at the real clocks.
+Closed: function against the reference model (signoff's lock, design, bench and mutant checks
+pass at both levels on the current RTL; coverage passed at the top on commit `8ca0d9a` and at the
+partition on `50e65f8`), and placement of both levels at the real clocks.
 Open: the instance estimate (the partition is about 2.2 times the planned 25,000 instances at 8
 trellis states; 16 states would exceed the locked size limit), and everything from the clock tree
 on, listed in `signoff/pending` once a full sign-off run has been made.
