@@ -19,7 +19,7 @@ ENGINE_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                    WORK_HOME=$(abspath $(ENGINE_WORK)) \
                    NUM_CORES=$(ENGINE_CORES)
 
-.PHONY: engine-synth engine-outline engine-floorplan engine-place engine-place-report engine-abstract engine-check engine-clean
+.PHONY: engine-synth engine-outline engine-floorplan engine-place engine-place-report engine-cts engine-grt engine-route engine-final engine-abstract engine-abstract-early engine-check engine-clean
 
 engine-synth:
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_SYNTH_DONT_USE)' synth
@@ -36,11 +36,34 @@ engine-floorplan: engine-synth
 engine-place: engine-floorplan
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' place
 
-# Views for the top from the placed database, one corner a session so that
-# each view keeps its own clock-to-output.
-engine-abstract: engine-place
+engine-cts: engine-place
+	$(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' cts
+
+engine-grt: engine-cts
+	$(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' grt
+
+engine-route: engine-grt
+	$(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' route
+
+engine-final: engine-route
+	$(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' finish
+
+# Views for the top from the routed database, one corner a session. With
+# several corners loaded, every view takes the slow clock-to-output and the
+# top would read hold from the wrong delays.
+engine-abstract: engine-final
+	for corner in slow typ fast; do \
+	  $(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' do-generate_abstract CORNERS=$$corner || exit 1; \
+	done
+
+# Views for the top's early checks in CI, from the placed database. Their
+# clock-tree paths hold the unbuffered clock net (about 7 ns), so they are
+# dropped and the top sees the partition's registers on an ideal clock.
+engine-abstract-early: engine-place
 	for corner in slow typ fast; do \
 	  $(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
+	  tclsh flow/ilvaite_bcjr/ideal_views.tcl $(ENGINE_RESULTS)/bcjr_engine_$$corner.lib $(ENGINE_RESULTS)/bcjr_engine_$$corner.ideal || exit 1; \
+	  mv $(ENGINE_RESULTS)/bcjr_engine_$$corner.ideal $(ENGINE_RESULTS)/bcjr_engine_$$corner.lib; \
 	done
 
 engine-check: engine-place

@@ -6,7 +6,6 @@ TOP_WORK    ?= build/flow/ilvaite_bcjr
 TOP_CORES   ?= 6
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/ilvaite_bcjr/base
 TOP_ENGINE  ?= build/flow/bcjr_engine/results/asap7/bcjr_engine/base
-TOP_VIEWS    = $(TOP_WORK)/engine_views
 
 # The platform sets DONT_USE_CELLS with '=', so the list must come from the
 # command line. DFFHQx4 has no scan twin and would escape the scan swap.
@@ -19,45 +18,48 @@ TOP_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                NUM_CORES=$(TOP_CORES) \
                DONT_USE_CELLS='$(TOP_DONT_USE)' \
                ENGINE_VIEWS=$(abspath $(TOP_ENGINE)) \
-               ENGINE_LIB_SLOW=$(abspath $(TOP_VIEWS)/bcjr_engine_slow.lib) \
-               ENGINE_LIB_TYP=$(abspath $(TOP_VIEWS)/bcjr_engine_typ.lib) \
-               ENGINE_LIB_FAST=$(abspath $(TOP_VIEWS)/bcjr_engine_fast.lib) \
                MACRO_PORTS=$(abspath $(TOP_WORK)/macro_ports.v)
 
-.PHONY: top-synth top-floorplan top-bumps top-place top-place-report top-clean
+.PHONY: top-synth top-floorplan top-bumps top-place top-place-report top-cts top-grt top-route top-final top-clean
 
-# The partition enters as its abstract (LEF and one Liberty view a corner).
-$(TOP_ENGINE)/bcjr_engine.lef:
+# The partition enters as its abstract from its routed database (LEF and
+# one Liberty view a corner).
+$(TOP_ENGINE)/bcjr_engine.lef $(TOP_ENGINE)/bcjr_engine_typ.lib:
 	$(MAKE) --no-print-directory engine-abstract
 
 # Port-only declarations of the macros for synthesis
-$(TOP_WORK)/macro_ports.v: $(TOP_ENGINE)/bcjr_engine.lef
+$(TOP_WORK)/macro_ports.v: $(TOP_ENGINE)/bcjr_engine.lef $(TOP_ENGINE)/bcjr_engine_typ.lib
 	mkdir -p $(@D)
 	yosys -q -p "read_liberty -lib $(TOP_ENGINE)/bcjr_engine_typ.lib \
 	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib; write_verilog -blackboxes $@"
 
-# The partition's views come from its placed database, before its clock
-# tree exists, and their clock-tree paths hold the unbuffered clock net. The
-# top reads copies without those paths until the views come from a built
-# tree.
-$(TOP_VIEWS)/bcjr_engine_%.lib: $(TOP_ENGINE)/bcjr_engine_%.lib flow/ilvaite_bcjr/ideal_views.tcl
-	mkdir -p $(@D)
-	tclsh flow/ilvaite_bcjr/ideal_views.tcl $< $@
-
-TOP_IDEAL_VIEWS = $(foreach corner,slow typ fast,$(TOP_VIEWS)/bcjr_engine_$(corner).lib)
-
-top-synth: $(TOP_WORK)/macro_ports.v $(TOP_IDEAL_VIEWS)
+top-synth: $(TOP_WORK)/macro_ports.v
 	$(TOP_ORFS) synth
 
 top-floorplan: top-synth
 	$(TOP_ORFS) floorplan
 
-# Bump map and IR feed points from the floorplan's M9 straps
+# Bump map and IR feed points from the floorplan's M9 straps, written into
+# the committed map and sign-off's source list
 top-bumps: top-floorplan
+	BUMP_MAP=$(abspath flow/ilvaite_bcjr/bumps.csv) \
+	BUMP_SOURCES=$(abspath signoff/ilvaite_bcjr.bumps.toml) \
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/ilvaite_bcjr/bumps.tcl) RUN_LOG_NAME_STEM=2_bumps
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-grt: top-cts
+	$(TOP_ORFS) grt
+
+top-route: top-grt
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
 
 top-place-report: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/ilvaite_bcjr/report_place.tcl) \

@@ -70,8 +70,11 @@ run_signoff engine-early signoff/bcjr_engine.toml --early "$ENGINE_ODB"
 record engine-early $?
 
 # ----------------------------------------------------------------------------
-# Top synthesis on the partition's abstract, then its early check
+# Top synthesis on the placed partition's abstract, then its early check
 # ----------------------------------------------------------------------------
+make --no-print-directory engine-abstract-early > "$LOGS/engine-abstract.log" 2>&1
+record engine-abstract $?
+
 make --no-print-directory top-synth TOP_CORES=6 > "$LOGS/top-synth.log" 2>&1
 record top-synth $?
 

@@ -3,6 +3,14 @@ include = "signoff/bcjr_engine.limits.toml"
 design  = "designs/bcjr_engine.json"
 
 # ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+[files]
+synth = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/1_2_yosys.v"
+odb   = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/6_final.odb"
+gds   = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 # The frame buffer belongs to the top, whose RTL runs with the partition's
@@ -53,3 +61,11 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains and scan flops are inserted by the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Coverage exclusions
+# ------------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "mbist_2p"
+text   = ["if (check && mismatch)"]
+reason = "a read mismatch needs a faulty register file. The macro model has no faults, and mbist_mode changes only under a core reset, which restarts the test with its first write element"

@@ -1,6 +1,14 @@
 # ilvaite_bcjr: sign-off configuration of the top level
-include = "signoff/ilvaite_bcjr.limits.toml"
+include = ["signoff/ilvaite_bcjr.limits.toml", "signoff/ilvaite_bcjr.bumps.toml"]
 design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+[files]
+synth = "build/flow/ilvaite_bcjr/results/asap7/ilvaite_bcjr/base/1_2_yosys.v"
+odb   = "build/flow/ilvaite_bcjr/results/asap7/ilvaite_bcjr/base/6_final.odb"
+gds   = "build/flow/ilvaite_bcjr/results/asap7/ilvaite_bcjr/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -15,11 +23,13 @@ model = ["rtl/models/fakeram7_256x256.sv"]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-# The partition enters as its abstract from the partition flow; its Liberty
-# views join once they are written after the partition's clock tree.
+# The partition enters as its abstract and its timing views, written from
+# its routed database one corner a session.
 [[macro]]
 name = "bcjr_engine"
 lef  = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/bcjr_engine.lef"
+gds  = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/6_final.gds"
+lib  = { slow = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/bcjr_engine_slow.lib", typical = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/bcjr_engine_typ.lib", fast = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/bcjr_engine_fast.lib" }
 
 # ------------------------------------------------------------------------------
 # Timing modes
@@ -100,3 +110,16 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains and scan flops are inserted by the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Coverage exclusions
+# ------------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "pass_ctrl"
+text   = ["default: state <= IDLE"]
+reason = "state is loaded only with IDLE, PRIME or RUN, so the fourth code of its two bits never occurs"
+
+[[coverage.exclude]]
+module = "mbist_2p"
+text   = ["if (check && mismatch)"]
+reason = "a read mismatch needs a faulty register file. The macro model has no faults, and mbist_mode changes only under a core reset, which restarts the test with its first write element"

@@ -96,5 +96,10 @@ export HOLD_SLACK_MARGIN = 10
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# The register files' clock pins leave the net for the build and join the
+# nearest leaf afterwards (cts_pre.tcl, cts.tcl). LVT buffers only, so that
+# the tree's delay tracks the registers' and the SLVT share stays with logic.
+export PRE_CTS_TCL            = $(BLOCK_DIR)/cts_pre.tcl
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_DIR)/cts.tcl

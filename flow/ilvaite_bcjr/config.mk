@@ -119,5 +119,10 @@ export HOLD_SLACK_MARGIN = 10
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
+# The SRAMs' clock pins leave the net for the build and join the nearest
+# leaf afterwards (cts_pre.tcl, cts.tcl). The partitions stay on the net,
+# and their views' clock-tree paths set how early each is clocked.
+export PRE_CTS_TCL            = $(TOP_DIR)/cts_pre.tcl
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/cts.tcl
