@@ -615,6 +615,36 @@ r0 up) with all-0 and all-1 backgrounds. ``mbist_1p`` tests the four frame-buffe
 macros and each engine's ``mbist_2p`` its four register files, writing through the
 write port and reading through the read port.
 
+7.4 Clock trees
+---------------
+
+The trees are built by the flow's tree builder from LVT buffers (BUFx4, BUFx8 and
+BUFx12), with clock wires estimated on M5, where they are routed, rather than at
+the platform's default resistance. The plan for each clock is given in the
+following table.
+
+========== ============ ======================================================================
+Level      Clock        Plan
+========== ============ ======================================================================
+partition  clk_core     one clock gate (``u_clock_gate``) at the root feeds every register
+                        and the four register files. The register files' clock pins are
+                        taken off the net while the tree is built and joined afterwards to
+                        the leaf net nearest each pin, so that they are clocked with the
+                        registers that write and read them.
+top        clk_core     the top's registers, the four partitions' ``clk_core`` pins and the
+                        four frame-buffer SRAMs. Each partition pin is clocked earlier by the
+                        clock-tree path of its timing view, so that the partition's
+                        registers meet the top's at the same time. The SRAMs join the
+                        nearest leaf after the build, as in the partition.
+top        clk_pt       the 1,026 pass-through flops in two columns at the west and east
+                        core edges
+top        clk_reg      the register port, register file and settings crossing
+========== ============ ======================================================================
+
+The partition's timing views are written from its routed database, one corner in
+each session, from the constraints without a driving cell on the clock port, since
+a driving cell there would enter every arc of the view.
+
 8 Floorplan
 ===========
 

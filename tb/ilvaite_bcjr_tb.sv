@@ -921,6 +921,7 @@ module ilvaite_bcjr_tb;
 
   // settings written during the first frame's fill apply from the second frame
   task automatic test_settings();
+    logic [31:0] pass_cfg;
     strict = 1'b1;
     u_pt.valid_pct = 80;
     load_case("settings");
@@ -932,6 +933,16 @@ module ilvaite_bcjr_tb;
     smp_limit = (b_frame + 1) * FRAME_BEATS;
     wait_samples(b_frame * FRAME_BEATS + 1 + $urandom_range(2000), 20000);
     write_settings(1'b1);
+
+    // passes per frame 0 counts as 1, so set B's frames compare unchanged
+    pass_cfg = pass_cfg_after(1'b1);
+    if (pass_cfg[3:0] != 4'd1) begin
+      give_up("set B of the settings case must make one pass a frame");
+    end
+    pass_cfg[3:0] = 4'd0;
+    set_register(ADDR_PASS_CFG, pass_cfg);
+    expect_register(ADDR_PASS_CFG, pass_cfg & write_mask(1), "with passes per frame 0");
+    u_reg.wait_cycles(SETTLE_REG);
     smp_limit = smp_total;
     wait_extrinsics(ext_total, 20000);
     wait_core(100);
@@ -1307,6 +1318,51 @@ module ilvaite_bcjr_tb;
     wait_extrinsics(ext_total, 20000);
     wait_core(500);
     check_counters(2, 3);
+    $display("resets: register reset alone done at %0.1f ns", $realtime);
+
+    test_scan_bypass();
+  endtask
+
+  // With scan_mode set, the reset synchronizers are bypassed and a reset ends
+  // at its pin, so the first pass-through beat taken after the release leaves
+  // two edges later instead of four. scan_mode changes only while rst_pt_n is
+  // asserted. The other synchronizers are released, so their outputs stay high.
+  task automatic test_scan_bypass();
+    longint checked;
+    u_pt.valid_pct = 100;
+    fork
+      pt_reset(4);
+      begin
+        @(negedge rst_pt_n);
+        #(0.2);
+        scan_mode     = 1'b1;
+        u_pt.recovery = 3;
+      end
+    join
+    checked = u_pt.checked;
+    for (int i = 0; i < 8; i++) begin
+      repeat (16 + $urandom_range(16)) @(posedge clk_pt);
+      pt_reset(4 + $urandom_range(4));
+    end
+    repeat (20) @(posedge clk_pt);
+    if (u_pt.checked < checked + 8 * 12) begin
+      complain($sformatf("only %0d pass-through beats checked with the synchronizer bypassed",
+                         u_pt.checked - checked));
+    end
+
+    // back to function
+    fork
+      pt_reset(4);
+      begin
+        @(negedge rst_pt_n);
+        #(0.2);
+        scan_mode     = 1'b0;
+        u_pt.recovery = 5;
+      end
+    join
+    repeat (20) @(posedge clk_pt);
+    wait_core(20);
+    $display("resets: scan bypass of the pass-through reset done at %0.1f ns", $realtime);
   endtask
 
   // The register file holds its reset values, so the frame now streaming from

@@ -21,8 +21,6 @@ module pt_traffic (
   localparam realtime GUARD   = 0.025;
   localparam int      LATENCY = 2;
   localparam int      DEPTH   = 8;
-  // pin release, two synchronizer edges, one edge for the stage flops
-  localparam int      RECOVERY = 5;
 
   int      errors     = 0;
   bit      judge      = 1'b0;
@@ -31,6 +29,11 @@ module pt_traffic (
   longint  cycle      = 0;
   longint  checked    = 0;
   int      since_reset = 0;
+
+  // Checks from a release until a missing beat counts as lost: the pin
+  // release, two synchronizer edges and one edge for the stage flops. With
+  // scan_mode set the synchronizer is bypassed, so its two edges drop out.
+  int      recovery    = 5;
 
   // inputs in force at each rising edge, by edge number
   logic         history_valid [DEPTH];
@@ -109,7 +112,7 @@ module pt_traffic (
       end else begin
         checked++;
       end
-    end else if (history_valid[slot] && since_reset >= RECOVERY) begin
+    end else if (history_valid[slot] && since_reset >= recovery) begin
       complain("a pass-through beat was lost");
     end
   endfunction
