@@ -18,6 +18,12 @@ both bars with ten survivors. The ``twins`` run was added at the same time; it f
 the same samples, so lane 0 must equal lane 2 and lane 1 lane 3, and it covers ``bnd_enable`` 0
 and ``bm_shift`` 7, which no other case does. It catches faults in one engine only.
 
+After the coverage tests of commit 4bfe353 (passes field 0 and the reset-synchronizer bypass),
+the top caught 27 of 30 and 15 of 20 with the same survivors, and the partition 26 of 30 and 14
+of 20, exactly on both bars. At the partition, mutant 15 (the clock gate's test enable) is now
+set aside by signoff's own rule, and mutants 25 and 33 are new survivors, which also survive the
+bench of the commit before; they are listed below.
+
 2. Survivors
 ============
 
@@ -58,9 +64,14 @@ and the one marked "not shown" rests on reasoning alone.
    * - top 107, engine 11
      - stale lanes after sample 8,099 in the last frame-buffer or sample-memory word
      - Those lanes never reach a trellis step.
-   * - engine 15
-     - clock gate test enable changed
-     - It acts only with ``scan_en`` at 1, which functional runs hold at 0.
+   * - engine 25
+     - ``unit_a_from_end`` inverted
+     - Unit A's 64-step warm-ups converge from either start, and its 18-step warm-up of window
+       63 gives the same extrinsics on every case (not shown). A case aimed at it would need new
+       vectors.
+   * - engine 33
+     - bit 5 of the constant in ``slot <= 7'd66`` inverted
+     - Slot 67 and beyond is never reached within a pass, as for engine 96.
    * - engine 96
      - upper bound of the slot count removed
      - Never reached during a pass.

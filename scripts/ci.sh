@@ -47,12 +47,12 @@ run_signoff() {
 }
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench and mutants at both levels, beside the flow
+# Function: lock, design, bench, coverage and mutants at both levels, beside the flow
 # ----------------------------------------------------------------------------
-run_signoff top-function signoff/ilvaite_bcjr.toml --only lock,design,bench,mutants -j 4 &
+run_signoff top-function signoff/ilvaite_bcjr.toml --only lock,design,bench,coverage,mutants -j 4 &
 top_function=$!
 
-run_signoff engine-function signoff/bcjr_engine.toml --only lock,design,bench,mutants -j 3 &
+run_signoff engine-function signoff/bcjr_engine.toml --only lock,design,bench,coverage,mutants -j 3 &
 engine_function=$!
 
 # ----------------------------------------------------------------------------
