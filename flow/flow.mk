@@ -5,6 +5,7 @@
 ENGINE_WORK     ?= build/flow/bcjr_engine
 ENGINE_CORES    ?= 8
 ENGINE_RESULTS   = $(ENGINE_WORK)/results/asap7/bcjr_engine/base
+ENGINE_ECO       = $(ENGINE_WORK)/results/asap7/bcjr_engine/eco
 
 # The platform sets DONT_USE_CELLS with '=', so the list must come from the
 # command line. DFFHQx4 has no scan twin and would escape the scan swap.
@@ -19,7 +20,7 @@ ENGINE_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                    WORK_HOME=$(abspath $(ENGINE_WORK)) \
                    NUM_CORES=$(ENGINE_CORES)
 
-.PHONY: engine-synth engine-outline engine-floorplan engine-place engine-place-report engine-cts engine-grt engine-route engine-final engine-abstract engine-abstract-early engine-check engine-clean
+.PHONY: engine-synth engine-outline engine-floorplan engine-place engine-place-report engine-cts engine-grt engine-route engine-final engine-eco engine-abstract engine-abstract-early engine-check engine-clean
 
 engine-synth:
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_SYNTH_DONT_USE)' synth
@@ -48,12 +49,25 @@ engine-route: engine-grt
 engine-final: engine-route
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' finish
 
-# Views for the top from the routed database, one corner a session. With
+# Setup and hold repair on the routed database, with its extracted
+# parasitics, as the variant eco. ORFS then writes its final views and GDS.
+ENGINE_ECO_ORFS = $(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' FLOW_VARIANT=eco
+
+engine-eco: engine-final
+	mkdir -p $(ENGINE_ECO)
+	cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_ECO)/5_route.sdc
+	rm -f $(ENGINE_ECO)/6_1_fill.odb
+	$(ENGINE_ECO_ORFS) ECO_SOURCE=$(abspath $(ENGINE_RESULTS)) ECO_SETUP_MARGIN=10 \
+	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ENGINE_ECO)/6_1_fill.odb
+	$(ENGINE_ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
+# Views for the top from the repaired database, one corner a session. With
 # several corners loaded, every view takes the slow clock-to-output and the
 # top would read hold from the wrong delays.
-engine-abstract: engine-final
+engine-abstract: engine-eco
 	for corner in slow typ fast; do \
-	  $(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' do-generate_abstract CORNERS=$$corner || exit 1; \
+	  $(ENGINE_ECO_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
 	done
 
 # Views for the top's early checks in CI, from the placed database. Their

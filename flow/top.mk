@@ -5,7 +5,7 @@
 TOP_WORK    ?= build/flow/ilvaite_bcjr
 TOP_CORES   ?= 6
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/ilvaite_bcjr/base
-TOP_ENGINE  ?= build/flow/bcjr_engine/results/asap7/bcjr_engine/base
+TOP_ENGINE  ?= build/flow/bcjr_engine/results/asap7/bcjr_engine/eco
 
 # The platform sets DONT_USE_CELLS with '=', so the list must come from the
 # command line. DFFHQx4 has no scan twin and would escape the scan swap.

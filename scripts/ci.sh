@@ -75,10 +75,11 @@ record engine-early $?
 make --no-print-directory engine-abstract-early > "$LOGS/engine-abstract.log" 2>&1
 record engine-abstract $?
 
-make --no-print-directory top-synth TOP_CORES=6 > "$LOGS/top-synth.log" 2>&1
+make --no-print-directory top-synth TOP_CORES=6 TOP_ENGINE=build/flow/bcjr_engine/results/asap7/bcjr_engine/base > "$LOGS/top-synth.log" 2>&1
 record top-synth $?
 
-run_signoff top-early signoff/ilvaite_bcjr.toml --early "$TOP_NETLIST"
+run_signoff top-early signoff/ilvaite_bcjr.toml --early "$TOP_NETLIST" \
+  -D engine_views=build/flow/bcjr_engine/results/asap7/bcjr_engine/base
 record top-early $?
 
 wait $top_function

@@ -2,13 +2,16 @@
 include = "signoff/bcjr_engine.limits.toml"
 design  = "designs/bcjr_engine.json"
 
+# Gate-level runs of 60,000-cell netlists take several times the default time-outs.
+patience = 4
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
 [files]
 synth = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/1_2_yosys.v"
-odb   = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/6_final.odb"
-gds   = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/6_final.gds"
+odb   = "build/flow/bcjr_engine/results/asap7/bcjr_engine/eco/6_final.odb"
+gds   = "build/flow/bcjr_engine/results/asap7/bcjr_engine/eco/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -2,6 +2,14 @@
 include = ["signoff/ilvaite_bcjr.limits.toml", "signoff/ilvaite_bcjr.bumps.toml"]
 design  = "design.json"
 
+# Gate-level runs of 60,000-cell netlists take several times the default time-outs.
+patience = 4
+
+# The partition's views come from its repaired database. CI's early check
+# reads views of the placed partition instead (-D engine_views=...).
+[vars]
+engine_views = "build/flow/bcjr_engine/results/asap7/bcjr_engine/eco"
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
@@ -27,9 +35,9 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 # its routed database one corner a session.
 [[macro]]
 name = "bcjr_engine"
-lef  = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/bcjr_engine.lef"
-gds  = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/6_final.gds"
-lib  = { slow = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/bcjr_engine_slow.lib", typical = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/bcjr_engine_typ.lib", fast = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/bcjr_engine_fast.lib" }
+lef  = "$engine_views/bcjr_engine.lef"
+gds  = "$engine_views/6_final.gds"
+lib  = { slow = "$engine_views/bcjr_engine_slow.lib", typical = "$engine_views/bcjr_engine_typ.lib", fast = "$engine_views/bcjr_engine_fast.lib" }
 
 # ------------------------------------------------------------------------------
 # Timing modes

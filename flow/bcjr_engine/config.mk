@@ -93,6 +93,12 @@ export POST_DETAIL_PLACE_TCL         = $(BLOCK_DIR)/place_repair.tcl
 export TNS_END_PERCENT   = 100
 export HOLD_SLACK_MARGIN = 10
 
+# Slew and load repair aims 20% inside the Liberty limits. Detailed routing
+# adds enough capacitance to push nets repaired at the limit over it (77
+# pins over 320 ps at SS in the first routed run).
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -42,9 +42,9 @@ proc detach_macro_clocks {masters} {
     }
   }
   if {[llength $::detached_macro_clocks] == 0} {
-    utl::error FLW 940 "no macro clock pin found on [dict size $clock_nets] clock nets"
+    utl::error FLW 960 "no macro clock pin found on [dict size $clock_nets] clock nets"
   }
-  utl::info FLW 941 "detached [llength $::detached_macro_clocks] macro clock pins"
+  utl::info FLW 961 "detached [llength $::detached_macro_clocks] macro clock pins"
 }
 
 # ----------------------------------------------------------------------------
@@ -115,10 +115,10 @@ proc attach_macro_clocks {} {
       }
     }
     if {$best eq ""} {
-      utl::error FLW 942 "no leaf net under $root_name for $inst_name/$pin_name"
+      utl::error FLW 962 "no leaf net under $root_name for $inst_name/$pin_name"
     }
     $iterm connect $best
-    utl::info FLW 943 [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
+    utl::info FLW 963 [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
       [$best getName] [ord::dbu_to_microns $best_distance]]
   }
 }

@@ -116,6 +116,11 @@ export POST_DETAIL_PLACE_TCL         = $(TOP_DIR)/place.tcl
 export TNS_END_PERCENT   = 100
 export HOLD_SLACK_MARGIN = 10
 
+# Slew and load repair aims 20% inside the Liberty limits, so that nets
+# repaired at global route stay within them after detailed routing.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

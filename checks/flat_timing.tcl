@@ -1,0 +1,209 @@
+# ============================================================================
+# flat_timing.tcl : flat timing of the top with its partitions
+# ============================================================================
+
+# Run in sta with TOP_OUT and ENGINE_OUT (the sign-off output folders of
+# the two levels), CORNER (slow or fast) and REPORT (the figures file).
+# Exits 1 on a negative slack or an input that cannot be read.
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+foreach name {TOP_OUT ENGINE_OUT CORNER REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "CHECK flat_timing - 0 FAIL ($name is not set)"
+    exit 1
+  }
+}
+proc give_up {message} {
+  puts "CHECK flat_timing_$::env(CORNER) - 0 FAIL ($message)"
+  exit 1
+}
+
+set corners {slow SS fast FF}
+set corner $::env(CORNER)
+if {![dict exists $corners $corner]} {
+  give_up "corner $corner is neither slow nor fast"
+}
+set kit_corner [dict get $corners $corner]
+set modes      {func shift bist}
+set instances  {u_engine0 u_engine1 u_engine2 u_engine3}
+
+set top_out        [file normalize $::env(TOP_OUT)]
+set engine_out     [file normalize $::env(ENGINE_OUT)]
+set report         [file normalize $::env(REPORT)]
+set top_netlist    $top_out/layout/final.v
+set engine_netlist $engine_out/layout/final.v
+set top_spef       $top_out/parasitics/$kit_corner.spef
+set engine_spef    $engine_out/parasitics/$kit_corner.spef
+file delete -force $report
+foreach file [list $top_netlist $engine_netlist $top_spef $engine_spef] {
+  if {![file readable $file]} {
+    give_up "no file $file"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {LVT RVT SLVT} {
+  foreach {part date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    lappend libraries $library_dir/asap7sc7p5t_${part}_${vt}_${kit_corner}_nldm_$date.lib.gz
+  }
+  lappend libraries $library_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+}
+lappend libraries $library_dir/fakeram7_256x256.lib $library_dir/fakeregfile_128x64.lib
+
+# The kit's clock gates give their falling CLK to GCLK arc a condition on
+# ENA and SE, which disables the default arc, so a gated clock would carry
+# no rising edge. The timer reads copies without that condition.
+set mended_dir [file join [file dirname $report] liberty_$kit_corner]
+file mkdir $mended_dir
+set read_list {}
+foreach library $libraries {
+  if {![file readable $library]} {
+    give_up "no library $library"
+  }
+  if {[file extension $library] ne ".lib"} {
+    lappend read_list $library
+    continue
+  }
+  set channel [open $library]
+  set text [read $channel]
+  close $channel
+  set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  if {[regsub -all $pattern $text {\1} text]} {
+    set library [file join $mended_dir [file tail $library]]
+    set channel [open $library w]
+    puts -nonewline $channel $text
+    close $channel
+  }
+  lappend read_list $library
+}
+
+suppress_msg 1212
+foreach library $read_list {
+  read_liberty $library
+}
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+# OpenSTA has no command that removes one mode's constraints, and the
+# reference-pin input delays of the port budgets cannot be set twice, so
+# every mode reads and links the netlists afresh.
+proc load_design {} {
+  read_verilog $::engine_netlist
+  read_verilog $::top_netlist
+  link_design -no_black_boxes ilvaite_bcjr
+  foreach instance $::instances {
+    set found [get_cells -quiet $instance]
+    if {![llength $found] || [get_property $found ref_name] ne "bcjr_engine"} {
+      give_up "no partition instance $instance"
+    }
+  }
+
+  read_spef $::top_spef
+  foreach instance $::instances {
+    read_spef -path $instance $::engine_spef
+  }
+
+  # A SPEF read under the wrong names leaves nets bare without an error.
+  # Tie cells carry constants and the tree's dummy loads drive no net, so
+  # both are left out.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    give_up "unread annotation report"
+  }
+  set bare {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      lappend bare $name
+    } elseif {[$pin net] ne "NULL" &&
+              ![string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend bare $name
+    }
+  }
+  if {[llength $bare] || $partial} {
+    give_up "[llength $bare] drivers without parasitics ([lrange $bare 0 2]), $partial partly annotated"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+set root [file dirname [file dirname [file normalize [info script]]]]
+set ::clock_tree_built 1
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+set results {}
+set worst Inf
+foreach mode $modes {
+  load_design
+
+  # The port-budget helper remembers the ports that took a reference-pin
+  # delay, and those belonged to the netlist just replaced.
+  if {[namespace exists ::clock_arrival]} {
+    set ::clock_arrival::referenced {}
+  }
+
+  cd $root
+  if {[catch {source flow/ilvaite_bcjr/sdc/$mode.sdc} message]} {
+    give_up "$mode.sdc: $message"
+  }
+
+  # The partition's register files have a typical view only. The partition's
+  # own constraints give them the wider derate, and the top's do not name
+  # them, so it is set here.
+  set register_file [get_lib_cells */fakeregfile_128x64]
+  set_timing_derate -early 0.90 -cell_delay $register_file
+  set_timing_derate -late  1.10 -cell_delay $register_file
+
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  set_operating_conditions -analysis_type on_chip_variation
+
+  foreach {check side} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
+    if {![llength $paths]} {
+      give_up "no $check path in $mode"
+    }
+    set path  [lindex $paths 0]
+    set slack [expr {[sta::time_ui_sta [get_property $path slack]] * 1e9}]
+    set end   [get_full_name [get_property $path endpoint]]
+    lappend results [format "%-6s %-5s %-6s %9.3f  %s" $mode $corner $check $slack $end]
+    set worst [expr {min($worst, $slack)}]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+set verdict [expr {$worst < 0.0 ? "FAIL" : "PASS"}]
+set summary [format "CHECK flat_timing_%s %.3f 0.000 %s" $corner $worst $verdict]
+set channel [open $report w]
+puts $channel [format "%-6s %-5s %-6s %9s  %s" mode corner check slack_ns endpoint]
+foreach line $results {
+  puts $channel $line
+}
+puts $channel $summary
+close $channel
+
+foreach line $results {
+  puts $line
+}
+puts $summary
+exit [expr {$verdict eq "FAIL"}]

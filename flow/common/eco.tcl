@@ -1,0 +1,131 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+
+# Reads the routed and filled database of ECO_SOURCE with its extracted
+# parasitics at both corners, repairs setup and hold, reroutes the nets
+# whose pins changed or moved and writes 6_1_fill.odb of this variant, from
+# which ORFS writes the final views and the GDS.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# ----------------------------------------------------------------------------
+# Changed cells and nets
+# ----------------------------------------------------------------------------
+# Instance name -> master and location
+proc instance_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $snapshot
+}
+
+proc changed {snapshot inst} {
+  set name [$inst getName]
+  if {![dict exists $snapshot $name]} {
+    return 1
+  }
+  return [expr {[dict get $snapshot $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+}
+
+# Holds every unchanged standard cell in legalization.
+proc lock_unchanged {snapshot} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isCore] && [$inst getPlacementStatus] eq "PLACED" && ![changed $snapshot $inst]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+proc unlock_all {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Signal nets on a pin of a new, resized or moved cell
+proc touched_nets {snapshot} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![changed $snapshot $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# ----------------------------------------------------------------------------
+# Routed database
+# ----------------------------------------------------------------------------
+set source_dir $::env(ECO_SOURCE)
+set eco_dir    $::env(RESULTS_DIR)
+set ::env(RESULTS_DIR) $source_dir
+load_design 6_final.odb 6_final.sdc
+set ::env(RESULTS_DIR) $eco_dir
+
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
+
+# ----------------------------------------------------------------------------
+# Before
+# ----------------------------------------------------------------------------
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+set before [instance_snapshot]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Fillers leave so that new and resized cells find room next to their
+# nets. Unchanged cells stay where they are: only new and resized cells
+# move in legalization.
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+lock_unchanged $before
+detailed_placement
+unlock_all
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------------
+set touched [touched_nets $before]
+utl::info FLW 951 "rerouting [llength $touched] nets"
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# After, on estimated parasitics of the new wires
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
