@@ -54,6 +54,9 @@ engine-final: engine-route
 ENGINE_ECO_ORFS = $(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' FLOW_VARIANT=eco
 
 engine-eco: engine-final
+	$(MAKE) --no-print-directory $(ENGINE_ECO)/6_final.gds
+
+$(ENGINE_ECO)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb flow/common/eco.tcl
 	mkdir -p $(ENGINE_ECO)
 	cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_ECO)/5_route.sdc
 	rm -f $(ENGINE_ECO)/6_1_fill.odb
@@ -66,6 +69,9 @@ engine-eco: engine-final
 # several corners loaded, every view takes the slow clock-to-output and the
 # top would read hold from the wrong delays.
 engine-abstract: engine-eco
+	$(MAKE) --no-print-directory $(ENGINE_ECO)/bcjr_engine_typ.lib
+
+$(ENGINE_ECO)/bcjr_engine_typ.lib: $(ENGINE_ECO)/6_final.gds
 	for corner in slow typ fast; do \
 	  $(ENGINE_ECO_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
 	done

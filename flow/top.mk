@@ -22,13 +22,10 @@ TOP_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: top-synth top-floorplan top-bumps top-place top-place-report top-cts top-grt top-route top-final top-clean
 
-# The partition enters as its abstract from its routed database (LEF and
-# one Liberty view a corner).
-$(TOP_ENGINE)/bcjr_engine.lef $(TOP_ENGINE)/bcjr_engine_typ.lib:
-	$(MAKE) --no-print-directory engine-abstract
-
-# Port-only declarations of the macros for synthesis
-$(TOP_WORK)/macro_ports.v: $(TOP_ENGINE)/bcjr_engine.lef $(TOP_ENGINE)/bcjr_engine_typ.lib
+# Port-only declarations of the macros for synthesis. The partition enters
+# as its abstract from its repaired database (make engine-abstract), or from
+# its placed database in CI (make engine-abstract-early).
+$(TOP_WORK)/macro_ports.v: $(TOP_ENGINE)/bcjr_engine_typ.lib
 	mkdir -p $(@D)
 	yosys -q -p "read_liberty -lib $(TOP_ENGINE)/bcjr_engine_typ.lib \
 	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib; write_verilog -blackboxes $@"

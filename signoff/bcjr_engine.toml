@@ -72,3 +72,16 @@ reason = "scan chains and scan flops are inserted by the flow after synthesis"
 module = "mbist_2p"
 text   = ["if (check && mismatch)"]
 reason = "a read mismatch needs a faulty register file. The macro model has no faults, and mbist_mode changes only under a core reset, which restarts the test with its first write element"
+
+# ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_isi[32]", "cfg_isi[33]", "cfg_isi[34]", "cfg_isi[35]", "cfg_isi[36]", "cfg_isi[37]", "cfg_isi[38]", "cfg_isi[39]"]
+reason = "tap h4 of the ISI response, which the 8-state trellis does not use; the port keeps all five taps of the register map"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the partition has no reset synchronizer to bypass; the port is kept so that the partition's test ports match the top's"

@@ -5,7 +5,7 @@
 # The tree builder gives macros a branch of their own with a shorter
 # insertion delay than the registers' leaves, which turns into hold misses on
 # every path into a memory. Their clock pins are taken off the net before the
-# tree is built and joined afterwards to the leaf net nearest each pin.
+# tree is built and get buffers at the registers' leaf level afterwards.
 
 # ----------------------------------------------------------------------------
 # Clock wire estimate
@@ -15,6 +15,8 @@
 proc set_clock_wire_rc {} {
   set_wire_rc -clock -layer M5
 }
+
+set ::macro_clock_buffer BUFx8_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Detach
@@ -90,9 +92,14 @@ proc net_driver_location {net} {
   return ""
 }
 
-# Joins each detached pin to the leaf net whose driver is nearest to it.
+# Gives each detached pin a buffer of its own beside it, driven from the
+# parent of the nearest leaf net, so that the pin sits as many levels down
+# as the registers around it. A clock pin of a register file loads 25 fF,
+# and two of them on a leaf net took its registers' clock slew to 90 ps.
 proc attach_macro_clocks {} {
-  set block [ord::get_db_block]
+  set block  [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster $::macro_clock_buffer]
+  set count  0
   foreach entry $::detached_macro_clocks {
     lassign $entry inst_name pin_name root_name
     set inst [$block findInst $inst_name]
@@ -117,8 +124,33 @@ proc attach_macro_clocks {} {
     if {$best eq ""} {
       utl::error FLW 962 "no leaf net under $root_name for $inst_name/$pin_name"
     }
-    $iterm connect $best
-    utl::info FLW 963 [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
-      [$best getName] [ord::dbu_to_microns $best_distance]]
+    set parent [net_driver_input $best]
+
+    set name "clkbuf_macro_$count"
+    set clock_buffer [odb::dbInst_create $block $buffer $name]
+    $clock_buffer setLocation $pin_x $pin_y
+    $clock_buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_macro_$count"]
+    $net setSigType CLOCK
+    [$clock_buffer findITerm A] connect $parent
+    [$clock_buffer findITerm Y] connect $net
+    $iterm connect $net
+    incr count
+    utl::info FLW 963 [format "%s/%s on %s from %s" $inst_name $pin_name $name [$parent getName]]
   }
+  global_connect
+}
+
+# Net at the input of the buffer that drives net
+proc net_driver_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [$input getNet]
+        }
+      }
+    }
+  }
+  utl::error FLW 964 "no driver input on [$net getName]"
 }
