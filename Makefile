@@ -56,7 +56,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory engine-abstract || status=1; \
 	signoff run signoff/bcjr_engine.toml -j 4 --out $(ENGINE_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory top-final || status=1; \
+	$(MAKE) --no-print-directory top-eco || status=1; \
 	signoff run signoff/ilvaite_bcjr.toml -j 4 --out $(TOP_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status

@@ -6,7 +6,7 @@ CHECKS_WORK     ?= build/checks
 ENGINE_SIGNOFF  ?= build/signoff/bcjr_engine
 TOP_SIGNOFF     ?= build/signoff/ilvaite_bcjr
 ENGINE_FINAL    ?= $(ENGINE_ECO)
-TOP_FINAL       ?= $(TOP_RESULTS)
+TOP_FINAL       ?= $(TOP_ECO)
 CHECKS_OPENROAD  = openroad -exit -no_init -no_splash -threads 4
 
 .PHONY: checks checks-flat-timing checks-slvt checks-utilization checks-channels \

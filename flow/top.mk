@@ -5,6 +5,7 @@
 TOP_WORK    ?= build/flow/ilvaite_bcjr
 TOP_CORES   ?= 6
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/ilvaite_bcjr/base
+TOP_ECO      = $(TOP_WORK)/results/asap7/ilvaite_bcjr/eco
 TOP_ENGINE  ?= build/flow/bcjr_engine/results/asap7/bcjr_engine/eco
 
 # The platform sets DONT_USE_CELLS with '=', so the list must come from the
@@ -20,7 +21,7 @@ TOP_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                ENGINE_VIEWS=$(abspath $(TOP_ENGINE)) \
                MACRO_PORTS=$(abspath $(TOP_WORK)/macro_ports.v)
 
-.PHONY: top-synth top-floorplan top-bumps top-place top-place-report top-cts top-grt top-route top-final top-clean
+.PHONY: top-synth top-floorplan top-bumps top-place top-place-report top-cts top-grt top-route top-final top-eco top-abstract handoff top-clean
 
 # Port-only declarations of the macros for synthesis. The partition enters
 # as its abstract from its repaired database (make engine-abstract), or from
@@ -57,6 +58,45 @@ top-route: top-grt
 
 top-final: top-route
 	$(TOP_ORFS) finish
+
+# Setup, hold and slew repair on the routed database, as the variant eco
+top-eco: top-final
+	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.gds
+
+$(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl
+	mkdir -p $(TOP_ECO)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/5_route.sdc
+	rm -f $(TOP_ECO)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_SETUP_MARGIN=10 \
+	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(TOP_ECO)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# Views of the block for chip integration, one corner a session
+top-abstract: top-eco
+	$(MAKE) --no-print-directory $(TOP_ECO)/ilvaite_bcjr_typ.lib
+
+$(TOP_ECO)/ilvaite_bcjr_typ.lib: $(TOP_ECO)/6_final.gds
+	for corner in slow typ fast; do \
+	  $(TOP_ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner || exit 1; \
+	done
+
+# Hand-off: GDS, LEF, Liberty, netlist, SPEF, SDC and the bump map
+HANDOFF = build/handoff
+
+handoff: top-abstract
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(TOP_ECO)/6_final.gds $(HANDOFF)/ilvaite_bcjr.gds
+	cp $(TOP_ECO)/6_final.v $(HANDOFF)/ilvaite_bcjr.v
+	cp $(TOP_ECO)/6_final.spef $(HANDOFF)/ilvaite_bcjr.spef
+	cp $(TOP_ECO)/6_final.sdc $(HANDOFF)/ilvaite_bcjr.sdc
+	cp $(TOP_ECO)/ilvaite_bcjr.lef $(HANDOFF)/
+	cp $(TOP_ECO)/ilvaite_bcjr_slow.lib $(TOP_ECO)/ilvaite_bcjr_typ.lib $(TOP_ECO)/ilvaite_bcjr_fast.lib $(HANDOFF)/
+	cp $(TOP_ENGINE)/6_final.gds $(HANDOFF)/bcjr_engine.gds
+	cp $(TOP_ENGINE)/6_final.v $(HANDOFF)/bcjr_engine.v
+	cp $(TOP_ENGINE)/6_final.spef $(HANDOFF)/bcjr_engine.spef
+	cp flow/ilvaite_bcjr/bumps.csv $(HANDOFF)/
 
 top-place-report: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/ilvaite_bcjr/report_place.tcl) \

@@ -15,8 +15,8 @@ engine_views = "build/flow/bcjr_engine/results/asap7/bcjr_engine/eco"
 # ------------------------------------------------------------------------------
 [files]
 synth = "build/flow/ilvaite_bcjr/results/asap7/ilvaite_bcjr/base/1_2_yosys.v"
-odb   = "build/flow/ilvaite_bcjr/results/asap7/ilvaite_bcjr/base/6_final.odb"
-gds   = "build/flow/ilvaite_bcjr/results/asap7/ilvaite_bcjr/base/6_final.gds"
+odb   = "build/flow/ilvaite_bcjr/results/asap7/ilvaite_bcjr/eco/6_final.odb"
+gds   = "build/flow/ilvaite_bcjr/results/asap7/ilvaite_bcjr/eco/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
