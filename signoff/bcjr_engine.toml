@@ -8,10 +8,13 @@ patience = 4
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
+[vars]
+results = "build/flow/bcjr_engine/results/asap7/bcjr_engine"
+
 [files]
-synth = "build/flow/bcjr_engine/results/asap7/bcjr_engine/base/1_2_yosys.v"
-odb   = "build/flow/bcjr_engine/results/asap7/bcjr_engine/eco/6_final.odb"
-gds   = "build/flow/bcjr_engine/results/asap7/bcjr_engine/eco/6_final.gds"
+synth = "$results/base/1_2_yosys.v"
+odb   = "$results/eco/6_final.odb"
+gds   = "$results/eco/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros

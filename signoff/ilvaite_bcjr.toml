@@ -9,14 +9,15 @@ patience = 4
 # reads views of the placed partition instead (-D engine_views=...).
 [vars]
 engine_views = "build/flow/bcjr_engine/results/asap7/bcjr_engine/eco"
+results      = "build/flow/ilvaite_bcjr/results/asap7/ilvaite_bcjr"
 
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
 [files]
-synth = "build/flow/ilvaite_bcjr/results/asap7/ilvaite_bcjr/base/1_2_yosys.v"
-odb   = "build/flow/ilvaite_bcjr/results/asap7/ilvaite_bcjr/eco/6_final.odb"
-gds   = "build/flow/ilvaite_bcjr/results/asap7/ilvaite_bcjr/eco/6_final.gds"
+synth = "$results/base/1_2_yosys.v"
+odb   = "$results/eco/6_final.odb"
+gds   = "$results/eco/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros

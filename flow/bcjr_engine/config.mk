@@ -64,8 +64,8 @@ export ADDER_MAP_FILE =
 # Floorplan
 # ----------------------------------------------------------------------------
 # Derivation in floorplan.tcl
-export DIE_AREA  = 0 0 143.424 110.160
-export CORE_AREA = 1.080 1.080 142.344 109.080
+export DIE_AREA  = 0 0 137.592 105.840
+export CORE_AREA = 1.080 1.080 136.512 104.760
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

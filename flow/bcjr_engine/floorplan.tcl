@@ -5,14 +5,17 @@
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# DIE_AREA and CORE_AREA in config.mk come from the synthesized netlist
-# (make engine-outline):
-#   synthesized cells without the register files      6,844.6 um2
-#   scan swap, 2,553 x (SDFH - DFFHQN)                   186.1 um2
-#   four register files, 8.36 x 33.6 um                1,123.6 um2
-#   core at 54%                                       15,100.5 um2
-#   width = sqrt(1.3 x core), height = width / 1.3, the die rounded to
-#   2.16 um in y and 0.432 um in x with a 1.08 um margin: 143.424 x 110.160 um
+# DIE_AREA and CORE_AREA in config.mk come from the first routed partition
+# (run E4), whose cells filled 51.0% of a core sized for 54% from the
+# synthesized netlist (make engine-outline), because placement removed
+# synthesis buffers:
+#   cells and taps of run E4                          6,657 um2
+#   four register files, 8.36 x 33.6 um               1,123.6 um2
+#   core at 54%, cells, taps and macros              14,409 um2
+#   width = 1.3 x height, the die rounded down to 2.16 um in y and 0.432 um
+#   in x with a 1.08 um margin: 137.592 x 105.840 um, a core of 14,042 um2
+# A die one row step taller (108.0 um) would give 52.1% of the rows; this one
+# gave 54.6% in run E5 (checks/utilization.tcl).
 
 source $::env(FLOW_COMMON)/scan_swap.tcl
 source $::env(FLOW_COMMON)/macros.tcl

@@ -79,9 +79,9 @@ export ADDER_MAP_FILE          =
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# 1.6:1 outline for 143.424 x 110.16 um partitions (floorplan.tcl)
-export DIE_AREA  = 0 0 407.808 254.88
-export CORE_AREA = 1.08 1.08 406.728 253.8
+# 1.6:1 outline for 137.592 x 105.84 um partitions (floorplan.tcl)
+export DIE_AREA  = 0 0 393.984 246.24
+export CORE_AREA = 1.08 1.08 392.904 245.16
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
