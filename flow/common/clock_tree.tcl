@@ -154,3 +154,52 @@ proc net_driver_input {net} {
   }
   utl::error FLW 964 "no driver input on [$net getName]"
 }
+
+# ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+# Puts one buffer of master in front of the driver of every leaf net under
+# root whose register loads all match pattern, so that those registers are
+# clocked one buffer delay later than the rest of the tree.
+proc delay_leaves {root_name pattern master_name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count  0
+  foreach leaf [clock_leaf_nets [$block findNet $root_name]] {
+    set matched 0
+    set other   0
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match $pattern [[$iterm getInst] getName]]} {
+        incr matched
+      } else {
+        incr other
+      }
+    }
+    if {$matched == 0 || $other > 0} {
+      continue
+    }
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set input  [lindex [lmap i [$driver getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}] 0]
+    set parent [$input getNet]
+    set name   "clkbuf_skew_$count"
+    set delay  [odb::dbInst_create $block $master $name]
+    $delay setLocation {*}[$driver getLocation]
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_skew_$count"]
+    $net setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $parent
+    [$delay findITerm Y] connect $net
+    $input connect $net
+    incr count
+  }
+  utl::info FLW 965 "$count leaf drivers under $root_name delayed for $pattern"
+  global_connect
+}

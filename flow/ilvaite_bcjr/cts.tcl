@@ -16,6 +16,17 @@ source $::env(TOP_SDC_FILE)
 
 estimate_parasitics -placement
 report_clock_skew
+
+# Hold misses by unit before repair, at the fast corner
+set misses [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+  set pin  [get_full_name [get_property $path endpoint]]
+  set unit [lindex [split $pin /] 0]
+  dict incr misses $unit
+}
+dict for {unit count} $misses {
+  utl::info FLW 971 [format "hold misses before repair: %-28s %5d" $unit $count]
+}
 repair_design_helper
 repair_timing_helper
 detailed_placement {*}$::env(TOP_LEGALIZE)
