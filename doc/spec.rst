@@ -657,29 +657,32 @@ stands west of its partition row, with the pin edges of each pair facing across 
 shared channel that holds the frame writer and reader. The pass-through flops are
 fixed in the row of their own pin at the west and east core edges.
 
-The partition outline is derived from its synthesized cell area. At 8 states the
-cells take 6,844.6 um2, the scan flops add 186.1 um2 and the four register files
-1,123.6 um2, so a core at 54 % utilization is 15,100.5 um2, which at 1.3:1 and
-rounded to the row and track grid gives the figures below. The top outline is the
-2 x 2 cluster with 10.8 um channels plus the SRAM columns, the word-register strip,
-a north strip of 12.96 um, a south strip of 8.64 um and the pass-through strips,
-widened to 1.6:1. The following table gives the plan's estimates beside the sizes
-of the first placed runs.
+The partition outline was first derived from its synthesized cell area (6,844.6 um2
+of cells, 186.1 um2 of scan growth and 1,123.6 um2 of register files at 54 %, a
+143.424 x 110.160 um die). Placement and repair removed more synthesis buffers than
+that derivation assumed, and the first routed partition filled 51.0 % of its core.
+The outline was therefore derived again from the routed cell area (6,657 um2 of cells
+and taps), which at 54 % with the register files, at 1.3:1 and rounded to the row and
+track grid gives 137.592 x 105.840 um. The top outline is the 2 x 2 cluster with
+10.8 um channels plus the SRAM columns, the word-register strip, a north strip of
+12.96 um, a south strip of 8.64 um and the pass-through strips, widened to 1.6:1. The
+following table gives the plan's estimates beside the final outlines, which are the
+outline goals from here on.
 
 =========================== ================================ ================================
-Item                        Plan estimate                    First placed run
+Item                        Plan estimate                    Final outline
 =========================== ================================ ================================
-partition cells             25,000 instances, 3,500 um2      56,026 placed cells, 6,845 um2
-partition die               about 106 x 81 um (1.3:1)        143.424 x 110.160 um (1.302:1)
-partition utilization       54 %                             50.1 % after placement
-top die                     about 330 x 206 um (1.6:1)       407.808 x 254.880 um (1.6:1)
+partition die               about 106 x 81 um (1.3:1)        137.592 x 105.840 um (1.300:1)
+partition utilization       54 %                             54.6 % of the rows (run E5)
+top die                     about 330 x 206 um (1.6:1)       393.984 x 246.240 um (1.600:1)
 channels                    at most 12 um                    10.8 um
-top's own cells             17,000 instances                 30,720 placed cells, 4,289 um2
 =========================== ================================ ================================
 
 The bump array covers the whole outline at a 50 um pitch, so the larger top die
-holds about 8 x 5 bumps instead of the planned 7 x 4. The bump map is written with
-the power grid.
+holds 8 x 5 bumps instead of the planned 7 x 4. Each pad is 16 um square. The map
+is written by ``flow/ilvaite_bcjr/bumps.tcl`` from the floorplan into
+``flow/ilvaite_bcjr/bumps.csv``, with VDD at the lower-left bump and the two nets
+alternating in a checkerboard.
 
 9 Power plan
 ============

@@ -10,7 +10,8 @@ Ilvaite-BCJR flow runs
 =======
 
 Each run below is one pass of the flow from synthesis to the stage named. Slack is at SS
-(0.63 V, 100 C) with 5% OCV and ideal clocks before the tree. Overflow and DRC counts are
+(0.63 V, 100 C) with 5% OCV, with ideal clocks for runs that end at placement and from
+signoff's own extraction for routed runs, and hold is at FF. Overflow and DRC counts are
 only given from global and detailed routing on, so they are empty until a run reaches them.
 Runs that decided something have a record of their own in this folder.
 
@@ -67,3 +68,33 @@ Runs that decided something have a record of their own in this folder.
      - n/a
      - 7,645 um2 with macros, die 143.424 x 110.160 um
      - ``engine_states.rst``
+   * - E4
+     - bcjr_engine, 8 states
+     - GDS, signoff run
+     - -12.8 (+9.4 after the ECO, flow's report)
+     - -29
+     - +4.1
+     - 0
+     - 0
+     - 6,605 um2 cells, die 143.424 x 110.160 um
+     - ``engine_route.rst``
+   * - T2
+     - ilvaite_bcjr on E4
+     - detailed routing, stopped
+     - met at global route
+     - 0
+     - met at global route
+     - 0
+     - 10,135 after the first pass
+     - die 407.808 x 254.880 um
+     - ``top_route.rst``
+   * - E5
+     - bcjr_engine, 8 states
+     - GDS, ECO, signoff run
+     - +7.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 6,598 um2 cells, die 137.592 x 105.840 um
+     - ``engine_route.rst``

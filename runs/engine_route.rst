@@ -76,3 +76,39 @@ static IR drop              0.394 % (limit 0.8 %)
 Utilization at 51.0 % (49.7 % of the rows by ``checks/utilization.tcl``) lies below the
 54 % target because placement and repair removed more synthesis buffers than the outline
 derivation assumed. Run E5 re-derives the outline from this run's cell area.
+
+5. Run E5: outline from the routed cell area
+============================================
+
+Run E5 (commit d027949, with the register-file clock buffers of commit e12fe65 and the 20%
+slew margin) repeated the partition flow on a 137.592 x 105.84 um die. Placement reached 54%
+and met setup before the tree. Global routing had no overflow (M2 51%, M3 43%, M4 31%, M5
+10% used) and detailed routing ended clean after 32 minutes; the flow's final report read
++1.7 ps of setup. The ECO stage repaired 15 slew misses, 2 setup endpoints and 19 hold
+endpoints and rerouted 74 nets. ``signoff run signoff/bcjr_engine.toml`` on the result passed
+every check except ``record``, which needs ``runs/signoff.csv``; the run with ``--record``
+followed. The figures of both runs are given in the following table.
+
+=========================== ============================ ============================
+Figure                      Run E4 (before the ECO)      Run E5 (after the ECO)
+=========================== ============================ ============================
+die                         143.424 x 110.160 um         137.592 x 105.840 um
+setup slack, SS             -12.8 ps (3 endpoints)       +7.0 ps
+hold slack, FF              +4.1 ps                      +10.1 ps
+clock latency, SS           238 ps, skew 56 ps           242 ps, skew 24 ps
+clock slew, TT              89.8 ps (limit 60)           19.3 ps
+slew misses, SS             77 pins                      none
+cells (logic)               53,928                       53,928
+cell area                   6,604.9 um2                  6,598.3 um2
+utilization, signoff        51.0 %                       55.4 %
+utilization, rows           49.7 %                       54.6 %
+wire length                 346,377 um                   308,557 um
+power (workload)            27.8 mW                      27.6 mW
+static IR drop              0.394 %                      0.327 % (limit 0.8 %)
+=========================== ============================ ============================
+
+The power map of run E5 (``doc/img/bcjr_engine_power.png``) shows the recursion room in the
+middle of the core as the coolest part of the partition, about 0.3 W/mm2 against about
+1 W/mm2 in the branch-metric and LLR units. At 8 states the three recursions hold about
+2,300 cells, spread thin over a room of about 28% of the core. The
+one-cycle loops still meet timing with margin, so the room was left as it is.
