@@ -39,7 +39,10 @@ ENGINE_LIB_FAST ?= $(ENGINE_VIEWS)/bcjr_engine_fast.lib
 FRAME_RAM_LEF    = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 FRAME_RAM_LIB    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 
+ENGINE_GDS      ?= $(ENGINE_VIEWS)/6_final.gds
+
 export ADDITIONAL_LEFS = $(FRAME_RAM_LEF) $(ENGINE_LEF)
+export ADDITIONAL_GDS  = $(ENGINE_GDS)
 export ADDITIONAL_LIBS = $(FRAME_RAM_LIB) $(ENGINE_LIB_TYP)
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -131,3 +134,8 @@ export PRE_CTS_TCL            = $(TOP_DIR)/cts_pre.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/cts.tcl
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report_pre.tcl

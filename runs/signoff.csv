@@ -1,0 +1,17 @@
+name,figure,value
+bcjr_engine,bench_pass_cycles,4259
+bcjr_engine,bench_pass_end_ns,20391.3
+bcjr_engine,bench_pass_start_ns,15383.9
+bcjr_engine,bench_pt_latency_cycles,2
+bcjr_engine,cell_area_um2,6598.34
+bcjr_engine,core_area_um2,14041.6
+bcjr_engine,die_area_um2,14562.7
+bcjr_engine,excepted_endpoints,0
+bcjr_engine,exceptions,6
+bcjr_engine,hold_slack_ns,0.010105
+bcjr_engine,period_ns,1.176
+bcjr_engine,power_mw,27.629
+bcjr_engine,setup_slack_ns,0.006951
+bcjr_engine,synth_cells,62284
+bcjr_engine,timed_endpoints,18804
+bcjr_engine,wire_length_um,308557
