@@ -10,14 +10,15 @@ patience = 4
 [vars]
 engine_views = "build/flow/bcjr_engine/results/asap7/bcjr_engine/eco"
 results      = "build/flow/ilvaite_bcjr/results/asap7/ilvaite_bcjr"
+layout       = "eco"
 
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
 [files]
 synth = "$results/base/1_2_yosys.v"
-odb   = "$results/eco/6_final.odb"
-gds   = "$results/eco/6_final.gds"
+odb   = "$results/$layout/6_final.odb"
+gds   = "$results/$layout/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -132,3 +133,23 @@ reason = "state is loaded only with IDLE, PRIME or RUN, so the fourth code of it
 module = "mbist_2p"
 text   = ["if (check && mismatch)"]
 reason = "a read mismatch needs a faulty register file. The macro model has no faults, and mbist_mode changes only under a core reset, which restarts the test with its first write element"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_sync.settings_req", "u_cfg_sync.settings_ack", "u_cfg_sync.status_req", "u_cfg_sync.status_ack"]
+reason = "four-phase request and acknowledge of the settings and status words, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.settings_shadow", "u_cfg_sync.status_shadow"]
+to     = ["u_cfg_sync.settings_core", "u_cfg_sync.status_reg"]
+reason = "held words, captured only while the synchronized request is up and the sending side holds them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n", "rst_pt_n"]
+to     = ["u_rst_core.stage1", "u_rst_core.stage2", "u_rst_reg.stage1", "u_rst_reg.stage2", "u_rst_pt.stage1", "u_rst_pt.stage2"]
+reason = "asynchronous assertion, release through the two flops of each domain's reset_sync"
