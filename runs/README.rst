@@ -98,3 +98,13 @@ Runs that decided something have a record of their own in this folder.
      - 0
      - 6,598 um2 cells, die 137.592 x 105.840 um
      - ``engine_route.rst``
+   * - T3
+     - ilvaite_bcjr on E5
+     - GDS, signoff run (ECO rerun open)
+     - +33.0
+     - 0
+     - -5.1 (14 input ports)
+     - 0
+     - 0
+     - 5,072 um2 own cells, die 393.984 x 246.240 um
+     - ``top_route.rst``

@@ -48,3 +48,72 @@ The pass-through input column is clocked about 80 ps later than the output colum
 against 358 ps at SS), and its input delays count from the mean of the two, so every input
 stage flop misses hold. The SRAM pins need about 50 ps of hold at every corner. Repair
 inserted 6,507 hold buffers, 3 per failing endpoint.
+
+Global routing had no overflow (M2 27%, M6 19% used) and met setup and hold after 447 more
+hold buffers. Detailed routing on 12 threads ended clean after 30 minutes, about half the
+time per pass of run T2. The final report first stopped on the power-only layers::
+
+    [ERROR PSM-0021] Resistance map constains invalid values.
+
+and the GDS merge on the partition's missing layout::
+
+    [ERROR] LEF Cell 'bcjr_engine' has no matching GDS/OAS cell. Cell will be empty.
+
+M8 and M9 now get the extraction rules' resistance before the final report
+(``final_report_pre.tcl``), and the top's GDS merge reads the partition's GDS.
+
+3. ECO stage on the top
+=======================
+
+The ECO stage repaired 57 slew misses and 161 hold endpoints on the routed top, and its reroute
+of 436 nets stopped after the router's passes on a neighbour's pin::
+
+    [ERROR DRT-1231] Pin u_pass_ctrl/bank_isi_i\[0\]\[28\]$_DFFE_PP_/SI does not have access point
+
+A new cell had taken the only access point of the pin of the cell beside it. The stage now also
+reroutes the nets of every cell that abuts a changed one in its row (1,197 nets). That rerun had
+not finished when the figures below were taken, so they are from the routed top before the ECO.
+
+4. Sign-off run of T3
+=====================
+
+``signoff run signoff/ilvaite_bcjr.toml`` on the routed top (``-D layout=base``) passed 22 checks,
+among them DRC, LVS by tracing, routing, grid, placement, equivalence, bench, coverage, mutants
+and levels (the partition's run E5 passes), and failed these::
+
+    FAIL  gatesim      fails from seed1, seed3, ones: %Error: window_seq.sv:408: Assertion failed
+                       in ilvaite_bcjr_tb.dut.u_u_engine1.u_seq: sample memory read port requested twice
+    FAIL  crossings    285 crossings with no [[crossing]] entry
+    FAIL  power        power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
+    FAIL  ir           (the same)
+    FAIL  slack        hold/func/FF: -0.005142 ns, pri_llr[17] to u_pass_ctrl/pri_llr_q[17]; 14 of 11268 endpoints miss
+    FAIL  clocks       port_skew/func/SS/clk_core: 0.098288 ns (at most 0.0588); 135 of 188 port registers over
+    FAIL  electrical   slew/func/SS: 12 pins over; worst u_rst_reg/_5_/A2 1.122 ns (at most 0.32)
+    FAIL  record       runs/signoff.csv has no row for ilvaite_bcjr
+
+The crossings are the settings handshake, its held words and the three reset synchronizers;
+with ``[[crossing]]`` entries for them the check passes in every mode (a run of that check
+alone). The gate simulations fail at the first clock edge (1 ns) from random starts: the
+partitions receive the core reset through a register of the top, which holds its random value
+for that edge, and the partition's RTL assertions check their state then. The runs that start
+from other values pass. The locked power figures name the register files, which at the top sit
+inside the partitions, so signoff runs neither power nor IR at the top. The port skew comes from
+the top's tree, which clocks the pass control's prior and extrinsic registers about 100 ps after
+the FIR's sample registers.
+
+The figures of run T3 are given in the following table.
+
+=========================== ====================================
+Figure                      Run T3, before the ECO
+=========================== ====================================
+setup slack, SS             +33.0 ps
+hold slack, FF              -5.1 ps (14 input-port endpoints)
+flat timing (checks/)       setup +13 ps, hold -28 ps at SS, -15 ps at FF, same ports
+clock latency, SS           524 ps (clk_core mean), skew 202 ps
+clock slew, TT              47.3 ps
+cells (placed)              39,205 (26,575 logic)
+cell area                   5,072 um2
+wire length                 463,320 um
+SLVT share                  16.9 % (whole block 2.6 %)
+channels                    10.824 um
+=========================== ====================================
