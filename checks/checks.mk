@@ -10,9 +10,9 @@ TOP_FINAL       ?= $(TOP_ECO)
 CHECKS_OPENROAD  = openroad -exit -no_init -no_splash -threads 4
 
 .PHONY: checks checks-flat-timing checks-slvt checks-utilization checks-channels \
-        scan-flush scan-flush-engine scan-flush-top xstate
+        scan-flush scan-flush-engine scan-flush-top xstate top-power-estimate
 
-checks: checks-flat-timing checks-slvt checks-utilization checks-channels scan-flush xstate
+checks: checks-flat-timing checks-slvt checks-utilization checks-channels scan-flush xstate top-power-estimate
 
 # ----------------------------------------------------------------------------
 # Flat timing from both levels' sign-off netlists and parasitics
@@ -52,3 +52,9 @@ scan-flush-top:
 
 xstate:
 	checks/xstate.sh
+
+# ----------------------------------------------------------------------------
+# Top power and drop while signoff stops on the locked register-file entry
+# ----------------------------------------------------------------------------
+top-power-estimate:
+	python3 checks/top_power_estimate.py $(CHECKS_WORK)/top_power

@@ -34,8 +34,8 @@ from a clean checkout has not been run; every stage it calls was run on its own,
 | Partition utilization | 54% | 54.6% of the rows (55.4% by signoff, macros included) | E5 |
 | Outline aspect | top 1.6:1, partition 1.3:1 | 393.984 x 246.240 um (1.600:1), 137.592 x 105.840 um (1.300:1) | T3, E5 |
 | Channels between partitions | at most 12 um | 10.824 um | T3 |
-| Static IR drop at 1.25 times the heaviest workload | at most 3% (partition share 0.8%, top share 1.6% at the workload) | partition 0.33%; top not measured (see `signoff/pending`) | E5 |
-| Power at the workload | estimate about 200 mW | partition 27.6 mW each; top not measured | E5 |
+| Static IR drop at 1.25 times the heaviest workload | at most 3% (partition share 0.8%, top share 1.6% at the workload) | partition 0.33%; top VDD 4.34% and VSS 33.5% (estimate, see below) | E5, T3 |
+| Power at the workload | estimate about 200 mW | partition 27.6 mW each; whole block 171 mW (estimate) | E5, T3 |
 | Instance count | about 117,000 with 20 SRAMs (estimate) | about 267,000 placed: 4 x 56,806 + 39,205 | E5, T3 |
 | Scan | full scan, chains in one domain | partition 4 chains (637, 637, 637, 636) and top 8 chains, all flushed on the final netlists | E5, T3 |
 | Sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL | E5, T3 |
@@ -49,7 +49,7 @@ BIST included, on both netlists of the partition); the partition, which gives SI
 partition's utilization and both outlines; channels; the SLVT share; clock-domain crossings; pass
 and pass-through latency; DRC, LVS by tracing, routing and the supply grid at both levels.
 
-Open, each listed in `signoff/pending` with its figure: top-level gate simulation from random starts (assertions in the partition's RTL fire before the registered core reset reaches it), the top's power and IR drop (signoff stops on a locked `[power.macro_mw]` entry for the register files, which lie inside the partitions), the skew of the top's clk_core port registers, hold at 14 input ports, slew on the clk_reg reset synchronizer's input net, the recorded figures of the top, and the instance estimate (the partition is about 2.3 times the planned 25,000 instances at 8 trellis states; 16 states would exceed the locked size limit).
+Open, each listed in `signoff/pending` with its figure: top-level gate simulation from random starts (assertions in the partition's RTL fire before the registered core reset reaches it), the top's power and IR drop (signoff stops on a locked `[power.macro_mw]` entry for the register files, which lie inside the partitions; `checks/top_power_estimate.py` stands in and runs the same command on a copy of the configuration without that entry, which reads 171 mW and a VSS rise of 33.5% in the rows of the channel between the partition rows and of the south strip, whose rails reach no strap of the top's grid, so the top's grid needs straps there), the skew of the top's clk_core port registers, hold at 14 input ports, slew on the clk_reg reset synchronizer's input net, the recorded figures of the top, and the instance estimate (the partition is about 2.3 times the planned 25,000 instances at 8 trellis states; 16 states would exceed the locked size limit).
 
 ## Tools
 
@@ -73,8 +73,8 @@ both levels, and ends with a line `ci: N passed, N failed`.
 `signoff run` on the partition and then on the top, and then the project's own checks in
 `checks/`: flat timing across the hierarchy in `sta` from both sign-off runs' netlists and
 parasitics, the SLVT share, partition utilization, channel width, a scan flush through every
-chain of each level's final netlist, and a four-state simulation of the control outputs after
-reset. It takes about three hours on 10 to 12 threads. The SDC sets no clock-path slew limit, so
+chain of each level's final netlist, a four-state simulation of the control outputs after reset,
+and the top's power and drop estimate described above. It takes about three hours on 10 to 12 threads. The SDC sets no clock-path slew limit, so
 there is no own clock-slew script; signoff's `clocks` check holds clock pins to 60 ps at TT.
 
 ## Layout of the repository
