@@ -70,11 +70,12 @@ of 436 nets stopped after the router's passes on a neighbour's pin::
 
     [ERROR DRT-1231] Pin u_pass_ctrl/bank_isi_i\[0\]\[28\]$_DFFE_PP_/SI does not have access point
 
-A new cell had taken the only access point of the pin of the cell beside it. The stage now also
-reroutes the nets of every cell that abuts a changed one in its row (1,197 nets). That rerun
+A new cell beside it could have taken the only access point of that pin. A second run that also
+rerouted the nets of every cell abutting a changed one in its row (1,197 nets)
 stopped on the same pin after its first two passes (4,680 and 175 violations), so rerouting the
 neighbours' wires is not enough: the pin has no access point with the new cell beside it. The
-next step is padding around the ECO's new cells in their legalization, which moves only them.
+change was taken back out of the stage, which stays as it made run E5. The next step is padding
+around the ECO's new cells in their legalization, which moves only them.
 The figures below are from the routed top before the ECO.
 
 4. Sign-off run of T3

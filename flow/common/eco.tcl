@@ -46,40 +46,17 @@ proc unlock_all {} {
   }
 }
 
-# Signal nets on a pin of a new, resized or moved cell, or of a cell that
-# abuts one in its row. A new cell can take the only access point of its
-# neighbour's pin, and the router then stops on that pin (DRT-1231) unless
-# the neighbour's nets are routed again too.
+# Signal nets on a pin of a new, resized or moved cell
 proc touched_nets {snapshot} {
-  set changed {}
-  set rows [dict create]
+  set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isCore]} {
+    if {![changed $snapshot $inst]} {
       continue
     }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] $inst
-    if {[changed $snapshot $inst]} {
-      lappend changed $inst
-    }
-  }
-
-  set reach [ord::microns_to_dbu 0.5]
-  set nets [dict create]
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    foreach other [dict get $rows [$box yMin]] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          dict set nets [$net getName] $net
-        }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
       }
     }
   }
