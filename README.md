@@ -16,8 +16,9 @@ decoder on every pass. Each partition has four 128x64 two-port register files, s
 The design is **not signed off**. The partition `bcjr_engine` gives **SIGNOFF PASS** (run E5).
 The top `ilvaite_bcjr` is routed to GDS with its four partition instances (run T3) and its
 `signoff run` ends in FAIL on seven checks, listed below and in `signoff/pending`. The ECO stage
-of the top (`make top-eco`) had not finished its reroute when these figures were taken, so the
-top's figures are those of its routed database before the ECO. `make signoff` as one command
+of the top (`make top-eco`) repaired its slew and hold misses but its reroute stopped on a pin
+without access point (DRT-1231, `runs/top_route.rst`), so the top's figures are those of its
+routed database before the ECO. `make signoff` as one command
 from a clean checkout has not been run; every stage it calls was run on its own, as listed in
 `runs/`.
 
@@ -41,7 +42,7 @@ from a clean checkout has not been run; every stage it calls was run on its own,
 | Sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL | E5, T3 |
 
 Figures of the partition come from its sign-off run of run E5 (commit `d8bc4ea`, recorded in
-`runs/signoff.csv`); figures of the top from its sign-off run of run T3 (the top of commit `2e32085` on the partition of run E5, before the ECO stage).
+`runs/signoff.csv`); figures of the top from its sign-off run of run T3 (the top flow of commit `d8bc4ea` on the partition of run E5, before the ECO stage; crossings from a run of that check after the entries of commit `2e32085`).
 
 Closed: function against the reference model (bench, equivalence, coverage of 100% of lines and
 branches and the mutant bars at both levels, and gate-level simulation of every run, the memory
