@@ -121,3 +121,25 @@ wire length                 463,320 um
 SLVT share                  16.9 % (whole block 2.6 %)
 channels                    10.824 um
 =========================== ====================================
+
+5. Own checks
+=============
+
+``make -k -j 4 checks`` ran on the final databases of runs E5 and T3 (the top before the ECO,
+``TOP_SIGNOFF`` and ``TOP_FINAL`` pointed at that run) and gave::
+
+    CHECK partition_channels 10.824 12.0 PASS
+    CHECK partition_utilization 54.6 52.0..56.0 PASS
+    CHECK slvt_share_bcjr_engine 0.2 32.0 PASS
+    CHECK slvt_share_ilvaite_bcjr 16.9 32.0 PASS
+    CHECK slvt_share_chip 2.6 32.0 PASS
+    CHECK flat_timing_slow -0.028 0.000 FAIL
+    CHECK flat_timing_fast -0.015 0.000 FAIL
+    SCAN FLUSH PASS        (partition, 4 chains; top, 24 chains through the partitions)
+    XSTATE PASS
+
+The flat timing misses are hold at the top's input-port registers, the endpoints of signoff's
+own hold misses, and setup is +13 ps at SS; no path across a partition boundary misses. The top
+power estimate fails to run in this set because it reads the ECO variant, which does not exist
+after the ECO's reroute stopped; run on the database before the ECO it gave the figures in
+``signoff/pending``.
