@@ -6,7 +6,8 @@ CHECKS_WORK     ?= build/checks
 ENGINE_SIGNOFF  ?= build/signoff/bcjr_engine
 TOP_SIGNOFF     ?= build/signoff/ilvaite_bcjr
 ENGINE_FINAL    ?= $(ENGINE_ECO)
-TOP_FINAL       ?= $(TOP_ECO)
+TOP_LAYOUT      ?= eco
+TOP_FINAL       ?= $(TOP_WORK)/results/asap7/ilvaite_bcjr/$(TOP_LAYOUT)
 CHECKS_OPENROAD  = openroad -exit -no_init -no_splash -threads 4
 
 .PHONY: checks checks-flat-timing checks-slvt checks-utilization checks-channels \
@@ -57,4 +58,4 @@ xstate:
 # Top power and drop while signoff stops on the locked register-file entry
 # ----------------------------------------------------------------------------
 top-power-estimate:
-	python3 checks/top_power_estimate.py $(CHECKS_WORK)/top_power
+	python3 checks/top_power_estimate.py $(CHECKS_WORK)/top_power -D layout=$(TOP_LAYOUT)

@@ -589,8 +589,10 @@ test enable is ``scan_en``.
 Each reset pin is asserted asynchronously and released through a ``reset_sync`` in
 its own domain, with two flops on the release. ``scan_mode`` = 1 bypasses the
 synchronizer. All other flops reset synchronously from the synchronizer output or
-have no reset (pure data). The engines receive the core reset, and ``mbist_mode``,
-registered once more at the top. The behaviour of each reset at the ports and the
+have no reset (pure data). The engines receive ``mbist_mode`` registered once more
+at the top, and the core reset as the AND of the synchronizer output and its own
+registered copy. The engines therefore enter reset as soon as the core reset is
+asserted and leave it one cycle after the synchronizer releases it. The behaviour of each reset at the ports and the
 minimum lengths are specified in the Ilvaite-BCJR Interface document, section 7.
 
 7.3 Modes
@@ -657,6 +659,15 @@ top        clk_reg      the register port, register file and settings crossing
 The partition's timing views are written from its routed database, one corner in
 each session, from the constraints without a driving cell on the clock port, since
 a driving cell there would enter every arc of the view.
+
+At the top, the registers on ``clk_core`` port paths must be clocked within 59 ps
+(5 % of the period) of the mean arrival of all the clock's registers. The tree
+builder reaches the south strip behind the partitions through long wires, which
+left the pass control's port registers up to 98 ps late. After the build, each
+branch above late port registers is driven from an earlier level of the tree by a
+buffer of its own, and each early port register gets delay buffers in front of its
+clock pin, until every port register lies within 30 ps of the mean at the slow
+corner on estimated parasitics.
 
 8 Floorplan
 ===========

@@ -154,3 +154,270 @@ proc net_driver_input {net} {
   }
   utl::error FLW 964 "no driver input on [$net getName]"
 }
+
+# ----------------------------------------------------------------------------
+# Port registers near the mean
+# ----------------------------------------------------------------------------
+# Registers on port paths must see the clock near the mean arrival of all of
+# its registers, or the port budgets that count from that mean no longer
+# hold. Where a leaf lies far from the nearest legal spot for its parent
+# buffer (the top's south strip behind the partitions), the tree reaches it
+# through a long wire and a repair buffer, about 100 ps late. Such a branch
+# is driven from a higher level of the tree instead.
+
+# Clock pins of the registers that a data port reaches or that reach one.
+# Resets and static test pins reach nearly every register and are left out.
+# Every sequential cell of the kit clocks on CLK. Pins are tested through
+# the database, since a property query on the timer's pins crashed once the
+# tree had been edited.
+proc port_register_clock_pins {static} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]] && [get_full_name $port] ni $static} {
+      lappend inputs $port
+    }
+  }
+  set found {}
+  set pins [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                   [get_fanin -to [all_outputs] -startpoints_only -flat]]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [$master findMTerm CLK] eq "NULL"} {
+      continue
+    }
+    set name [get_full_name $pin]
+    dict set found "[string range $name 0 [string last / $name]]CLK" 1
+  }
+  return [dict keys $found]
+}
+
+# Rising arrival of the clock at a pin, at the given corner
+proc clock_arrival_at {pin_name clock corner} {
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $times $clock $corner]} {
+    return ""
+  }
+  return [dict get $times $clock $corner]
+}
+
+# Buffers on the clock path of a register pin, from its leaf upwards, each
+# as {instance input_iterm}
+proc clock_path_buffers {pin_name} {
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+  set path {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set input ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+        set input $candidate
+      }
+    }
+    if {$input eq "" || [[$inst getMaster] isSequential]} {
+      break
+    }
+    lappend path [list $inst $input]
+    set iterm $input
+  }
+  return $path
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc output_pin_name {inst} {
+  return "[$inst getName]/[[[output_iterm $inst] getMTerm] getName]"
+}
+
+# Moves late branches up the tree until every port register is within
+# margin of the mean at the given corner, or rounds run out. A branch is the
+# highest buffer above a late port register under which every port register
+# is late. It gets a buffer of its own beside an earlier ancestor, so that
+# its long wire loads neither that ancestor nor its other children.
+proc balance_port_registers {clock corner margin rounds static} {
+  if {[info commands ::clock_arrival::measure] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  set block  [ord::get_db_block]
+  set margin [expr {$margin * 1e-12}]
+  set ports  [port_register_clock_pins $static]
+  set tap_master   [[ord::get_db] findMaster $::macro_clock_buffer]
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  if {![info exists ::port_tap_count]} {
+    set ::port_tap_count 0
+  }
+
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [dict get $means $corner]
+
+    # offsets from the mean, and their range under every buffer
+    set offsets {}
+    set paths {}
+    set below {}
+    foreach pin_name $ports {
+      set arrival [clock_arrival_at $pin_name $clock $corner]
+      if {$arrival eq ""} {
+        continue
+      }
+      set offset [expr {$arrival - $mean}]
+      dict set offsets $pin_name $offset
+      set path [clock_path_buffers $pin_name]
+      dict set paths $pin_name $path
+      foreach step $path {
+        set key [[lindex $step 0] getName]
+        if {[dict exists $below $key]} {
+          lassign [dict get $below $key] low high
+          dict set below $key [list [expr {min($low, $offset)}] [expr {max($high, $offset)}]]
+        } else {
+          dict set below $key [list $offset $offset]
+        }
+      }
+    }
+
+    set branches {}
+    set late 0
+    dict for {pin_name offset} $offsets {
+      if {$offset <= $margin} {
+        continue
+      }
+      incr late
+      set path [dict get $paths $pin_name]
+      set branch ""
+      for {set index 0} {$index < [llength $path] - 1} {incr index} {
+        set key [[lindex [lindex $path $index] 0] getName]
+        if {[lindex [dict get $below $key] 0] <= $margin / 2} {
+          break
+        }
+        set branch $index
+      }
+      if {$branch ne ""} {
+        dict set branches [[lindex [lindex $path $branch] 0] getName] [lrange $path $branch end]
+      }
+    }
+    set early {}
+    dict for {pin_name offset} $offsets {
+      if {$offset < -$margin} {
+        lappend early $pin_name
+      }
+    }
+    utl::info FLW 965 [format "round %d: %d port registers of %s later than %.0f ps after the mean of %.0f ps, under %d branches, %d earlier" \
+      $round $late $clock [expr {$margin * 1e12}] [expr {$mean * 1e12}] [dict size $branches] [llength $early]]
+
+    if {$round > $rounds} {
+      set low  [tcl::mathfunc::min {*}[dict values $offsets]]
+      set high [tcl::mathfunc::max {*}[dict values $offsets]]
+      utl::warn FLW 967 [format "%d port registers of %s from %+.0f to %+.0f ps of the mean after %d rounds" \
+        [dict size $offsets] $clock [expr {$low * 1e12}] [expr {$high * 1e12}] $rounds]
+      return
+    }
+
+    # An early register gets one delay buffer a round in front of its pin.
+    foreach pin_name $early {
+      set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+      set register [$iterm getInst]
+      set delay [odb::dbInst_create $block $delay_master "clkbuf_port_delay_$::port_tap_count"]
+      $delay setLocation {*}[$register getLocation]
+      $delay setPlacementStatus PLACED
+      set delay_net [odb::dbNet_create $block "clknet_port_delay_$::port_tap_count"]
+      $delay_net setSigType CLOCK
+      [$delay findITerm A] connect [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $delay_net
+      [$delay findITerm Y] connect $delay_net
+      incr ::port_tap_count
+      utl::info FLW 970 [format "%s delayed, %+.0f ps before" $pin_name [expr {[dict get $offsets $pin_name] * 1e12}]]
+    }
+
+    if {$late == 0 && [llength $early] == 0} {
+      set low  [tcl::mathfunc::min {*}[dict values $offsets]]
+      set high [tcl::mathfunc::max {*}[dict values $offsets]]
+      utl::info FLW 969 [format "%d port registers of %s from %+.0f to %+.0f ps of the mean" \
+        [dict size $offsets] $clock [expr {$low * 1e12}] [expr {$high * 1e12}]]
+      return
+    }
+
+    # The tap costs about one level of the tree, taken as the delay of the
+    # buffer that the branch hangs from now.
+    set moved 0
+    set orphans {}
+    dict for {key path} $branches {
+      lassign [dict get $below $key] earliest latest
+      lassign [lindex $path 0] branch_inst input
+      set parent [lindex [lindex $path 1] 0]
+      set parent_arrival [clock_arrival_at [output_pin_name $parent] $clock $corner]
+      set level [expr {$parent_arrival - [clock_arrival_at "[$parent getName]/A" $clock $corner]}]
+      set target ""
+      set best $latest
+      foreach step [lrange $path 2 end] {
+        set ancestor [lindex $step 0]
+        set gain [expr {$parent_arrival - [clock_arrival_at [output_pin_name $ancestor] $clock $corner] - $level}]
+        set worst [expr {max(abs($earliest - $gain), abs($latest - $gain))}]
+        if {$worst < $best} {
+          set best $worst
+          set target $ancestor
+        }
+      }
+      if {$target eq ""} {
+        utl::info FLW 968 [format "%s stays: port registers under it from %+.0f to %+.0f ps" \
+          $key [expr {$earliest * 1e12}] [expr {$latest * 1e12}]]
+        continue
+      }
+
+      set tap [odb::dbInst_create $block $tap_master "clkbuf_port_$::port_tap_count"]
+      $tap setLocation {*}[$target getLocation]
+      $tap setPlacementStatus PLACED
+      set tap_net [odb::dbNet_create $block "clknet_port_$::port_tap_count"]
+      $tap_net setSigType CLOCK
+      [$tap findITerm A] connect [[output_iterm $target] getNet]
+      [$tap findITerm Y] connect $tap_net
+      $input disconnect
+      $input connect $tap_net
+      incr ::port_tap_count
+      incr moved
+      if {[string match clkbuf_port_* [$parent getName]]} {
+        lappend orphans [$parent getName]
+      }
+      utl::info FLW 966 [format "%s now tapped from %s: port registers under it from %+.0f to %+.0f ps before" \
+        $key [$target getName] [expr {$earliest * 1e12}] [expr {$latest * 1e12}]]
+    }
+
+    # taps of earlier rounds that now drive nothing
+    foreach orphan $orphans {
+      set inst [$block findInst $orphan]
+      set net [[output_iterm $inst] getNet]
+      if {[$net getITermCount] == 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      }
+    }
+    if {$moved == 0 && [llength $early] == 0} {
+      utl::warn FLW 967 "$late port registers of $clock stay late: no branch can move further up"
+      return
+    }
+  }
+}

@@ -98,6 +98,21 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# At the top, a new cell abutting a pin of a neighbour left that pin
+# without an access point (DRT-1231). ECO_PADDING sites on each side of
+# every new or resized cell keep them apart.
+set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 0}]
+if {$padding > 0} {
+  set new_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isCore] && [changed $before $inst]} {
+      lappend new_cells [$inst getName]
+    }
+  }
+  utl::info FLW 952 "padding $padding sites beside [llength $new_cells] new or resized cells"
+  set_placement_padding -instances $new_cells -left $padding -right $padding
+}
+
 lock_unchanged $before
 detailed_placement
 unlock_all

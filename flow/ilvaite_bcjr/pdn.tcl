@@ -39,8 +39,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ------------------------------------------------------------------------------
 # The partitions bring VDD and VSS out on M5. The top's M6 straps cross
 # them and drop vias onto those pins.
+#
+# The grid's halo is half the rows' halo of 2.16 um. With equal halos the
+# core straps stopped just short of the rail on the edge of the last row
+# next to a macro, which then reached a strap only along its own M1 and M2
+# rails, across the whole channel (a 33% VSS rise in run T3).
 define_pdn_grid -name engines -macro -cells bcjr_engine -voltage_domains CORE \
-  -halo {2.16 2.16 2.16 2.16}
+  -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid engines -layers {M5 M6}
 
 # ------------------------------------------------------------------------------
@@ -48,7 +53,7 @@ add_pdn_connect -grid engines -layers {M5 M6}
 # ------------------------------------------------------------------------------
 # The SRAM's supply pins are M4 rails. M5 straps over it join them to M6.
 define_pdn_grid -name frame_ram -macro -cells fakeram7_256x256 -voltage_domains CORE \
-  -halo {2.16 2.16 2.16 2.16}
+  -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid frame_ram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid frame_ram -layers {M4 M5}
 add_pdn_connect -grid frame_ram -layers {M5 M6}

@@ -56,6 +56,7 @@ module ilvaite_bcjr (
   logic         core_rst_n;
   logic         reg_rst_n;
   logic         pt_rst_n;
+  logic         engine_rst_q;
   logic         engine_rst_n;
   logic         bist_mode;
 
@@ -185,9 +186,14 @@ module ilvaite_bcjr (
 
   // engine reset and BIST mode, registered next to the partitions
   always_ff @(posedge clk_core) begin
-    engine_rst_n <= core_rst_n;
+    engine_rst_q <= core_rst_n;
     bist_mode    <= mbist_mode;
   end
+
+  // The partitions enter reset with the synchronizer's asynchronous
+  // assertion and leave it one cycle after it releases. The register alone
+  // would hold its old value over the first edge of a reset.
+  assign engine_rst_n = core_rst_n & engine_rst_q;
 
   // ==========================================================================
   // Register port and settings crossing
