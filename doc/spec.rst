@@ -715,7 +715,25 @@ Partitions route signals on M1 to M5 and bring VDD and VSS out as M5 pins. The t
 routes signals to M7 and carries power only on M8 and M9. The static IR-drop limit
 of 3 % at 1.25 times the heaviest workload is 2.4 % at the workload itself, shared
 as 1.6 % for the top and 0.8 % inside a partition. IR analysis feeds each bump over
-its pad footprint on the M9 straps. The first estimate of the workload's power is
+its pad footprint on the M9 straps.
+
+The top grid is given in the following table. The M6 straps cross the partitions' M5
+pins, and the 2 um M8 and M9 straps are the widest that the technology allows. The
+grid's halo around each macro is half the rows' halo, so that the last row beside a
+macro reaches the straps.
+
+===== ============ ========== ==========================================
+Layer Width (um)   Pitch (um) Use
+===== ============ ========== ==========================================
+M1-M2 0.018        0.54       rails along the rows
+M5    0.12         5.4        core straps, and over the SRAMs' M4 rails
+M6    0.288        2.7        joins the partitions' M5 pins
+M7    0.544        2.7
+M8    2.0          6.25       power only
+M9    2.0          6.25       power only, under the bumps
+===== ============ ========== ==========================================
+
+The first estimate of the workload's power is
 about 200 mW, of which the 20 SRAMs accessed every cycle take 64 mW (8 mW per
 256x256 and 2 mW per 128x64, estimated figures).
 

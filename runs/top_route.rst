@@ -143,3 +143,99 @@ own hold misses, and setup is +13 ps at SS; no path across a partition boundary 
 power estimate fails to run in this set because it reads the ECO variant, which does not exist
 after the ECO's reroute stopped; run on the database before the ECO it gave the figures in
 ``signoff/pending``.
+
+6. Run T4: reset, grid halo, scan_mode and port registers
+==========================================================
+
+Run T4 took the top from synthesis again, on the partition of run E5, with four changes
+that answer the misses of run T3.
+
+The partitions' reset is now the AND of the core synchronizer's output and its registered
+copy, so it is asserted with the synchronizer and released one cycle later. The bench and
+the gate simulation of the synthesized top then passed from every start.
+
+The supply grid's macro halos are 1.08 um, half the rows' halo. In run T3 the rows' halo of
+2.16 um ended the row stack 0.024 um inside the grid's halo, so the core straps stopped just
+short of the rail on the outer edge of the last row beside each partition and SRAM::
+
+    VSS  M5 152.52 118.237 152.64 123.683     strap in the channel
+    row  ROW_455 y=123.93                     last row, its rail at y = 124.2 um
+    place8790  VSS M1 167.562 124.200 0.234706 V
+
+That rail reached a strap only along its own M1 and M2 rails, across the channel.
+
+``scan_mode`` is no longer held by case analysis in the flow's SDC, but bounded like
+``scan_en``. Under case analysis repair left its net alone, and it reached the three reset
+synchronizers' bypass gates with a 1.1 ns slew. A first try bounded it to one core period,
+which set a required time of -2,824 ps on the path through the clk_reg reset bypass to
+``reg_rdata`` (an output budget of 4 ns), and placement was driven by that path (worst slack
+-3.2 ns); the shift period is the bound now.
+
+After the tree, ``balance_port_registers`` (``flow/common/clock_tree.tcl``) measures every
+clk_core port register against the mean of all the clock's registers at the slow corner,
+drives each branch above late port registers from an earlier level through a buffer of its
+own, and puts delay buffers in front of early ones::
+
+    [INFO FLW-0965] round 1: 135 port registers of clk_core later than 30 ps after the mean of 570 ps, under 3 branches, 2 earlier
+    [INFO FLW-0966] clkbuf_2_3_0_clk_core_regs now tapped from delaybuf_20_clk_core: port registers under it from +21 to +66 ps before
+    [INFO FLW-0965] round 4: 0 port registers of clk_core later than 30 ps after the mean of 546 ps, under 0 branches, 0 earlier
+    [INFO FLW-0969] 190 port registers of clk_core from -22 to +21 ps of the mean
+
+A first version that reconnected branches straight to an ancestor's net did not converge:
+each move loaded the ancestor with a long wire and made all its other children late. A
+hold margin of 20 ps stopped hold repair at the tree (``RSZ-0060`` after 8,206 buffers);
+the run kept 10 ps and inserted 6,530 hold buffers. Global routing had no overflow, and
+detailed routing on 12 threads ended clean.
+
+The ECO stage now pads each new or resized cell by one site in its legalization. Its
+reroute of 322 nets, which stopped on ``DRT-1231`` in run T3, ended clean after four
+passes (3,506, 128, 115 and 0 violations).
+
+Sign-off of the routed database before the ECO passed gatesim (every test from every start
+on both netlists) and clocks (port skew 37.8 ps at most, against 58.8), which were open
+after run T3, and the crossings, DRC and LVS again. These stayed open::
+
+    OPEN  slack        hold/func/FF: -0.003535 ns, u_pass_ctrl/pri_taken[12]$_SDFF_PP0_/QN to u_pass_ctrl/pri_llr_q[11]$_DFF_P_/SI; 6 of 11268 endpoints miss
+    OPEN  electrical   slew/func/SS: 12 pins over; worst u_pt_east/out_data[168]$_DFF_P_/D 0.3781 ns (at most 0.32)
+    FAIL  levels       bcjr_engine: build/signoff/bcjr_engine/report.json says PASS, but changed since: rtl/top/ilvaite_bcjr.sv
+
+The slew misses are pass-through bits over the east partitions, driven by a BUFx3 from the
+vertical channel 150 um away. The partition is tested by the top's bench, so its sign-off
+reads the top's RTL too and was run again. The checks ``slack``, ``clocks``,
+``electrical`` and ``routing`` on the ECO variant passed (a run of those checks alone).
+
+The top power estimate on the database before the ECO read 171 mW, a VDD drop of 4.34% and
+a VSS rise of 3.99%, against 33.5% in run T3. The worst nodes were now the partitions' own
+supply pins at their centres (30.4 mV), and standard cells in the channels read up to
+16 mV, so most of the drop lay in the top grid above M5. Scratch solver runs of signoff's own
+IR script on this layout with the grid rebuilt gave the following drops, each with the
+feed points of its own straps under the same pads.
+
+======================================================= ============= =============
+Grid above M5                                           VDD drop      VSS rise
+======================================================= ============= =============
+as run T4 (M6, M7 every 10.8 um, M8, M9 1.6 um / 12.5)  4.45 %        4.37 %
+M8, M9 2.0 um every 6.25 um                             3.21 %        3.20 %
+and M6, M7 every 5.4 um                                 1.60 %        1.79 %
+and M7 every 2.7 um                                     1.44 %        1.58 %
+and M6 every 2.7 um (M7 5.4 um)                         1.26 %        1.31 %
+and M6, M7 every 2.7 um                                 1.12 %        1.13 %
+======================================================= ============= =============
+
+2 um is the widest that the technology LEF allows on M8 and M9, and M7 has no width between
+0.544 um and its table's end. The last grid went into run T5.
+
+The figures of run T4 are given in the following table.
+
+=========================== ====================================
+Figure                      Run T4, before the ECO
+=========================== ====================================
+setup slack, SS             +74.2 ps
+hold slack, FF              -3.5 ps (6 scan-path endpoints)
+port skew, clk_core         37.8 ps (at most 58.8)
+clock latency, skew         510 ps, 168 ps
+clock slew, TT              30.4 ps
+cells (placed)              39,473 (26,672 logic)
+cell area                   5,103 um2
+wire length                 469,414 um
+=========================== ====================================

@@ -117,11 +117,15 @@ export DETAIL_PLACEMENT_ARGS         = $(TOP_LEGALIZE)
 export POST_DETAIL_PLACE_TCL         = $(TOP_DIR)/place.tcl
 
 export TNS_END_PERCENT   = 100
-export HOLD_SLACK_MARGIN = 10
+# A margin of 10 ps left 6 scan-path endpoints 3.5 ps short at FF after
+# routing (run T4).
+export HOLD_SLACK_MARGIN = 15
 
-# Slew and load repair aims 20% inside the Liberty limits, so that nets
-# repaired at global route stay within them after detailed routing.
-export SLEW_MARGIN = 20
+# Slew and load repair aims inside the Liberty limits, so that nets
+# repaired at global route stay within them after detailed routing. At 20%
+# the pass-through nets over the east partitions came out up to 18% over
+# the slew limit (run T4).
+export SLEW_MARGIN = 40
 export CAP_MARGIN  = 20
 
 # ------------------------------------------------------------------------------

@@ -33,8 +33,10 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
 dict for {unit count} $misses {
   utl::info FLW 971 [format "hold misses before repair: %-28s %5d" $unit $count]
 }
+# The SRAM and pass-through hold repair needs more buffers than the
+# default share of 20% of the instances (RSZ-0060 at a margin of 20 ps).
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement {*}$::env(TOP_LEGALIZE)
 check_placement -verbose
 report_tns

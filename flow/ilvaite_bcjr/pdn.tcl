@@ -13,18 +13,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 # Core grid
 # ------------------------------------------------------------------------------
-# M8 and M9 carry power only, on a 12.5 um pitch so that every 50 um bump
-# lands on straps of its own net. M6 straps repeat every 10.8 um, which
-# leaves bands of about 10 um of free M6 tracks for the pass-through bus
-# over the partitions.
+# M8 and M9 carry power only, in straps of the deck's widest 2 um on a
+# 6.25 um pitch, so that every 50 um bump lands on straps of its own net.
+# M6 and M7 repeat every 2.7 um. The M6 straps take a quarter of the layer
+# and leave regular bands of about 2 um of free tracks for the pass-through
+# bus over the partitions. With the run T4 grid (M6 and M7 every 10.8 um,
+# 1.6 um M8 and M9 straps every 12.5 um) the drop at the partitions' pins
+# was 4.3% at the workload, nearly all of it in the top grid.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 4.65  -pitch 12.5 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 4.65  -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7  -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.125 -pitch 6.25 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 1.125 -pitch 6.25 -offset 2.0
 
 # Cut pitches keep the V6 and V8 arrays within the deck's via spacing.
 add_pdn_connect -grid top -layers {M1 M2}
