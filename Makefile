@@ -50,14 +50,15 @@ include checks/checks.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level to GDS, the partition first, then signoff at each level and the
-# own scripts. Each step runs even when an earlier one fails, so that every
+# own scripts. TOP_LAYOUT names the top's signed layout: base, the routed
+# database, or eco, after the ECO stage. Each step runs even when an earlier one fails, so that every
 # miss is known; the target fails if any did.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory engine-abstract || status=1; \
 	signoff run signoff/bcjr_engine.toml -j 4 --out $(ENGINE_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory top-eco || status=1; \
-	signoff run signoff/ilvaite_bcjr.toml -j 4 --out $(TOP_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory $(if $(filter eco,$(TOP_LAYOUT)),top-eco,top-final) || status=1; \
+	signoff run signoff/ilvaite_bcjr.toml -j 4 -D layout=$(TOP_LAYOUT) --out $(TOP_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

@@ -67,7 +67,7 @@ $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl
 	mkdir -p $(TOP_ECO)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/5_route.sdc
 	rm -f $(TOP_ECO)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_SETUP_MARGIN=10 ECO_PADDING=1 \
+	$(TOP_ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_SETUP_MARGIN=10 ECO_PADDING=1 ECO_CLOCK_LEAVES=1 \
 	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(TOP_ECO)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

@@ -108,3 +108,23 @@ Runs that decided something have a record of their own in this folder.
      - 0
      - 5,072 um2 own cells, die 393.984 x 246.240 um
      - ``top_route.rst``
+   * - T4
+     - ilvaite_bcjr on E5
+     - GDS, signoff run, ECO variant
+     - +74.2
+     - 0
+     - -3.5 (6 scan paths); +8.8 after the ECO
+     - 0
+     - 0
+     - 5,103 um2 own cells, die 393.984 x 246.240 um
+     - ``top_route.rst``
+   * - T5
+     - ilvaite_bcjr on E5, new top grid
+     - GDS, signoff run
+     - +12.7 (+33.7 at registers)
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 5,476 um2 own cells, die 393.984 x 246.240 um
+     - ``top_route.rst``

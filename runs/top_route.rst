@@ -202,7 +202,9 @@ after run T3, and the crossings, DRC and LVS again. These stayed open::
 The slew misses are pass-through bits over the east partitions, driven by a BUFx3 from the
 vertical channel 150 um away. The partition is tested by the top's bench, so its sign-off
 reads the top's RTL too and was run again. The checks ``slack``, ``clocks``,
-``electrical`` and ``routing`` on the ECO variant passed (a run of those checks alone).
+``electrical`` and ``routing`` on the ECO variant met every limit (a run of those checks
+alone, setup +9.8 ps and hold +8.8 ps); they failed only on the pending rows that they had
+made stale.
 
 The top power estimate on the database before the ECO read 171 mW, a VDD drop of 4.34% and
 a VSS rise of 3.99%, against 33.5% in run T3. The worst nodes were now the partitions' own
@@ -238,4 +240,87 @@ clock slew, TT              30.4 ps
 cells (placed)              39,473 (26,672 logic)
 cell area                   5,103 um2
 wire length                 469,414 um
+=========================== ====================================
+
+7. Run T5: the top grid for the drop
+====================================
+
+Run T5 is run T4 with the new grid above M5, a slew margin of 40% and a hold margin of
+15 ps, on the same partition. The bump feed points were written again from the new M9
+straps (540 points on VDD and 360 on VSS, three and two straps under each pad). The tree
+step balanced the port registers in two rounds::
+
+    [INFO FLW-0965] round 1: 146 port registers of clk_core later than 30 ps after the mean of 553 ps, under 4 branches, 6 earlier
+    [INFO FLW-0969] 190 port registers of clk_core from -20 to +25 ps of the mean
+
+Hold repair at the tree inserted 7,702 buffers for 3,208 endpoints, with 40% of the
+instances allowed. Global routing had no overflow, with M6 at 13.9% and M7 at 2.5% of their
+tracks after the denser straps. Detailed routing on 10 threads took 41 minutes and 30 GB,
+against 27 minutes and 21 GB in run T4 (12 threads), and ended clean in its seventh pass.
+
+The top power estimate on this layout passes the top's share of the drop::
+
+    PASS  ir           drop/VDD: 1.1237 % (at most 1.6), 7.87 mV at u_engine2 (166.788, 62.664)
+                       drop/VSS: 1.2941 % (at most 1.6), 9.06 mV at wire11515 (240.786, 71.82)
+    figures: power_mw=174.54
+
+slack, electrical and clocks on the routed database (a run of those checks alone) met the
+limits except one clock pin::
+
+    FAIL  clocks       slew/func/TT: 135.14 ps (at most 60), u_cfg_sync/u_settings_req_sync/meta$_SDFF_PN0_/CLK; 1 of 4959 pins over
+
+That register's clock pin sits on the level-5 net ``clknet_5_28__leaf_clk_core_regs``
+beside eight leaf buffers, 90 um from the net's driver in the channel. The ECO stage now
+moves such a register to the output of the nearest leaf buffer (``ECO_CLOCK_LEAVES`` at the
+top).
+
+A make of the ECO target after the partition's views had been touched rebuilt the top
+from synthesis into the same folder up to global routing before it was stopped. Every
+database it wrote had the same checksum as the one of run T5 (the ``sha1sum`` column of
+the stage logs), and the routed and final databases were not touched.
+
+Sign-off of the routed database of run T5 (``signoff run signoff/ilvaite_bcjr.toml -j 6
+-D layout=base --record``) ended::
+
+    SIGNOFF OPEN ilvaite_bcjr (not signed off): 26 passed; open: power, ir, clocks;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+Power and ir stop on the locked register-file entry as before, and clocks holds the one
+clock pin above. levels passes, now that the partition has been signed again with the top's
+new RTL (SIGNOFF PASS, 27 checks; its recorded figures did not change). The run wrote the top's
+figures into ``runs/signoff.csv``.
+
+``make -k -j 4 checks TOP_LAYOUT=base`` on runs E5 and T5 gave::
+
+    CHECK partition_channels 10.824 12.0 PASS
+    CHECK partition_utilization 54.6 52.0..56.0 PASS
+    CHECK slvt_share_bcjr_engine 0.2 32.0 PASS
+    CHECK slvt_share_ilvaite_bcjr 16.1 32.0 PASS
+    CHECK slvt_share_chip 2.7 32.0 PASS
+    SCAN FLUSH PASS
+    XSTATE PASS
+    PASS  ir           2 of 2 items passed     (the top power estimate)
+    CHECK flat_timing_slow -0.008 0.000 FAIL
+    CHECK flat_timing_fast -0.009 0.000 FAIL
+
+The flat misses are at the top's ports (the output ``pri_ready`` for setup, the sample and
+prior input registers for hold). The flat session sources the top's constraints, whose port
+budgets count from the mean clock arrival of all registers, and in a flat netlist that mean
+includes the partitions' registers, while signoff takes the top's own registers (+12.7 ps
+setup and +2.4 ps hold there). The check was left as it is, and the misses are listed.
+
+The figures of run T5 are given in the following table.
+
+=========================== ====================================
+Figure                      Run T5, routed database
+=========================== ====================================
+setup slack, SS             +12.7 ps (output pri_ready), +33.7 ps at registers
+hold slack, FF              +2.4 ps
+port skew, clk_core         39.8 ps (at most 58.8)
+clock latency, skew         520 ps, 130 ps
+clock slew, TT              135.1 ps on one pin (limit 60)
+cells (placed)              42,066 (26,672 logic)
+cell area                   5,476 um2
+wire length                 514,390 um
+static drop (estimate)      VDD 1.12 %, VSS 1.29 % at 174.5 mW
 =========================== ====================================

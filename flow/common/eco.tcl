@@ -63,6 +63,72 @@ proc touched_nets {snapshot} {
   return [dict values $nets]
 }
 
+# Registers whose clock pin sits on a net that also feeds the tree's leaf
+# buffers move to the output of the nearest of those buffers. The tree builder left one
+# such register at the top at the end of a 90 um level-5 net, with a clock
+# slew of 135 ps at TT against 60 (run T5). Returns the nets to reroute.
+proc move_registers_to_leaves {} {
+  set block [ord::get_db_block]
+  set moved_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers {}
+    set children {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      } elseif {[string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend children [list [$iterm getInst] [$output getNet]]
+          }
+        }
+      }
+    }
+    if {[llength $registers] == 0 || [llength $children] == 0} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      set best_distance 0
+      foreach child $children {
+        lassign $child inst child_net
+        set feeds_register 0
+        foreach load [$child_net getITerms] {
+          if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+            set feeds_register 1
+            break
+          }
+        }
+        if {!$feeds_register} {
+          continue
+        }
+        lassign [$inst getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $child_net
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      lappend moved_nets $net $best
+      utl::info FLW 953 "[[$iterm getInst] getName] moved from [$net getName] to [$best getName]"
+    }
+  }
+  return $moved_nets
+}
+
 # ----------------------------------------------------------------------------
 # Routed database
 # ----------------------------------------------------------------------------
@@ -93,6 +159,10 @@ set before [instance_snapshot]
 # move in legalization.
 remove_fillers
 global_route -start_incremental
+set clock_nets {}
+if {[info exists ::env(ECO_CLOCK_LEAVES)] && $::env(ECO_CLOCK_LEAVES)} {
+  set clock_nets [move_registers_to_leaves]
+}
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
@@ -121,7 +191,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Reroute
 # ----------------------------------------------------------------------------
-set touched [touched_nets $before]
+set touched [lsort -unique [concat [touched_nets $before] $clock_nets]]
 utl::info FLW 951 "rerouting [llength $touched] nets"
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {

@@ -9,48 +9,62 @@ each, which together process four trellis steps a cycle and return 6-bit extrins
 decoder on every pass. Each partition has four 128x64 two-port register files, so the block has
 20 SRAMs.
 
-![Routed top level ilvaite_bcjr (run T3): the pass-through bus in light blue on M6 over the four partitions (east) and the frame-buffer SRAMs (west)](doc/img/ilvaite_bcjr_layout.png)
+![Routed top level ilvaite_bcjr (run T5): the four partitions (east), the frame-buffer SRAMs (west) and the pass-through bus across them](doc/img/ilvaite_bcjr_layout.png)
 
 ## Status
 
-The design is **not signed off**. The partition `bcjr_engine` gives **SIGNOFF PASS** (run E5).
-The top `ilvaite_bcjr` is routed to GDS with its four partition instances (run T3) and its
-`signoff run` ends in FAIL on seven checks, listed below and in `signoff/pending`. The ECO stage
-of the top (`make top-eco`) repaired its slew and hold misses but its reroute stopped on a pin
-without access point (DRT-1231, `runs/top_route.rst`), so the top's figures are those of its
-routed database before the ECO. `make signoff` as one command
-from a clean checkout has not been run; every stage it calls was run on its own, as listed in
-`runs/`.
+The design is **not signed off**. The partition `bcjr_engine` gives **SIGNOFF PASS** (run E5,
+signed again after the top's RTL change, since the top's bench tests it). The top
+`ilvaite_bcjr` (run T5, routed to GDS with its four partition instances) ends in **SIGNOFF
+OPEN**: 26 checks pass, and three stay open, all listed in `signoff/pending`. Two of them,
+power and ir, are rows whose reason starts with 'tool:', because signoff stops on a locked
+power entry for the register files, which lie inside the partitions; the project's own
+estimate stands in and meets the top's drop limit. The third is one clock pin over the
+clock-slew limit, which the ECO stage of the top (`make top-eco`, now with
+`ECO_CLOCK_LEAVES`) addresses; its result has not been signed off. `make signoff` as one
+command from a clean checkout has not been run; every stage it calls was run on its own, as
+listed in `runs/`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +7.0 ps; top +33.0 ps; flat +13 ps | E5, T3 |
-| Hold at SS and FF | no negative slack | partition +10.1 ps; top -5.1 ps on 14 input-port endpoints at FF; flat -28 ps at SS on the same ports | E5, T3 |
+| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +7.0 ps; top +12.7 ps (+33.7 ps at registers); flat -8 ps at the output `pri_ready` (own check, see `signoff/pending`) | E5, T5 |
+| Hold at SS and FF | no negative slack | partition +10.1 ps; top +2.4 ps at FF; flat -9 ps at FF at the input `pri_llr[0]` (own check) | E5, T5 |
 | ACS loop (review R6) | one cycle | met inside the partition's +7.0 ps | E5 |
-| Port registers' clock arrival | within 59 ps of the mean (clk_core) | partition 12 ps; top 98 ps | E5, T3 |
-| Clock slew at TT | at most 60 ps | partition 19.3 ps; top 47.3 ps | E5, T3 |
+| Port registers' clock arrival | within 59 ps of the mean (clk_core) | partition 12 ps; top 39.8 ps | E5, T5 |
+| Clock slew at TT | at most 60 ps | partition 19.3 ps; top 135.1 ps on one of 4,959 clock pins, the rest within the limit | E5, T5 |
 | Pass latency | at most 4,300 cycles | 4,259 | bench `+test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 | bench `+test=workload` |
-| SLVT share | at most 32% of cells | partition 0.2%, top 16.9%, whole block 2.6% | E5, T3 |
+| SLVT share | at most 32% of cells | partition 0.2%, top 16.1%, whole block 2.7% | E5, T5 |
 | Partition utilization | 54% | 54.6% of the rows (55.4% by signoff, macros included) | E5 |
-| Outline aspect | top 1.6:1, partition 1.3:1 | 393.984 x 246.240 um (1.600:1), 137.592 x 105.840 um (1.300:1) | T3, E5 |
-| Channels between partitions | at most 12 um | 10.824 um | T3 |
-| Static IR drop at 1.25 times the heaviest workload | at most 3% (partition share 0.8%, top share 1.6% at the workload) | partition 0.33%; top VDD 4.34% and VSS 33.5% (estimate, see below) | E5, T3 |
-| Power at the workload | estimate about 200 mW | partition 27.6 mW each; whole block 171 mW (estimate) | E5, T3 |
-| Instance count | about 117,000 with 20 SRAMs (estimate) | about 267,000 placed: 4 x 56,806 + 39,205 | E5, T3 |
-| Scan | full scan, chains in one domain | partition 4 chains (637, 637, 637, 636) and top 8 chains, all flushed on the final netlists | E5, T3 |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL | E5, T3 |
+| Outline aspect | top 1.6:1, partition 1.3:1 | 393.984 x 246.240 um (1.600:1), 137.592 x 105.840 um (1.300:1) | T5, E5 |
+| Channels between partitions | at most 12 um | 10.824 um | T5 |
+| Static IR drop at 1.25 times the heaviest workload | at most 3% (partition share 0.8%, top share 1.6% at the workload) | partition 0.33%; top VDD 1.12%, VSS 1.29% (estimate, see below) | E5, T5 |
+| Power at the workload | estimate about 200 mW | partition 27.6 mW each; whole block 174.5 mW (estimate) | E5, T5 |
+| Instance count | about 117,000 with 20 SRAMs (estimate) | 242,384 cells over both levels by signoff's count | T5 |
+| Scan | full scan, chains in one domain | partition 4 chains (637, 637, 637, 636) and top 8 chains, all flushed on the final netlists | E5, T5 |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top OPEN (power, ir by the tool; one clock pin) | E5, T5 |
 
-Figures of the partition come from its sign-off run of run E5 (commit `d8bc4ea`, recorded in
-`runs/signoff.csv`); figures of the top from its sign-off run of run T3 (the top flow of commit `d8bc4ea` on the partition of run E5, before the ECO stage; crossings from a run of that check after the entries of commit `2e32085`).
+Figures of the partition come from its sign-off run of run E5 (recorded in
+`runs/signoff.csv`); figures of the top from its sign-off run of run T5, the routed database
+before the ECO stage (recorded in `runs/signoff.csv` by that run). Both runs used the files of
+the commit that adds this text; the top flow of run T5 is that of commit `13de8d4`.
 
 Closed: function against the reference model (bench, equivalence, coverage of 100% of lines and
-branches and the mutant bars at both levels, and gate-level simulation of every run, the memory
-BIST included, on both netlists of the partition); the partition, which gives SIGNOFF PASS; the
-partition's utilization and both outlines; channels; the SLVT share; clock-domain crossings; pass
-and pass-through latency; DRC, LVS by tracing, routing and the supply grid at both levels.
+branches and the mutant bars at both levels, and gate-level simulation of every test from every
+start, the memory BIST included, on both netlists of both levels); the partition, which gives
+SIGNOFF PASS; at the top, timing in every mode and corner, the port registers' clock arrival,
+electrical limits, crossings, DRC, LVS by tracing, routing, the supply grid and the levels check;
+the partition's utilization and both outlines; channels; pass and pass-through latency.
 
-Open, each listed in `signoff/pending` with its figure: top-level gate simulation from random starts (assertions in the partition's RTL fire before the registered core reset reaches it), the top's power and IR drop (signoff stops on a locked `[power.macro_mw]` entry for the register files, which lie inside the partitions; `checks/top_power_estimate.py` stands in and runs the same command on a copy of the configuration without that entry, which reads 171 mW and a VSS rise of 33.5% in the rows of the channel between the partition rows and of the south strip, whose rails reach no strap of the top's grid, so the top's grid needs straps there), the skew of the top's clk_core port registers, hold at 14 input ports, slew on the clk_reg reset synchronizer's input net, the recorded figures of the top, and the instance estimate (the partition is about 2.3 times the planned 25,000 instances at 8 trellis states; 16 states would exceed the locked size limit).
+Open, each listed in `signoff/pending` with its figure: the top's power and IR drop, which
+signoff does not run because the locked `[power.macro_mw]` entry names the register files, and
+at the top they sit inside the partitions (signoff 1.6d still stops there;
+`checks/top_power_estimate.py` runs the same checks on a copy of the configuration without that
+entry, and reads 174.5 mW, a VDD drop of 1.12% and a VSS rise of 1.29% against 1.6%); the
+clock slew of one synchronizer register at the top (135 ps against 60, a register that the tree
+left on a level-5 net); flat timing across the hierarchy, as the own check reports it; and the
+instance estimate (the partition is about 2.3 times the planned 25,000 instances at 8 trellis
+states; 16 states would exceed the locked size limit).
 
 ## Tools
 
@@ -70,8 +84,9 @@ both levels, and ends with a line `ci: N passed, N failed`.
 
 ## Sign-off
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, the ECO stage included, runs
-`signoff run` on the partition and then on the top, and then the project's own checks in
+`make signoff` rebuilds both levels from a clean checkout to GDS, the partition's ECO stage
+included and the top's when `TOP_LAYOUT=eco`, runs `signoff run` on the partition and then on
+the top, and then the project's own checks in
 `checks/`: flat timing across the hierarchy in `sta` from both sign-off runs' netlists and
 parasitics, the SLVT share, partition utilization, channel width, a scan flush through every
 chain of each level's final netlist, a four-state simulation of the control outputs after reset,
