@@ -324,3 +324,17 @@ cell area                   5,476 um2
 wire length                 514,390 um
 static drop (estimate)      VDD 1.12 %, VSS 1.29 % at 174.5 mW
 =========================== ====================================
+
+8. ECO stage on run T5
+======================
+
+The ECO stage with its repairs moved the register above to a leaf net, inserted 163 slew
+and 156 hold buffers with one site of padding each, and stopped in its reroute of 658 nets
+on another neighbour's pin::
+
+    [INFO FLW-0953] u_cfg_sync/u_settings_req_sync/meta$_SDFF_PN0_ moved from clknet_5_28__leaf_clk_core_regs to clknet_leaf_206_clk_core_regs
+    [ERROR DRT-1231] Pin u_writer/word_q\[209\]$_SDFFCE_PN0P_/SI does not have access point
+
+The routed database of run T5 already meets timing and slew at sign-off, so the top's ECO
+now runs without repairs (``TOP_ECO_REPAIR`` = 0) and only moves registers onto leaf nets,
+which reroutes two nets and adds no cell.
