@@ -120,8 +120,8 @@ Runs that decided something have a record of their own in this folder.
      - ``top_route.rst``
    * - T5
      - ilvaite_bcjr on E5, new top grid
-     - GDS, signoff run
-     - +12.7 (+33.7 at registers)
+     - GDS, ECO variant, signoff runs
+     - +12.6 (+33.7 at registers)
      - 0
      - +2.4
      - 0

@@ -27,7 +27,7 @@ ilvaite_bcjr,exceptions,14
 ilvaite_bcjr,hold_slack_ns,0.002395
 ilvaite_bcjr,max_delays_ns,12.176
 ilvaite_bcjr,period_ns,1.176
-ilvaite_bcjr,setup_slack_ns,0.012667
+ilvaite_bcjr,setup_slack_ns,0.012627
 ilvaite_bcjr,synth_cells,28796
 ilvaite_bcjr,timed_endpoints,35625
-ilvaite_bcjr,wire_length_um,514390
+ilvaite_bcjr,wire_length_um,514403

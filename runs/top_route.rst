@@ -338,3 +338,27 @@ on another neighbour's pin::
 The routed database of run T5 already meets timing and slew at sign-off, so the top's ECO
 now runs without repairs (``TOP_ECO_REPAIR`` = 0) and only moves registers onto leaf nets,
 which reroutes two nets and adds no cell.
+
+The ECO run without repairs moved the same register, rerouted its two clock nets and ended
+clean after five passes of the router over the whole top (126, 92, 91, 2 and 0 violations,
+about 40 minutes on 8 threads). Sign-off of the ECO variant
+(``-D layout=eco --record``) passed 26 checks, and failed only on the pending row of the one
+clock pin, which it had made stale::
+
+    FAIL  clocks       fail pending/*: nothing fails under the pending row ilvaite_bcjr:clocks: remove the row
+    SIGNOFF FAIL ilvaite_bcjr (not signed off): 26 passed; failed: clocks; open: power, ir
+
+With the row removed, a run of ``clocks`` alone on the ECO variant passed. The figures of the
+ECO variant are those of the routed database except the following.
+
+=========================== ====================================
+Figure                      Run T5, ECO variant
+=========================== ====================================
+setup slack, SS             +12.6 ps
+clock slew, TT              21.0 ps
+port skew, clk_core         40.0 ps
+wire length                 514,403 um
+=========================== ====================================
+
+The own checks and the power estimate were run on the routed database before the ECO,
+which differs from the ECO variant in those two nets.

@@ -15,23 +15,22 @@ decoder on every pass. Each partition has four 128x64 two-port register files, s
 
 The design is **not signed off**. The partition `bcjr_engine` gives **SIGNOFF PASS** (run E5,
 signed again after the top's RTL change, since the top's bench tests it). The top
-`ilvaite_bcjr` (run T5, routed to GDS with its four partition instances) ends in **SIGNOFF
-OPEN**: 26 checks pass, and three stay open, all listed in `signoff/pending`. Two of them,
-power and ir, are rows whose reason starts with 'tool:', because signoff stops on a locked
-power entry for the register files, which lie inside the partitions; the project's own
-estimate stands in and meets the top's drop limit. The third is one clock pin over the
-clock-slew limit, which the ECO stage of the top (`make top-eco`, now with
-`ECO_CLOCK_LEAVES`) addresses; its result has not been signed off. `make signoff` as one
-command from a clean checkout has not been run; every stage it calls was run on its own, as
-listed in `runs/`.
+`ilvaite_bcjr` (run T5 after its ECO stage, routed to GDS with its four partition instances)
+passes every check but two: 26 in its full run, among them timing, electrical, DRC, LVS,
+gatesim and levels, and clocks in a run of its own after a stale pending row was removed. Power
+and ir stay open in `signoff/pending` as rows whose reason starts with 'tool:', because
+signoff stops on a locked power entry for the register files, which lie inside the
+partitions; the project's own estimate stands in and meets the top's drop limit. `make
+signoff` as one command from a clean checkout has not been run; every stage it calls was
+run on its own, as listed in `runs/`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +7.0 ps; top +12.7 ps (+33.7 ps at registers); flat -8 ps at the output `pri_ready` (own check, see `signoff/pending`) | E5, T5 |
+| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +7.0 ps; top +12.6 ps (+33.7 ps at registers); flat -8 ps at the output `pri_ready` (own check, see `signoff/pending`) | E5, T5 |
 | Hold at SS and FF | no negative slack | partition +10.1 ps; top +2.4 ps at FF; flat -9 ps at FF at the input `pri_llr[0]` (own check) | E5, T5 |
 | ACS loop (review R6) | one cycle | met inside the partition's +7.0 ps | E5 |
-| Port registers' clock arrival | within 59 ps of the mean (clk_core) | partition 12 ps; top 39.8 ps | E5, T5 |
-| Clock slew at TT | at most 60 ps | partition 19.3 ps; top 135.1 ps on one of 4,959 clock pins, the rest within the limit | E5, T5 |
+| Port registers' clock arrival | within 59 ps of the mean (clk_core) | partition 12 ps; top 40.0 ps | E5, T5 |
+| Clock slew at TT | at most 60 ps | partition 19.3 ps; top 21.0 ps (135.1 ps on one pin before the ECO stage) | E5, T5 |
 | Pass latency | at most 4,300 cycles | 4,259 | bench `+test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 | bench `+test=workload` |
 | SLVT share | at most 32% of cells | partition 0.2%, top 16.1%, whole block 2.7% | E5, T5 |
@@ -42,27 +41,28 @@ listed in `runs/`.
 | Power at the workload | estimate about 200 mW | partition 27.6 mW each; whole block 174.5 mW (estimate) | E5, T5 |
 | Instance count | about 117,000 with 20 SRAMs (estimate) | 242,384 cells over both levels by signoff's count | T5 |
 | Scan | full scan, chains in one domain | partition 4 chains (637, 637, 637, 636) and top 8 chains, all flushed on the final netlists | E5, T5 |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top OPEN (power, ir by the tool; one clock pin) | E5, T5 |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top open on power and ir (tool rows), every other check passes | E5, T5 |
 
 Figures of the partition come from its sign-off run of run E5 (recorded in
-`runs/signoff.csv`); figures of the top from its sign-off run of run T5, the routed database
-before the ECO stage (recorded in `runs/signoff.csv` by that run). Both runs used the files of
-the commit that adds this text; the top flow of run T5 is that of commit `13de8d4`.
+`runs/signoff.csv`); figures of the top from its sign-off run of the ECO variant of run T5
+(recorded in `runs/signoff.csv` by that run), whose only other failure was the `clocks` row
+in `signoff/pending` that the ECO had made stale; the row was removed, and a run of `clocks`
+alone then passed. The top flow of run T5 is that of commit `13de8d4`, its ECO stage that of
+commit `8651cdc`, and the runs used the files of the commit that adds this text.
 
 Closed: function against the reference model (bench, equivalence, coverage of 100% of lines and
 branches and the mutant bars at both levels, and gate-level simulation of every test from every
 start, the memory BIST included, on both netlists of both levels); the partition, which gives
-SIGNOFF PASS; at the top, timing in every mode and corner, the port registers' clock arrival,
-electrical limits, crossings, DRC, LVS by tracing, routing, the supply grid and the levels check;
+SIGNOFF PASS; at the top, timing in every mode and corner, the clock trees (port registers' arrival and
+clock slew), electrical limits, crossings, DRC, LVS by tracing, routing, the supply grid and the levels check;
 the partition's utilization and both outlines; channels; pass and pass-through latency.
 
 Open, each listed in `signoff/pending` with its figure: the top's power and IR drop, which
 signoff does not run because the locked `[power.macro_mw]` entry names the register files, and
 at the top they sit inside the partitions (signoff 1.6d still stops there;
 `checks/top_power_estimate.py` runs the same checks on a copy of the configuration without that
-entry, and reads 174.5 mW, a VDD drop of 1.12% and a VSS rise of 1.29% against 1.6%); the
-clock slew of one synchronizer register at the top (135 ps against 60, a register that the tree
-left on a level-5 net); flat timing across the hierarchy, as the own check reports it; and the
+entry, and reads 174.5 mW, a VDD drop of 1.12% and a VSS rise of 1.29% against 1.6% on the
+routed database of run T5); flat timing across the hierarchy, as the own check reports it; and the
 instance estimate (the partition is about 2.3 times the planned 25,000 instances at 8 trellis
 states; 16 states would exceed the locked size limit).
 
