@@ -3,7 +3,7 @@
 # ==============================================================================
 
 TOP_WORK    ?= build/flow/ilvaite_bcjr
-TOP_CORES   ?= 6
+TOP_CORES   ?= 8
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/ilvaite_bcjr/base
 TOP_ECO      = $(TOP_WORK)/results/asap7/ilvaite_bcjr/eco
 TOP_ENGINE  ?= build/flow/bcjr_engine/results/asap7/bcjr_engine/eco

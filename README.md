@@ -90,7 +90,7 @@ the top, and then the project's own checks in
 `checks/`: flat timing across the hierarchy in `sta` from both sign-off runs' netlists and
 parasitics, the SLVT share, partition utilization, channel width, a scan flush through every
 chain of each level's final netlist, a four-state simulation of the control outputs after reset,
-and the top's power and drop estimate described above. It takes about three hours on 10 to 12 threads. The SDC sets no clock-path slew limit, so
+and the top's power and drop estimate described above. Both flows run on 8 threads (ENGINE_CORES, TOP_CORES), pinned so that a rerun repeats. The SDC sets no clock-path slew limit, so
 there is no own clock-slew script; signoff's `clocks` check holds clock pins to 60 ps at TT.
 
 ## Layout of the repository
