@@ -6,6 +6,14 @@ SHELL        := /bin/bash
 FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_HOME
 
+# Stages run again when an input's content changes, not its date: tracked
+# files whose content is unchanged since the last build get their dates back
+# (scripts/content_dates.py, record in build/.content-dates.json).
+ifeq ($(MAKELEVEL),0)
+  CONTENT_DATES := $(shell python3 scripts/content_dates.py 2>&1)
+  $(if $(CONTENT_DATES),$(info $(CONTENT_DATES)))
+endif
+
 COMMON_RTL    = rtl/common/clock_gate.sv rtl/common/sync_2ff.sv rtl/common/reset_sync.sv
 ENGINE_RTL    = rtl/engine/bcjr_pkg.sv $(filter-out rtl/engine/bcjr_pkg.sv,$(sort $(wildcard rtl/engine/*.sv)))
 TOP_RTL       = $(sort $(wildcard rtl/top/*.sv))

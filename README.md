@@ -120,3 +120,7 @@ there is no own clock-slew script; signoff's `clocks` check holds clock pins to 
 | `make signoff` | everything above from a clean checkout, and both sign-off runs |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the top, the partition's views and the bump map in `build/handoff` |
 | `make ci` | the checks run on every landing |
+
+Each `make` first gives every tracked file whose content is unchanged since the last build the
+date it had then (`scripts/content_dates.py`, its record kept in `build/`), so that a checkout
+laid anew over a kept `build/` reruns only the stages whose inputs' content changed.
