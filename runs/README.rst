@@ -128,3 +128,13 @@ Runs that decided something have a record of their own in this folder.
      - 0
      - 5,476 um2 own cells, die 393.984 x 246.240 um
      - ``top_route.rst``
+   * - C1
+     - both levels, ``make signoff`` from a clean checkout
+     - GDS, ECO variants, signoff runs, own checks
+     - partition +7.0, top +12.6
+     - 0
+     - partition +10.1, top +2.4
+     - 0
+     - 0
+     - same databases as E5 and T5
+     - ``clean_build.rst``

@@ -1,0 +1,96 @@
+.. ===========================================================================
+.. clean_build.rst : make signoff from a clean checkout
+.. ===========================================================================
+
+=====================================
+Sign-off from a clean checkout
+=====================================
+
+1. Run C1: make signoff, commit 66da177
+=======================================
+
+Run C1 is ``make signoff`` as one command, in a fresh clone of commit ``66da177`` whose
+``build/`` was an empty folder, with the default settings: both flows on 8 threads
+(``ENGINE_CORES``, ``TOP_CORES``), ``TOP_LAYOUT`` = eco, and ``signoff run -j 4`` at each
+level. It started at 11:24 UTC and ran the stages below in this order.
+
+============================================= ============= =========
+Stage                                         Ended (UTC)   Minutes
+============================================= ============= =========
+partition synthesis                           11:27         3
+partition floorplan to routed GDS             12:18         51
+partition ECO stage, views one corner a run   12:37         19
+partition sign-off (``signoff run``)          13:00         23
+top synthesis on the partition's views        13:02         2
+top floorplan to routed GDS                   14:11         69
+top ECO stage (register move, reroute), GDS   14:59         48
+top sign-off (``signoff run``)                15:50               51      
+own checks (``make -k checks``)               16:25               35      
+============================================= ============= =========
+
+2. Repeatability
+================
+
+The partition's placed, clock-tree and globally routed databases have the same checksums as
+those of run E5 (placement ``c51f9d9d688c``, tree ``f712420efb8f``), its detailed routing
+the same wire length (308,624 um), and its final netlist and its slow, typical and fast
+views the same checksums as E5's ECO variant. Run E5 had placed on 6 threads; the placement
+came out the same on 8.
+
+The top's placed, clock-tree, globally routed and filled databases have the same checksums
+as those of run T5 (placement ``20d591365952``, global route ``74d818d9343c``, filled
+``3cb951b1bc4e``), and so do the ECO variant's database (``69e7fa90a8ca``) and netlist.
+Only the GDS files differ, by the date that each stream carries in its header.
+
+3. Sign-off
+===========
+
+The partition gave::
+
+    SIGNOFF PASS bcjr_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with setup +6.95 ps at SS and hold +10.1 ps at FF, as in run E5. Run E5's own sign-off, made with ``--record``, counted
+27: the 28th is ``record``, which compares a run's figures with those recorded in
+``runs/signoff.csv`` and passed here.
+
+The top gave::
+
+    OPEN  power        0 of 1 items passed, 1075 s
+            error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
+    OPEN  ir           0 of 1 items passed, 1075 s
+    SIGNOFF OPEN ilvaite_bcjr (not signed off): 28 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, faults
+
+with the figures recorded for the ECO variant of run T5 in ``runs/signoff.csv`` (setup
++12.6 ps at SS, hold +2.4 ps at FF, port skew 40.0 ps, clock slew 21.0 ps at TT, 42,066
+placed cells, 242,384 over both levels). ``clocks`` passed, since its stale pending row had
+been removed, and ``record`` passed against the recorded figures.
+
+4. Own checks
+=============
+
+``make -k checks`` ran on the ECO variants of both levels (``TOP_LAYOUT`` = eco)::
+
+    CHECK flat_timing_slow -0.010 0.000 FAIL
+    CHECK flat_timing_fast -0.009 0.000 FAIL
+    CHECK slvt_share_bcjr_engine 0.2 32.0 PASS
+    CHECK slvt_share_ilvaite_bcjr 16.1 32.0 PASS
+    CHECK slvt_share_chip 2.7 32.0 PASS
+    CHECK partition_utilization 54.6 52.0..56.0 PASS
+    CHECK partition_channels 10.824 12.0 PASS
+    SCAN FLUSH PASS                       (partition, 4 chains; top, 8 chains)
+    XSTATE PASS                           (func and bist)
+    PASS  power / PASS  ir                (top power estimate: 174.54 mW, drop 1.294%)
+
+Flat timing on the ECO variant: setup -10 ps at SS at the output ``pri_ready`` (-8 ps on the
+routed database before the ECO stage), hold -4 ps at SS at ``u_fir_q/port_q[3]`` and -9 ps
+at FF at ``u_pass_ctrl/pri_llr_q[0]``, in every mode; the cause is the port reference
+described in section 7 of ``top_route.rst``. The power estimate of the ECO variant equals that
+of the routed database: 174.5 mW, and a worst drop of 1.29% (VSS) against 1.6%.
+
+5. Result
+=========
+
+``make signoff`` rebuilds both levels from committed files alone, and its databases repeat
+those of runs E5 and T5. It took 300 minutes (1,317 CPU minutes), and exited with a failure for the open items listed in
+``signoff/pending``: the top's power and ir (signoff stops on the locked register-file
+entry) and the flat timing check.

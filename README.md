@@ -21,13 +21,15 @@ gatesim and levels, and clocks in a run of its own after a stale pending row was
 and ir stay open in `signoff/pending` as rows whose reason starts with 'tool:', because
 signoff stops on a locked power entry for the register files, which lie inside the
 partitions; the project's own estimate stands in and meets the top's drop limit. `make
-signoff` as one command from a clean checkout has not been run; every stage it calls was
-run on its own, as listed in `runs/`.
+signoff` as one command from a clean checkout of commit `66da177` (run C1, `runs/clean_build.rst`)
+rebuilt both levels to GDS in 300 minutes on 8 threads, and its databases, netlists and
+views have the same checksums as those of runs E5 and T5: the partition gave SIGNOFF PASS, the
+top SIGNOFF OPEN (28 passed; open: power, ir), and the own checks all passed but flat timing.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +7.0 ps; top +12.6 ps (+33.7 ps at registers); flat -8 ps at the output `pri_ready` (own check, see `signoff/pending`) | E5, T5 |
-| Hold at SS and FF | no negative slack | partition +10.1 ps; top +2.4 ps at FF; flat -9 ps at FF at the input `pri_llr[0]` (own check) | E5, T5 |
+| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +7.0 ps; top +12.6 ps (+33.7 ps at registers); flat -10 ps at the output `pri_ready` (own check, see `signoff/pending`) | E5, T5, C1 |
+| Hold at SS and FF | no negative slack | partition +10.1 ps; top +2.4 ps at FF; flat -4 ps at SS and -9 ps at FF at the input registers `u_fir_q/port_q[3]` and `u_pass_ctrl/pri_llr_q[0]` (own check) | E5, T5, C1 |
 | ACS loop (review R6) | one cycle | met inside the partition's +7.0 ps | E5 |
 | Port registers' clock arrival | within 59 ps of the mean (clk_core) | partition 12 ps; top 40.0 ps | E5, T5 |
 | Clock slew at TT | at most 60 ps | partition 19.3 ps; top 21.0 ps (135.1 ps on one pin before the ECO stage) | E5, T5 |
@@ -48,7 +50,9 @@ Figures of the partition come from its sign-off run of run E5 (recorded in
 (recorded in `runs/signoff.csv` by that run), whose only other failure was the `clocks` row
 in `signoff/pending` that the ECO had made stale; the row was removed, and a run of `clocks`
 alone then passed. The top flow of run T5 is that of commit `13de8d4`, its ECO stage that of
-commit `8651cdc`, and the runs used the files of the commit that adds this text.
+commit `8651cdc`, and the runs used the files of commit `4553e5f`. Run C1 repeated both from
+a clean checkout of commit `66da177` with the same figures; the flat figures above are its own
+checks' on the top's ECO variant.
 
 Closed: function against the reference model (bench, equivalence, coverage of 100% of lines and
 branches and the mutant bars at both levels, and gate-level simulation of every test from every
