@@ -136,5 +136,5 @@ Runs that decided something have a record of their own in this folder.
      - partition +10.1, top +2.4
      - 0
      - 0
-     - same databases as E5 and T5
+     - same figures as E5 and T5
      - ``clean_build.rst``

@@ -31,11 +31,12 @@ own checks (``make -k checks``)               16:25               35
 2. Repeatability
 ================
 
-The partition's placed, clock-tree and globally routed databases have the same checksums as
-those of run E5 (placement ``c51f9d9d688c``, tree ``f712420efb8f``), its detailed routing
-the same wire length (308,624 um), and its final netlist and its slow, typical and fast
-views the same checksums as E5's ECO variant. Run E5 had placed on 6 threads; the placement
-came out the same on 8.
+The partition's synthesized, placed and clock-tree databases have the same checksums as
+those of run E5 (placement ``c51f9d9d688c``, tree ``f712420efb8f``). From global routing
+on, its databases' checksums differ from E5's, while the logs of global routing differ only
+in their times, detailed routing gives the same wire length (308,624 um), and the ECO
+variant's final netlist and its slow, typical and fast views have the same checksums as
+E5's. Run E5 had placed on 6 threads; the placement came out the same on 8.
 
 The top's placed, clock-tree, globally routed and filled databases have the same checksums
 as those of run T5 (placement ``20d591365952``, global route ``74d818d9343c``, filled

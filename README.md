@@ -22,8 +22,9 @@ and ir stay open in `signoff/pending` as rows whose reason starts with 'tool:', 
 signoff stops on a locked power entry for the register files, which lie inside the
 partitions; the project's own estimate stands in and meets the top's drop limit. `make
 signoff` as one command from a clean checkout of commit `66da177` (run C1, `runs/clean_build.rst`)
-rebuilt both levels to GDS in 300 minutes on 8 threads, and its databases, netlists and
-views have the same checksums as those of runs E5 and T5: the partition gave SIGNOFF PASS, the
+rebuilt both levels to GDS in 300 minutes on 8 threads; the partition's final netlist and
+views and the top's placed, routed and ECO databases have the same checksums as those of runs E5 and T5, and
+both sign-off runs the same figures: the partition gave SIGNOFF PASS, the
 top SIGNOFF OPEN (28 passed; open: power, ir), and the own checks all passed but flat timing.
 
 | Target | Requirement | Measured | Run |
