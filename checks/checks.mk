@@ -11,9 +11,9 @@ TOP_FINAL       ?= $(TOP_WORK)/results/asap7/ilvaite_bcjr/$(TOP_LAYOUT)
 CHECKS_OPENROAD  = openroad -exit -no_init -no_splash -threads 4
 
 .PHONY: checks checks-flat-timing checks-slvt checks-utilization checks-channels \
-        scan-flush scan-flush-engine scan-flush-top xstate top-power-estimate
+        scan-flush scan-flush-engine scan-flush-top xstate
 
-checks: checks-flat-timing checks-slvt checks-utilization checks-channels scan-flush xstate top-power-estimate
+checks: checks-flat-timing checks-slvt checks-utilization checks-channels scan-flush xstate
 
 # ----------------------------------------------------------------------------
 # Flat timing from both levels' sign-off netlists and parasitics
@@ -54,8 +54,3 @@ scan-flush-top:
 xstate:
 	checks/xstate.sh
 
-# ----------------------------------------------------------------------------
-# Top power and drop while signoff stops on the locked register-file entry
-# ----------------------------------------------------------------------------
-top-power-estimate:
-	python3 checks/top_power_estimate.py $(CHECKS_WORK)/top_power -D layout=$(TOP_LAYOUT)

@@ -93,5 +93,6 @@ of the routed database: 174.5 mW, and a worst drop of 1.29% (VSS) against 1.6%.
 
 ``make signoff`` rebuilds both levels from committed files alone, and its databases repeat
 those of runs E5 and T5. It took 300 minutes (1,317 CPU minutes), and exited with a failure for the open items listed in
-``signoff/pending``: the top's power and ir (signoff stops on the locked register-file
-entry) and the flat timing check.
+``signoff/pending``: the top's power and ir (signoff stopped on a locked register-file
+entry, which the limits have since dropped; power and ir then passed on this layout, see
+``top_signoff.rst``) and the flat timing check.

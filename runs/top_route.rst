@@ -100,8 +100,9 @@ with ``[[crossing]]`` entries for them the check passes in every mode (a run of 
 alone). The gate simulations fail at the first clock edge (1 ns) from random starts: the
 partitions receive the core reset through a register of the top, which holds its random value
 for that edge, and the partition's RTL assertions check their state then. The runs that start
-from other values pass. The locked power figures name the register files, which at the top sit
-inside the partitions, so signoff runs neither power nor IR at the top. The port skew comes from
+from other values pass. The locked power figures then named the register files, which at the top sit
+inside the partitions, so signoff ran neither power nor IR at the top, until the limits
+dropped that entry. The port skew comes from
 the top's tree, which clocks the pass control's prior and extrinsic registers about 100 ps after
 the FIR's sample registers.
 
@@ -285,7 +286,7 @@ Sign-off of the routed database of run T5 (``signoff run signoff/ilvaite_bcjr.to
     SIGNOFF OPEN ilvaite_bcjr (not signed off): 26 passed; open: power, ir, clocks;
     not applicable: frozen, antenna, rebuilt, faults, record
 
-Power and ir stop on the locked register-file entry as before, and clocks holds the one
+Power and ir stopped on the locked register-file entry as before, and clocks holds the one
 clock pin above. levels passes, now that the partition has been signed again with the top's
 new RTL (SIGNOFF PASS, 27 checks; its recorded figures did not change). The run wrote the top's
 figures into ``runs/signoff.csv``.
