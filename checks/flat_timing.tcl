@@ -157,6 +157,10 @@ foreach mode $modes {
     set ::clock_arrival::referenced {}
   }
 
+  # The top's constraints count the port budgets from the mean clock
+  # arrival at the top's own registers, the reference the block's integrator
+  # gets, and leave the partitions' registers out of that mean here too, so
+  # that this session and the top's sign-off time the ports alike.
   cd $root
   if {[catch {source flow/ilvaite_bcjr/sdc/$mode.sdc} message]} {
     give_up "$mode.sdc: $message"
@@ -176,16 +180,24 @@ foreach mode $modes {
   }
   set_operating_conditions -analysis_type on_chip_variation
 
+  # The worst path of all, then the worst that crosses a partition's edge,
+  # which the partitions' timing views hide from the top's sign-off.
+  set boundary [get_pins -quiet [lmap instance $instances { string cat $instance /* }]]
+  if {![llength $boundary]} {
+    give_up "no pins on the partitions' edges"
+  }
   foreach {check side} {setup max hold min} {
-    set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
-    if {![llength $paths]} {
-      give_up "no $check path in $mode"
+    foreach {scope through} [list all {} boundary [list -through $boundary]] {
+      set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 {*}$through]
+      if {![llength $paths]} {
+        give_up "no $check path ($scope) in $mode"
+      }
+      set path  [lindex $paths 0]
+      set slack [expr {[sta::time_ui_sta [get_property $path slack]] * 1e9}]
+      set end   [get_full_name [get_property $path endpoint]]
+      lappend results [format "%-6s %-5s %-6s %-8s %9.3f  %s" $mode $corner $check $scope $slack $end]
+      set worst [expr {min($worst, $slack)}]
     }
-    set path  [lindex $paths 0]
-    set slack [expr {[sta::time_ui_sta [get_property $path slack]] * 1e9}]
-    set end   [get_full_name [get_property $path endpoint]]
-    lappend results [format "%-6s %-5s %-6s %9.3f  %s" $mode $corner $check $slack $end]
-    set worst [expr {min($worst, $slack)}]
   }
 }
 
@@ -195,7 +207,7 @@ foreach mode $modes {
 set verdict [expr {$worst < 0.0 ? "FAIL" : "PASS"}]
 set summary [format "CHECK flat_timing_%s %.3f 0.000 %s" $corner $worst $verdict]
 set channel [open $report w]
-puts $channel [format "%-6s %-5s %-6s %9s  %s" mode corner check slack_ns endpoint]
+puts $channel [format "%-6s %-5s %-6s %-8s %9s  %s" mode corner check paths slack_ns endpoint]
 foreach line $results {
   puts $channel $line
 }

@@ -8,11 +8,45 @@
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers.
+# Budgets count from the mean clock arrival at the top's own registers,
+# the reference that the block's integrator gets. Every port is registered
+# at the top, and the partitions' timing views hold their own paths. Where
+# the partitions are read as netlists (the flat check), their registers
+# are left out of the mean, so that both sessions share one reference.
 source /opt/signoff/sdc.tcl
-set core_edge [at_mean_arrival clk_core]
-set reg_edge  [at_mean_arrival clk_reg]
-set pt_edge   [at_mean_arrival clk_pt]
+
+proc at_top_register_arrival {clock} {
+  set partitions {}
+  foreach cell [get_cells -quiet *] {
+    if {[get_property $cell ref_name] eq "bcjr_engine"} {
+      lappend partitions "[get_full_name $cell]/*"
+    }
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} [string map [list PARTITIONS [list $partitions]] {
+    set found {}
+    dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        set inside 0
+        foreach pattern PARTITIONS {
+          if {[string match $pattern $name]} { set inside 1 }
+        }
+        if {!$inside} { dict set found $clock $pin $corners }
+      }
+    }
+    return $found
+  }]
+  set failed [catch {at_mean_arrival $clock} words]
+  rename ::clock_arrival::latencies {}
+  rename ::clock_arrival::all_latencies ::clock_arrival::latencies
+  if {$failed} { error $words }
+  return $words
+}
+
+set core_edge [at_top_register_arrival clk_core]
+set reg_edge  [at_top_register_arrival clk_reg]
+set pt_edge   [at_top_register_arrival clk_pt]
 
 # ------------------------------------------------------------------------------
 # clk_core: samples, north edge
@@ -93,10 +127,11 @@ foreach {launch capture} {clk_reg clk_core clk_core clk_reg} {
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
-# The resets are asynchronous inputs. Each is bounded to one period of its
-# own clock, which covers the asynchronous assertion through the
-# synchronizer, the ready and valid outputs it forces low, and the scan
-# bypass in shift mode. Hold does not apply to an asynchronous input.
+# The resets are asynchronous inputs, sampled by the first flop of each
+# domain's synchronizer, and no output follows a reset pin in function. Each
+# pin is bounded to one period of its own clock, which in shift mode also
+# covers the scan bypass to the synchronized reset's loads. Hold does not
+# apply to an asynchronous input.
 foreach {reset domain} {rst_core_n core rst_reg_n reg rst_pt_n pt} {
   set_max_delay $period($domain) -ignore_clock_latency -from [get_ports $reset]
   set_false_path -hold -from [get_ports $reset]
