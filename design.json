@@ -91,7 +91,9 @@
       "+test=resets +seed=3",
       "+test=regport",
       "+test=mbist",
-      "+test=twins +seed=5"
+      "+test=twins +seed=5",
+      "+test=commit",
+      "+test=core_copy"
     ]
   },
   "spec": "doc/spec.rst",

@@ -12,7 +12,8 @@ Ilvaite-BCJR design review record
 The plan was reviewed against the requirements by reviewers who had no part in it. Each finding
 below came with a failing case worked through the plan. The plan was then fixed, and each fix is
 covered by a testbench run, an assertion or a flow run of this repository. Findings R1 to R10
-come from the first review of the plan, and S1 from a second reading of the plan.
+come from the first review of the plan, and S1 to S5 from a second reading of the plan and of
+the Ilvaite-BCJR Interface document as it was built.
 
 2. Findings
 ===========
@@ -61,8 +62,8 @@ test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level 
      - Registered ready and valid outputs stayed high for a cycle after a reset began, so a
        transfer could complete into logic in reset.
      - medium
-     - Each ready, valid and acknowledge output is gated by its domain's synchronized reset,
-       which is asserted asynchronously.
+     - Each ready, valid and acknowledge output is gated by its domain's synchronized reset.
+       Since S5 that reset is asserted at an edge of the domain's clock.
      - ``+test=resets``: a bench assertion that no handshake completes on any port while its
        domain's reset is asserted, with resets at random phases.
    * - R5
@@ -115,3 +116,42 @@ test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level 
      - The settings in force at a frame's first sample are latched with that frame's bank, and
        every pass over the bank uses that copy.
      - ``+test=settings``: new settings written during frame 1's fill apply from frame 2 only.
+   * - S2
+     - After a core reset alone, a sample offered in the first cycle after the release could
+       start frame 0 before the settings copy had arrived, on the copy's old contents.
+     - medium
+     - Already handled: ``smp_ready`` stays 0 until the copy after the core reset has arrived
+       (the copy's valid flag is part of the core reset).
+     - ``+test=core_copy``: a non-reset set committed, only ``rst_core_n`` pulsed for four
+       cycles, a sample offered from the first cycle after the release; frame 0 compared with
+       the model's vectors for that set.
+   * - S3
+     - A frame could start between two register writes of one set, so taps 0 to 3 new and 4 to
+       7 old whitened a whole frame.
+     - high
+     - Fixed: the RW registers reach the core only through a committed set, which a write to
+       COMMIT (0x000A) copies as a whole. A frame gets the last committed set, complete.
+     - ``+test=commit``: a frame started between the writes of one set, before the commit, and
+       one started after it, each compared with the model's vectors for the complete old and
+       new set.
+   * - S4
+     - A register-port reset during the copy that follows a core reset could leave the core on
+       a set that the register file no longer holds.
+     - medium
+     - Fixed: the core side sees the register port's reset through a synchronizer and holds its
+       copy invalid, with ``smp_ready`` at 0, until the reset values have been copied after the
+       release.
+     - ``+test=core_copy``: ``rst_reg_n`` pulsed in each clk_reg cycle of the copy after a core
+       reset; the frame checked against readback and the model's vectors.
+   * - S5
+     - Handshake outputs fell in the cycle the reset pin fell, between clock edges, so a
+       running neighbour could capture ``pri_ready``, ``ext_valid``, ``smp_ready`` or
+       ``pt_out_valid`` changing inside its setup window.
+     - high
+     - Fixed: every reset pin is sampled on assertion as on release by its domain's
+       synchronizer, so each domain enters reset at an edge of its own clock. The minimum
+       lengths are derived again in the Interface document, section 7.2.
+     - ``+test=resets``: each reset at its four-cycle minimum, alone and together, from random
+       traffic, in each cycle of a transfer between clocks and with an access in the first
+       cycle after each release; a bench assertion in every run that each handshake output
+       changes only at an edge of its own clock.

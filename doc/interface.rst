@@ -19,6 +19,15 @@ Every top input, clock inputs included, is driven by a ``BUFx4_ASAP7_75t_R`` (pi
 Y), and every top output drives 4 fF. The port delays below are the external
 delays against the port's clock, with a minimum of 0 ns.
 
+The clock reference of every port delay is the mean arrival of the port's clock
+at the block's own registers, those of the top level outside the four partitions.
+These are the registers that launch and capture the paths of every functional
+port, since the block registers each port at the top (section 3). An integrator
+clocks the block's neighbours so that their registers see the clock at that
+arrival, which the block's timing view gives as its clock latency. The registers
+inside the partitions are clocked by the same tree but take no part in a port's
+budget: the partitions' timing views hold their paths to the top's registers.
+
 2 Ports
 =======
 
@@ -105,11 +114,13 @@ happens on a rising edge of clk_core at which valid and ready are both 1. The
 source holds valid and the data from the cycle it raises valid until the transfer.
 Ready may rise and fall in any cycle, and the block never makes ready depend
 combinationally on valid. Every ready and valid output of the block is forced to 0
-while the reset of its domain is asserted (section 7).
+while the reset of its domain is asserted (section 7), and changes only just after
+a rising edge of its clock, reset included.
 
 The block registers ``smp_valid``, ``smp_data_i``, ``smp_data_q``, ``pri_valid`` and
 ``pri_llr`` before any use. ``smp_ready``, ``pri_ready`` and ``ext_valid`` are
-register outputs ANDed with the synchronized core reset, and ``ext_llr`` is a
+register outputs ANDed with the synchronized core reset, itself a register output
+of clk_core, and ``ext_llr`` is a
 register output. ``ext_ready`` enables the load of the extrinsic output register
 through one gate, so ``ext_valid`` and ``ext_llr`` move to the next beat at the
 edge of a transfer.
@@ -132,7 +143,7 @@ The register port is a four-phase request and acknowledge in clk_reg.
 ``reg_rdata`` is 0 while ``reg_ack`` is 0, while ``rst_reg_n`` is asserted, and
 throughout the acknowledge of a write. All inputs of the port are registered, and
 ``reg_ack`` and ``reg_rdata`` are register outputs ANDed with the synchronized
-register-port reset.
+register-port reset, itself a register output of clk_reg.
 
 3.3 Pass-through
 ----------------
@@ -140,7 +151,8 @@ register-port reset.
 ``pt_out_valid`` and ``pt_out_data`` equal ``pt_in_valid`` and ``pt_in_data``
 delayed by exactly two clk_pt cycles, through one register stage near the west
 edge and one near the east edge. There is no backpressure, and the block neither
-reads nor changes the data.
+reads nor changes the data. ``pt_out_valid`` is a register output ANDed with the
+synchronized pass-through reset, itself a register output of clk_pt.
 
 4 Samples
 =========
@@ -151,8 +163,8 @@ beats. The first beat accepted after a core reset starts a frame, and every fram
 starts with the beat after the 8,100th beat of the previous one. There is no frame
 marker on the port.
 
-``smp_ready`` is 1 when the core holds a valid copy of the settings, the fill bank
-is free, the core is out of reset and ``mbist_mode`` is 0. It falls after the last
+``smp_ready`` is 1 when the core holds a valid copy of the committed settings
+(section 6.3) and the register port is out of reset, the fill bank is free, the core is out of reset and ``mbist_mode`` is 0. It falls after the last
 beat of a frame. When the other bank is free, it is 0 for nine clk_core cycles, so
 the first beat of the next frame is transferred at the tenth edge after the last
 beat of the previous one at the earliest. When the other bank is still in use,
@@ -253,11 +265,13 @@ Address  Name       Access Reset value    Content
 0x0007   ISI_I1     RW     0x00000000     ISI tap h4 of rail I
 0x0008   ISI_Q0     RW     0x00000040     ISI taps h0 .. h3 of rail Q
 0x0009   ISI_Q1     RW     0x00000000     ISI tap h4 of rail Q
+0x000A   COMMIT     WO     --             a write sends the settings 0x0001 to 0x0009, see 6.3
 0x0010   STATUS     RO     0x00000000     frame, pass, bank and BIST status, see below
 0x0011   PASSES     RO     0x00000000     passes completed since core reset
 ======== ========== ====== ============== ==================================================
 
-Unused bits read 0 and ignore writes. Writes to RO registers are ignored.
+Unused bits read 0 and ignore writes. Writes to RO registers are ignored. COMMIT
+reads 0, and a write to it acts whatever its data.
 Unmapped addresses read 0, ignore writes, and are still acknowledged.
 
 6.2 Fields
@@ -291,7 +305,7 @@ Bits   Field                 Function
                              end of its last pass
 21     fill_bank             bank being filled, 0 = A, 1 = B
 22     active_bank           bank detected last or being detected, 0 = A, 1 = B
-23     copy_valid            the core holds a settings copy
+23     copy_valid            the core holds a copy of the committed settings
 24     mbist_done            as the port
 25     mbist_fail            as the port
 ====== ===================== ======================================================
@@ -303,11 +317,18 @@ clk_reg cycles after the release of any reset.
 6.3 Settings and status transfer
 --------------------------------
 
-The RW registers reach clk_core as one word that holds all of them. The core takes
-a copy of the whole register file as it was at one instant, at most 20 clk_reg
-cycles after a write's ``reg_ack`` rises. At the clk_core edge after the transfer of
-a frame's first beat, the core latches its copy for that frame's FIR and for all of
-that frame's passes.
+The RW registers read back what was last written to them, but the core never sees
+them directly. A write to COMMIT copies all of them, as they stand at the edge at
+which its ``reg_ack`` rises, into the committed set, and only the committed set
+reaches clk_core, as one word. A register port reset returns the registers and the
+committed set to the reset values. A host therefore writes the registers of a set
+in any order and then COMMIT. Until the commit, every frame keeps the previous
+committed set, complete, and from the commit on a frame gets the new set, complete.
+
+The core takes a copy of the whole committed set as it was at one instant, at most
+20 clk_reg cycles after a commit's ``reg_ack`` rises. At the clk_core edge after the
+transfer of a frame's first beat, the core latches its copy for that frame's FIR and
+for all of that frame's passes.
 
 STATUS and PASSES are read from one snapshot of the core's status that is at most
 20 clk_reg cycles old. A read returns the whole snapshot, so its fields are
@@ -320,10 +341,18 @@ clk_core cycles.
 7.1 Each reset alone
 --------------------
 
-Each reset pin is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. The outputs of the domain that carry a handshake
-fall in the cycle the pin falls, so no port takes or offers a transfer while the
-logic behind it is in reset. The effect of each reset alone is given in the
+Each reset pin is asynchronous to every clock. A two-flop synchronizer of its own
+domain's clock samples it, on assertion and on release alike, and the logic of the
+domain resets synchronously from the synchronizer's output, a register output. The
+domain therefore enters reset at one rising edge of its clock, the second or third
+after the pin falls (the first may find the first flop metastable), and leaves it
+at the second or third edge after the pin rises. The handshake outputs of the
+domain fall just after the edge at which it enters reset, and its registers take
+their reset values at the next edge. So no handshake output changes between edges
+of its clock, and no port takes or offers a transfer at an edge at which the logic
+behind it is in reset: a transfer at the edge at which the domain enters reset is
+taken by logic still running, as in function, and at the next edge the ready or
+valid output is already 0. The effect of each reset alone is given in the
 following table.
 
 =========== ================================================ ================================================
@@ -333,21 +362,29 @@ rst_core_n  Both banks (free, bank A fills next), frame and  The register file, 
             beat counts, passes, skids, the engines, the     pass-through. The boundary registers of the
             STATUS and PASSES counts, the BIST and the       engines have no reset, and every pass refills
             valid flag of the settings copy.                 them before it uses them.
-rst_reg_n   The register file (to its reset values), the     Everything in clk_core. Frames in progress keep
-            register port and the clk_reg side of both       their latched settings, and the core copy takes
-            transfers.                                       the reset values at its next transfer.
+rst_reg_n   The register file and the committed set (to     Frames in progress and their latched settings,
+            their reset values), the register port and the   and everything else in clk_core.
+            clk_reg side of both transfers. In clk_core, the
+            valid flag of the settings copy, while the
+            register port is in reset.
 rst_pt_n    The two valid stages of the pass-through.        The pass-through data stages, which have no
                                                              reset.
 =========== ================================================ ================================================
 
 After ``rst_core_n`` the settings copy follows within 20 clk_reg cycles, and
-``smp_ready`` stays 0 until it has arrived. The next accepted sample starts a
-frame. STATUS and PASSES return the last snapshot taken before the core reset until
-the first new snapshot arrives, within 20 clk_reg cycles. After ``rst_reg_n`` they
-read 0 until the first new snapshot arrives, and a request still held through the
-reset is served again after it, as a new request. After ``rst_pt_n``
-``pt_out_valid`` is 0 until the first ``pt_in_valid`` taken after the release has
-passed both stages.
+``smp_ready`` stays 0 until it has arrived. The next accepted sample starts a frame,
+with the committed set. STATUS and PASSES return the last snapshot taken before the
+core reset until the first new snapshot arrives, within 20 clk_reg cycles.
+
+At the third clk_core edge after the register port enters reset, the core's copy of
+the settings becomes invalid, and ``smp_ready`` falls just after the fourth. The core
+takes no copy while the register port is in reset, and ``smp_ready`` stays 0 until the
+reset values have arrived, within 20 clk_reg cycles after the release. So a frame
+whose first sample is transferred after the fourth clk_core edge runs on the reset
+values that the registers then read. After ``rst_reg_n`` STATUS and PASSES read 0 until the first new
+snapshot arrives, and a request still held through the reset is served again after
+it, as a new request. After ``rst_pt_n`` ``pt_out_valid`` is 0 until the first
+``pt_in_valid`` taken after the release has passed both stages.
 
 The transfers between clk_reg and clk_core return to idle on the side whose reset
 is asserted and resume from there, without any history of earlier transfers.
@@ -356,22 +393,26 @@ is asserted and resume from there, without any history of earlier transfers.
 -------------------
 
 Each reset pin must be held low for at least four cycles of its own clock. The
-following table gives the edges that each reset needs while its pin is low.
+following table gives the edges that each reset needs while its synchronizer's
+output is low.
 
 =========== ================== ==================================================================
 Reset       Minimum length     Edges needed
 =========== ================== ==================================================================
-rst_core_n  4 clk_core cycles  Two. The top's registers reset on the first edge, where the registered
-                               copy for the engines also falls, and the engines reset on the second
-                               through their gated clock, whose enable includes the reset.
-rst_reg_n   4 clk_reg cycles   One. The register port, the register file and the clk_reg side of
-                               the transfers reset on the first edge.
-rst_pt_n    4 clk_pt cycles    One. Both valid stages reset on the first edge.
+rst_core_n  4 clk_core cycles  One. The top's registers and the engines reset at the same edge;
+                               the engines through their gated clock, whose enable includes the
+                               reset. The engines leave reset one cycle after the top.
+rst_reg_n   4 clk_reg cycles   One. The register port, the register file, the committed set and
+                               the clk_reg side of the transfers reset at the same edge.
+rst_pt_n    4 clk_pt cycles    One. Both valid stages reset at the same edge.
 =========== ================== ==================================================================
 
-Four cycles cover the two edges that clk_core needs with two edges of margin, so
-one length serves every reset. The synchronizer also keeps its reset asserted for two
-more edges after the pin rises. No reset needs the other clocks to run, because
+A pin held low for two cycles of its clock spans two rising edges, and the second
+comes at least one cycle after the fall, so the first flop samples the low level
+cleanly at one of them at least, even when the first was too close to the fall.
+The synchronizer's output is then low for at least one cycle, which gives every
+domain the one edge it needs. Four cycles are these two with two cycles of margin,
+and one length serves every reset. No reset needs the other clocks to run, because
 each handshake between domains returns to idle from either side.
 
 8 Modes
@@ -395,12 +436,12 @@ the following table.
 =============================================== ==============================================================
 Case                                            Outcome
 =============================================== ==============================================================
-Settings write during a pass or in mid-frame.   It applies from the first frame whose first sample is
-                                                transferred at least 20 clk_reg cycles after reg_ack rises,
-                                                and never to a frame that has started.
-Several settings writes while a frame starts.   The frame gets the register file of one instant, which may
-                                                hold some of the writes and not others. Holding smp_valid at
-                                                0 while writing keeps a frame on one complete set.
+Settings write during a pass or in mid-frame.   It reaches no frame until COMMIT is written. A commit applies
+                                                from the first frame whose first sample is transferred at
+                                                least 20 clk_reg cycles after its reg_ack rises, and never to
+                                                a frame that has started.
+A frame starts between the writes of one set.   The frame gets the committed set, complete: the previous one
+                                                before the commit, the new one after it, never a mix.
 Status read while the status changes.           One consistent snapshot, old or new.
 STATUS and PASSES read one after the other.     Each read is one snapshot, and the two may come from
                                                 different snapshots.
@@ -409,9 +450,13 @@ Read and write to one address, back to back.    They are served in request order
                                                 returns the written value, and a write after a read does not
                                                 change the data already read.
 Write to an RO or unmapped address.             Acknowledged and ignored.
-rst_reg_n during a register transfer.           reg_ack and reg_rdata fall at once and the register file
-                                                returns to its reset values. A request still held when the
-                                                reset ends is served again, as a new request.
+rst_reg_n during a register transfer.           reg_ack and reg_rdata fall just after the edge at which the
+                                                port enters reset, and the register file and the committed
+                                                set return to their reset values. A request still held when
+                                                the reset ends is served again, as a new request.
+rst_reg_n during the settings copy.             The copy returns to idle on both sides, smp_ready is 0, and
+                                                the copy resumes with the reset values after the release.
+                                                The next frame runs on them.
 rst_core_n during a register transfer.          The transfer completes. A write reaches the core in its first
                                                 copy after the core reset.
 Priors before they are due.                     pri_ready stays 0 and the beat waits, through pass 0, the
@@ -427,5 +472,6 @@ Samples during a pass.                          The ports are independent. The F
 Samples, priors or extrinsics during BIST.      The ready and valid outputs stay 0.
 Two or three resets at once.                    Each domain behaves as for its own reset, and the order of
                                                 release is free.
-A transfer in the cycle a reset falls.          Not taken, because the ready or valid output is already 0.
+A transfer at the edge a domain enters reset.   Taken by logic still running. From the next edge the ready or
+                                                valid output is 0 and the logic behind it is in reset.
 =============================================== ==============================================================

@@ -36,6 +36,12 @@ u_engine3   Q      4,050 to 8,099        3
 The ports, registers, handshakes and reset behaviour are specified in the
 Ilvaite-BCJR Interface document.
 
+The RTL is frozen at commit ``2d0d706``. A later change to the RTL is made only for a
+reason from a report, a review or a failing test, and its commit message names that
+reason. The changes since the freeze are the settings commit (2.2), the synchronous
+assertion of every reset and the register port's reset seen by the settings copy
+(7.1, 7.2), each for a case of the second review (design review record, S3 to S5).
+
 2 Frame and pass operation
 ==========================
 
@@ -53,7 +59,9 @@ The engines take full banks oldest first.
 2.2 Settings of a frame
 -----------------------
 
-The core's copy of the settings is latched into the settings registers of the fill
+The settings reach the core only as a complete set. A write to COMMIT copies the
+RW registers, as they stand, into the committed set, and the core's copy is a copy
+of that set. The core's copy is latched into the settings registers of the fill
 bank at the clk_core edge that follows the transfer of a frame's first sample, and
 the FIRs load their taps at the same edge. That frame's FIR uses the latched taps,
 and every pass over the bank uses the latched ISI response, ``bm_shift``,
@@ -568,15 +576,18 @@ clk_reg   10.0 ns      rst_reg_n  register port, register file
 clk_pt    1.0 ns       rst_pt_n   pass-through pipeline
 ========= ============ ========== ===========================================================
 
-Settings cross from clk_reg to clk_core as one held word of all RW fields with a
+Settings cross from clk_reg to clk_core as one held word of the committed set with a
 four-phase request and acknowledge (``cfg_sync``). The register side loads its
-shadow word from the register file only while request and synchronized acknowledge
+shadow word from the committed set only while request and synchronized acknowledge
 are both 0, and holds it while the request is 1. The core side captures the word
 when it sees the request and then returns the acknowledge. Status returns from
 clk_core to clk_reg the same way. After a core reset the core side raises no status
 request for 63 clk_core cycles, longer than clk_reg needs to see an earlier request
 fall, so a request cut short by the reset is never captured while its word changes.
-Every synchronizer is a ``sync_2ff``, and nothing crosses into or out of clk_pt.
+The core side also synchronizes the register port's reset and, while it is
+asserted, clears the copy's valid flag and takes no word, so the core never keeps a
+copy that the register file no longer holds. Every synchronizer is a ``sync_2ff``,
+and nothing crosses into or out of clk_pt.
 
 Clock gates are the ICG cell behind the ``clock_gate`` wrapper. Every enable is
 ORed with the inverted synchronized reset of its domain, so a synchronous reset
@@ -586,13 +597,14 @@ test enable is ``scan_en``.
 7.2 Resets
 ----------
 
-Each reset pin is asserted asynchronously and released through a ``reset_sync`` in
-its own domain, with two flops on the release. ``scan_mode`` = 1 bypasses the
+Each reset pin is sampled by the two flops of a ``reset_sync`` in its own domain, on
+assertion and on release, so every domain enters and leaves reset at an edge of its
+own clock and no output changes between edges. ``scan_mode`` = 1 bypasses the
 synchronizer. All other flops reset synchronously from the synchronizer output or
 have no reset (pure data). The engines receive ``mbist_mode`` registered once more
 at the top, and the core reset as the AND of the synchronizer output and its own
-registered copy. The engines therefore enter reset as soon as the core reset is
-asserted and leave it one cycle after the synchronizer releases it. The behaviour of each reset at the ports and the
+registered copy. The engines therefore enter reset at the same edge as the top's
+core logic and leave it one cycle after it. The behaviour of each reset at the ports and the
 minimum lengths are specified in the Ilvaite-BCJR Interface document, section 7.
 
 7.3 Modes
@@ -832,6 +844,7 @@ workload    1       2       1.0 dB     8        near zero, in -1 .. 1           
 multipass   2       3       4.0 dB     7        mu = 1 and 3                                  798      408
 extremes    1       2       none       0        +31 and -32 only                              913      882
 settings    3       1       4.0, 7.0   7, 7     none                                          745      405
+defaults    1       1       4.0        6        none                                          904      367
 =========== ======= ======= ========== ======== ============================================= ======== ========
 
 The extremes case uses full-scale random samples and large FIR and ISI taps, so it
@@ -839,7 +852,10 @@ hits both FIR saturations, the distance clip, the channel clip, the largest prio
 penalty and both extrinsic saturations (review R9). The generator stops if it
 misses one. In the settings case frames 0 and 1 use set A (``regs.hex``) and frame 2
 uses set B (``regs_b.hex``, 7.0 dB, ``bnd_enable`` = 0). The testbench writes set A
-after reset and set B after the first sample of frame 1 has been accepted.
+after reset and set B after the first sample of frame 1 has been accepted. The
+defaults case is frame 0 of the settings case detected with the reset values of every
+register, the reference for a frame that runs on them after a register port reset.
+Every ``regs.hex`` ends with a write to COMMIT.
 
 11.4 Vector files
 -----------------

@@ -186,11 +186,19 @@ def case_settings(seed):
             "designs": [design_a, design_b]}
 
 
+def case_defaults(seed):
+    """Frame 0 of the settings case detected on the reset values of the registers."""
+    frame = dict(case_settings(seed)["frames"][0])
+    frame["settings"] = Settings()
+    return {"frames": [frame], "sets": [Settings()], "set_b_frame": 0, "designs": []}
+
+
 CASES = (
     ("workload", 101, case_workload),
     ("multipass", 202, case_multipass),
     ("extremes", 303, case_extremes),
     ("settings", 404, case_settings),
+    ("defaults", 404, case_defaults),
 )
 
 EXTREME_EVENTS = ("fir_sat_high", "fir_sat_low", "distance_clip", "channel_clip",

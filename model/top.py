@@ -41,6 +41,7 @@ ADDR_ISI_I0   = 0x0006
 ADDR_ISI_I1   = 0x0007
 ADDR_ISI_Q0   = 0x0008
 ADDR_ISI_Q1   = 0x0009
+ADDR_COMMIT   = 0x000A
 ADDR_STATUS   = 0x0010
 ADDR_PASSES   = 0x0011
 ID_VALUE      = 0x1C7B0001
@@ -72,6 +73,7 @@ class Settings:
     isi_q: list = field(default_factory=lambda: [64, 0, 0, 0, 0])
 
     def registers(self):
+        """The writes that program this set, ending with the commit that sends it."""
         pass_cfg = (self.passes & 0xF) | ((self.bm_shift & 0xF) << 8) | ((self.bnd_enable & 1) << 16)
         return [
             (ADDR_PASS_CFG, pass_cfg),
@@ -83,15 +85,11 @@ class Settings:
             (ADDR_ISI_I1, pack_bytes(self.isi_i[4:5])),
             (ADDR_ISI_Q0, pack_bytes(self.isi_q[0:4])),
             (ADDR_ISI_Q1, pack_bytes(self.isi_q[4:5])),
+            (ADDR_COMMIT, 1),
         ]
 
     @classmethod
-    def from_registers(cls, writes):
-        """Settings in force after the given writes from reset."""
-        image = {address: data for address, data in cls().registers()}
-        for address, data in writes:
-            if address in image:
-                image[address] = data
+    def from_image(cls, image):
         pass_cfg = image[ADDR_PASS_CFG]
         return cls(
             passes=max(1, pass_cfg & 0xF),
@@ -102,6 +100,24 @@ class Settings:
             isi_i=unpack_bytes(image[ADDR_ISI_I0], 4) + unpack_bytes(image[ADDR_ISI_I1], 1),
             isi_q=unpack_bytes(image[ADDR_ISI_Q0], 4) + unpack_bytes(image[ADDR_ISI_Q1], 1),
         )
+
+    @classmethod
+    def from_registers(cls, writes):
+        """Settings that reach the core after the given writes from reset.
+
+        The registers hold each write as it comes; only a write to COMMIT
+        sends the whole set as it then stands, so the core never gets a set
+        that is partly written. Writes after the last commit wait for the
+        next one.
+        """
+        image = {address: data for address, data in cls().registers() if address != ADDR_COMMIT}
+        committed = dict(image)
+        for address, data in writes:
+            if address == ADDR_COMMIT:
+                committed = dict(image)
+            elif address in image:
+                image[address] = data
+        return cls.from_image(committed)
 
     def cfg_isi(self, rail):
         return pack_bytes(self.isi_i if rail == 0 else self.isi_q)

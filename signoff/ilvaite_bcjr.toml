@@ -149,7 +149,13 @@ to     = ["u_cfg_sync.settings_core", "u_cfg_sync.status_reg"]
 reason = "held words, captured only while the synchronized request is up and the sending side holds them"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_rst_reg.sync_q"]
+to     = ["u_cfg_sync.u_reg_run_sync.meta"]
+reason = "the register port's synchronized reset, seen in clk_core to hold the settings copy invalid while the register file is in reset"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n", "rst_pt_n"]
-to     = ["u_rst_core.stage1", "u_rst_core.stage2", "u_rst_reg.stage1", "u_rst_reg.stage2", "u_rst_pt.stage1", "u_rst_pt.stage2"]
-reason = "asynchronous assertion, release through the two flops of each domain's reset_sync"
+to     = ["u_rst_core.meta", "u_rst_core.sync_q", "u_rst_reg.meta", "u_rst_reg.sync_q", "u_rst_pt.meta", "u_rst_pt.sync_q"]
+reason = "asynchronous pins, sampled on assertion and release by the two flops of each domain's reset_sync"

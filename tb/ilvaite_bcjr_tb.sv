@@ -16,6 +16,7 @@ module ilvaite_bcjr_tb;
   localparam int MAX_PASSES   = 64;
   localparam int MAX_FRAMES   = 8;
   localparam int MAX_WRITES   = 256;
+  localparam int MAX_CAPTURE  = STEPS;
   localparam int SETTLE_REG   = 20;       // clk_reg cycles for settings or status to cross
   localparam int BIST_LIMIT   = 3000;     // clk_core cycles from reset release to mbist_done
   localparam realtime GUARD   = 0.025;
@@ -34,6 +35,7 @@ module ilvaite_bcjr_tb;
   // register map
   localparam logic [15:0] ADDR_ID       = 16'h0000;
   localparam logic [15:0] ADDR_PASS_CFG = 16'h0001;
+  localparam logic [15:0] ADDR_COMMIT   = 16'h000A;
   localparam logic [15:0] ADDR_STATUS   = 16'h0010;
   localparam logic [15:0] ADDR_PASSES   = 16'h0011;
   localparam logic [31:0] ID_VALUE      = 32'h1C7B_0001;
@@ -148,6 +150,7 @@ module ilvaite_bcjr_tb;
   logic [23:0] ext_vec  [MAX_BEATS];
   logic [31:0] reg_vec  [2 * MAX_WRITES];
   logic [31:0] reg_b_vec [2 * MAX_WRITES];
+  logic [23:0] captured  [MAX_CAPTURE];
 
   int frames;
   int smp_total;
@@ -209,6 +212,15 @@ module ilvaite_bcjr_tb;
   longint  prior_wait_cycles = 0;
   longint  longest_pass = 0;
   int      mode_clear_edges = 0;
+  realtime frame_start_ns [MAX_FRAMES];
+
+  // clk_core edges since rst_core_n last changed and with the register port
+  // in reset; armed once a core reset has acted
+  int          core_low_edges  = 0;
+  int          core_high_edges = 0;
+  int          reg_reset_edges = 0;
+  bit          core_armed      = 1'b0;
+  realtime     core_rise_ns    = 0.0;
 
   // values seen just before the latest clk_core edge
   bit          seen_rst_n     = 1'b1;
@@ -222,9 +234,10 @@ module ilvaite_bcjr_tb;
   // ==========================================================================
   // Reporting
   // ==========================================================================
-  function automatic void complain(input string text);
+  // the first 30 errors are shown, and the one that ends a run
+  function automatic void complain(input string text, input bit shown = 1'b0);
     errors++;
-    if (errors <= 30) begin
+    if (errors <= 30 || shown) begin
       $display("ERROR %0.3f ns core cycle %0d: %s", $realtime, core_cycle, text);
     end
   endfunction
@@ -256,7 +269,7 @@ module ilvaite_bcjr_tb;
 
   // the caller stops here while the simulator completes the time step
   task automatic give_up(input string text);
-    complain(text);
+    complain(text, 1'b1);
     finish_run();
     forever #1000.0;
   endtask
@@ -458,20 +471,30 @@ module ilvaite_bcjr_tb;
     endcase
   endfunction
 
+  // Transfers at the edges before the core enters reset are taken by logic
+  // that the reset then clears, so the streams count none while the pin is
+  // low and restart from its fall.
   function automatic void core_sample();
+    bit counting;
+    counting       = judge && core_armed && rst_core_n;
     seen_rst_n     = rst_core_n;
-    seen_smp_fire  = smp_valid && smp_ready;
-    seen_pri_fire  = pri_valid && pri_ready;
-    seen_ext_fire  = ext_valid && ext_ready;
+    seen_smp_fire  = counting && smp_valid && smp_ready;
+    seen_pri_fire  = counting && pri_valid && pri_ready;
+    seen_ext_fire  = counting && ext_valid && ext_ready;
     seen_ext_llr   = ext_llr;
-    if (!judge) begin
+    if (!judge || !core_armed) begin
       return;
     end
 
     // no transfer while in reset or in memory test
-    if (!seen_rst_n && (smp_ready || pri_ready || ext_valid)) begin
-      complain($sformatf("smp_ready %0b pri_ready %0b ext_valid %0b while rst_core_n is asserted",
+    if (core_quiet() && (smp_ready || pri_ready || ext_valid)) begin
+      complain($sformatf("smp_ready %0b pri_ready %0b ext_valid %0b with the core in reset",
                          smp_ready, pri_ready, ext_valid));
+    end
+    // smp_ready falls with the settings copy, at the latest four clk_core
+    // edges after the register port enters reset, and stays 0 through it
+    if (reg_reset_edges >= 4 && smp_ready) begin
+      complain($sformatf("smp_ready is high %0d clk_core edges into a register port reset", reg_reset_edges));
     end
     if (mbist_mode && (smp_ready || pri_ready || ext_valid)) begin
       complain("a functional port is active with mbist_mode set");
@@ -512,7 +535,11 @@ module ilvaite_bcjr_tb;
 
   function automatic void core_edge();
     int q;
+    count_core_edge();
     if (seen_smp_fire) begin
+      if (smp_index % FRAME_BEATS == 0 && smp_index / FRAME_BEATS < MAX_FRAMES) begin
+        frame_start_ns[smp_index / FRAME_BEATS] = $realtime;
+      end
       smp_index++;
       smp_pending = 1'b0;
       last_transfer_cycle = core_cycle;
@@ -548,6 +575,9 @@ module ilvaite_bcjr_tb;
     int beat;
     q    = ext_index / STEPS;
     beat = ext_index % STEPS;
+    if (ext_index < MAX_CAPTURE) begin
+      captured[ext_index] = seen_ext_llr;
+    end
     if (compare && seen_ext_llr != ext_vec[ext_index]) begin
       mismatches++;
       if (mismatches <= 8) begin
@@ -621,6 +651,48 @@ module ilvaite_bcjr_tb;
   endfunction
 
   // ==========================================================================
+  // Core reset tracking and output edges
+  // ==========================================================================
+  function automatic void count_core_edge();
+    if (u_reg.entered()) begin
+      if (reg_reset_edges < 1000) begin
+        reg_reset_edges++;
+      end
+    end else begin
+      reg_reset_edges = 0;
+    end
+    if (rst_core_n) begin
+      core_low_edges = 0;
+      if (core_high_edges < 1000) begin
+        core_high_edges++;
+      end
+    end else begin
+      core_high_edges = 0;
+      core_low_edges++;
+      if (core_low_edges >= 3) begin
+        core_armed = 1'b1;
+      end
+    end
+  endfunction
+
+  // The core enters reset at the second or third edge after the pin falls
+  // and leaves it at the second or third after the pin rises.
+  function automatic bit core_quiet();
+    return rst_core_n ? core_high_edges < 2 : core_low_edges >= 3;
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_rise_ns = $realtime;
+  end
+
+  always @(smp_ready or pri_ready or ext_valid or ext_llr) begin
+    if (judge && core_armed && $realtime != core_rise_ns) begin
+      complain($sformatf("smp_ready %0b pri_ready %0b ext_valid %0b or ext_llr changed %0.3f ns after the clk_core edge",
+                         smp_ready, pri_ready, ext_valid, $realtime - core_rise_ns));
+    end
+  end
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
   initial begin
@@ -683,6 +755,12 @@ module ilvaite_bcjr_tb;
     rst_core_n = 1'b1;
   endtask
 
+  // The bench moves a pin at least a tenth of a cycle away from an edge, and
+  // simulation has no metastability, so the first synchronizer flop takes
+  // the fall at the next edge. The port then enters reset at the second
+  // edge and its registers take their reset values at the third.
+  realtime reg_clear_ns;
+
   task automatic reg_reset(input int cycles);
     real start;
     start = fraction();
@@ -690,7 +768,12 @@ module ilvaite_bcjr_tb;
     #(10.0 * start);
     rst_reg_n = 1'b0;
     reset_shadow();
-    repeat (cycles) @(posedge clk_reg);
+    for (int i = 1; i <= cycles; i++) begin
+      @(posedge clk_reg);
+      if (i == 3) begin
+        reg_clear_ns = $realtime;
+      end
+    end
     #(10.0 * later(start));
     rst_reg_n = 1'b1;
   endtask
@@ -709,7 +792,9 @@ module ilvaite_bcjr_tb;
   // ==========================================================================
   // Register map model
   // ==========================================================================
-  logic [31:0] shadow [10];
+  // shadow holds what reads return, committed what the core copies
+  logic [31:0] shadow    [10];
+  logic [31:0] committed [10];
 
   function automatic logic [31:0] reset_value(input int address);
     case (address)
@@ -732,19 +817,37 @@ module ilvaite_bcjr_tb;
 
   function automatic void reset_shadow();
     for (int a = 0; a < 10; a++) begin
-      shadow[a] = reset_value(a);
+      shadow[a]    = reset_value(a);
+      committed[a] = reset_value(a);
     end
   endfunction
 
   task automatic set_register(input logic [15:0] address, input logic [31:0] data);
     u_reg.write(address, data);
-    if (address < 16'd10) begin
+    if (address == ADDR_COMMIT) begin
+      committed = shadow;
+    end else if (address > 16'd0 && address < 16'd10) begin
       shadow[address] = data & write_mask(address);
-      if (address == 16'd0) begin
-        shadow[0] = ID_VALUE;
-      end
     end
   endtask
+
+  // the committed set equals set A or B of the case, as the core must use it
+  function automatic bit committed_is(input bit set_b);
+    logic [31:0] image [10];
+    for (int a = 0; a < 10; a++) begin
+      image[a] = reset_value(a);
+    end
+    for (int i = 0; i < (set_b ? write_b_total : write_total); i++) begin
+      logic [15:0] address;
+      logic [31:0] data;
+      address = set_b ? reg_b_vec[2 * i][15:0] : reg_vec[2 * i][15:0];
+      data    = set_b ? reg_b_vec[2 * i + 1] : reg_vec[2 * i + 1];
+      if (address > 16'd0 && address < 16'd10) begin
+        image[address] = data & write_mask(address);
+      end
+    end
+    return image == committed;
+  endfunction
 
   task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string when);
     logic [31:0] data;
@@ -942,6 +1045,7 @@ module ilvaite_bcjr_tb;
     pass_cfg[3:0] = 4'd0;
     set_register(ADDR_PASS_CFG, pass_cfg);
     expect_register(ADDR_PASS_CFG, pass_cfg & write_mask(1), "with passes per frame 0");
+    set_register(ADDR_COMMIT, 32'h1);
     u_reg.wait_cycles(SETTLE_REG);
     smp_limit = smp_total;
     wait_extrinsics(ext_total, 20000);
@@ -1026,6 +1130,7 @@ module ilvaite_bcjr_tb;
     fir_tail = $urandom;
     set_register(16'h0007, fir_tail);
     set_register(16'h0009, fir_tail);
+    set_register(ADDR_COMMIT, 32'h1);
     u_reg.wait_cycles(SETTLE_REG);
     smp_limit = FRAME_BEATS;
     wait_samples(FRAME_BEATS, 20000);
@@ -1039,6 +1144,7 @@ module ilvaite_bcjr_tb;
     set_register(16'h0003, fir_tail);
     set_register(16'h0004, fir_word);
     set_register(16'h0005, fir_tail);
+    set_register(ADDR_COMMIT, 32'h1);
     u_reg.wait_cycles(SETTLE_REG);
     smp_limit = smp_total;
     wait_extrinsics(ext_total, 20000);
@@ -1052,7 +1158,7 @@ module ilvaite_bcjr_tb;
   // Register port
   // --------------------------------------------------------------------------
   task automatic test_regport();
-    logic [15:0] unmapped [16] = '{16'h000A, 16'h000B, 16'h000C, 16'h000D, 16'h000E, 16'h000F,
+    logic [15:0] unmapped [16] = '{16'h0018, 16'h000B, 16'h000C, 16'h000D, 16'h000E, 16'h000F,
                                    16'h0012, 16'h001F, 16'h0020, 16'h0101, 16'h0110, 16'h1001,
                                    16'h4006, 16'h8001, 16'h8011, 16'hFFFF};
     logic [31:0] value;
@@ -1111,8 +1217,22 @@ module ilvaite_bcjr_tb;
       expect_register(16'(a), value & write_mask(a), "on the second of two reads");
     end
 
+    // COMMIT reads 0 and takes the set whatever its data, here 0
+    set_register(ADDR_COMMIT, 32'hFFFF_FFFF);
+    expect_register(ADDR_COMMIT, 32'h0, "after a write of all ones");
+    for (int i = 0; i < write_total; i++) begin
+      if (reg_vec[2 * i][15:0] != ADDR_COMMIT) begin
+        set_register(reg_vec[2 * i][15:0], reg_vec[2 * i + 1]);
+      end
+    end
+    set_register(ADDR_COMMIT, 32'h0);
+    expect_shadow("after a commit of 0");
+    if (!committed_is(1'b0)) begin
+      give_up("the workload's set is not the committed set");
+    end
+    u_reg.wait_cycles(SETTLE_REG);
+
     // status while a frame runs: coherent words, counts that only grow
-    write_settings(1'b0);
     smp_limit = smp_total;
     poll_status(ext_total);
     wait_core(100);
@@ -1159,6 +1279,23 @@ module ilvaite_bcjr_tb;
       end
     end
     $display("status read %0d times during the frame", reads);
+  endtask
+
+  // After a reset, STATUS and PASSES read 0 or one snapshot of the frame in
+  // progress, and PASSES never counts a pass that has not ended.
+  task automatic expect_snapshot(input string when);
+    logic [31:0] status;
+    logic [31:0] passes;
+    int          passes_ended;
+    read_status(status, passes);
+    passes_ended = (ext_index + SKID_SLACK) / STEPS;
+    if (status[31:26] != '0 || status[25:24] != '0 || status[15:0] > 16'(passes_ended / frame_passes[0])
+        || (status[20] && int'(status[19:16]) >= frame_passes[0])) begin
+      complain($sformatf("STATUS 0x%08h is no snapshot of the frame with %0d passes ended, %s", status, passes_ended, when));
+    end
+    if (passes > 32'(passes_ended)) begin
+      complain($sformatf("PASSES reads %0d with %0d passes ended, %s", passes, passes_ended, when));
+    end
   endtask
 
   // passes whose last extrinsic was taken before the given time
@@ -1237,14 +1374,47 @@ module ilvaite_bcjr_tb;
     shadow[3] = value;
     expect_shadow("after a register reset during a write");
     write_settings(1'b0);
+
+    // Minimum register resets through the status transfer across the end of
+    // pass 0. The transfer restarts at each release, so the second reset of
+    // a pair falls in cycle k of it. A read held from the second reset on is
+    // served in the first cycle after the release.
+    wait_extrinsics(STEPS - 300, 20000);
+    for (int k = 0; k < 12; k++) begin
+      reg_reset(4);
+      repeat (k) @(posedge clk_reg);
+      fork
+        reg_reset(4);
+        begin
+          @(negedge rst_reg_n);
+          expect_snapshot($sformatf("in the first cycle after a register reset, %0d cycles after another", k));
+        end
+      join
+    end
+    u_reg.wait_cycles(SETTLE_REG);
+    expect_snapshot("after the status sweep");
+    write_settings(1'b0);
     wait_extrinsics(ext_total, 20000);
     wait_core(100);
     check_counters(frames, pass_total);
     $display("resets: clean frame compared at %0.1f ns", $realtime);
 
+    // the last snapshot stays readable through a core reset
+    fork
+      core_reset(4);
+      begin
+        @(negedge rst_core_n);
+        expect_register(ADDR_PASSES, 32'(pass_total), "in the first cycle after a core reset");
+      end
+    join
+    u_reg.wait_cycles(SETTLE_REG);
+    expect_register(ADDR_PASSES, 32'h0, "after the first snapshot that follows a core reset");
+
     // Minimum-length resets through a settings transfer. A transfer takes at
     // most 20 clk_reg cycles, so the offsets cover one in clk_core cycles and
-    // another in clk_reg cycles.
+    // another in clk_reg cycles. From here a pass-through beat is offered in
+    // every cycle, so also in the first after each release.
+    u_pt.valid_pct = 100;
     for (int k = 0; k < 180; k++) begin
       reg_reset(4);
       fork
@@ -1327,6 +1497,8 @@ module ilvaite_bcjr_tb;
   // at its pin, so the first pass-through beat taken after the release leaves
   // two edges later instead of four. scan_mode changes only while rst_pt_n is
   // asserted. The other synchronizers are released, so their outputs stay high.
+  // pt_out_valid then moves with the pin and with scan_mode, so its edge
+  // check is off until the reset that returns to function has ended.
   task automatic test_scan_bypass();
     longint checked;
     u_pt.valid_pct = 100;
@@ -1335,8 +1507,9 @@ module ilvaite_bcjr_tb;
       begin
         @(negedge rst_pt_n);
         #(0.2);
-        scan_mode     = 1'b1;
-        u_pt.recovery = 3;
+        scan_mode       = 1'b1;
+        u_pt.recovery   = 3;
+        u_pt.edge_check = 1'b0;
       end
     join
     checked = u_pt.checked;
@@ -1356,10 +1529,11 @@ module ilvaite_bcjr_tb;
       begin
         @(negedge rst_pt_n);
         #(0.2);
-        scan_mode     = 1'b0;
-        u_pt.recovery = 5;
+        scan_mode       = 1'b0;
+        u_pt.recovery   = 5;
       end
     join
+    u_pt.edge_check = 1'b1;
     repeat (20) @(posedge clk_pt);
     wait_core(20);
     $display("resets: scan bypass of the pass-through reset done at %0.1f ns", $realtime);
@@ -1460,6 +1634,201 @@ module ilvaite_bcjr_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Commit
+  // --------------------------------------------------------------------------
+  // Set B of the settings case is written in three parts while frames run:
+  // the first before frame 0 starts, the second during frame 0, the third
+  // and COMMIT late in frame 1. Frames 0 and 1 must run on set A, complete,
+  // and frame 2, held back until 20 clk_reg cycles after the commit, on set
+  // B. ext.hex holds exactly these three frames.
+  task automatic write_part_b(input int part);
+    for (int i = 0; i < write_b_total; i++) begin
+      logic [15:0] address;
+      int          group;
+      address = reg_b_vec[2 * i][15:0];
+      case (address)
+        16'h0001, 16'h0002, 16'h0004, 16'h0006, 16'h0008: group = 0;
+        16'h0003, 16'h0007, 16'h0009:                     group = 1;
+        default:                                          group = 2;
+      endcase
+      if (group == part && address != ADDR_COMMIT) begin
+        set_register(address, reg_b_vec[2 * i + 1]);
+      end
+    end
+  endtask
+
+  task automatic test_commit();
+    realtime commit_ns;
+    strict = 1'b1;
+    u_pt.valid_pct = 80;
+    load_case("settings");
+    power_up(1'b0);
+    if (frames != 3 || b_frame != 1 || write_b_total != 10) begin
+      give_up("the settings case must hold three frames and a full set B");
+    end
+    write_settings(1'b0);
+
+    // frame 0 starts with half of set B written
+    write_part_b(0);
+    expect_shadow("with the first part of set B written");
+    smp_limit = FRAME_BEATS;
+    wait_samples(1 + $urandom_range(2000), 20000);
+    write_part_b(1);
+
+    // frame 1 starts with all but FIR_Q1 written
+    smp_limit = 2 * FRAME_BEATS;
+    wait_samples(2 * FRAME_BEATS - 200 - $urandom_range(200), 20000);
+    if (committed_is(1'b1) || !committed_is(1'b0)) begin
+      give_up("set A must be the committed set while frame 1 fills");
+    end
+    write_part_b(2);
+    expect_shadow("with all of set B written");
+    set_register(ADDR_COMMIT, $urandom);
+    commit_ns = $realtime;
+    if (!committed_is(1'b1)) begin
+      give_up("set B must be the committed set after the commit");
+    end
+
+    // frame 2 as soon as the commit may have reached the core
+    u_reg.wait_cycles(SETTLE_REG);
+    smp_limit = smp_total;
+    wait_samples(2 * FRAME_BEATS + 1, 20000);
+    $display("commit: frame 2 started %0.1f ns after the commit", frame_start_ns[2] - commit_ns);
+    wait_extrinsics(ext_total, 20000);
+    wait_core(100);
+    check_counters(frames, pass_total);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Settings copy after a core reset
+  // --------------------------------------------------------------------------
+  // The defaults case is frame 0 of the settings case detected on the reset
+  // values. It runs first, from power-up with no write, and is compared in
+  // full. Frame 0 of the settings case then runs on set A after a core reset
+  // alone. Then a minimum register reset is swept through the copy that
+  // follows a core reset, with a sample offered from the core reset on. The
+  // copy reaches the core about 5 ns after the core reset ends, within one
+  // clk_reg cycle, so the core reset moves by 1 ns a step against a fixed
+  // register reset: the registers clear from 16 ns after the core release,
+  // with the copy long valid, to 1 ns after it. Each frame must run on set A
+  // if its settings are latched before the registers clear and on the reset
+  // values if they are latched after.
+  //
+  // Sweep frames are compared on their first CHECKED_BEATS extrinsics only,
+  // with both sets, to keep the run short.
+  localparam int      CHECKED_BEATS = 256;
+  localparam int      COPY_SWEEP    = 16;
+  localparam realtime COPY_START    = 28.0;
+  localparam realtime COPY_STEP     = 1.0;
+
+  logic [15:0] default_samples [FRAME_BEATS];
+  logic [23:0] default_ext     [CHECKED_BEATS];
+
+  function automatic int differences(input bit against_defaults);
+    int count;
+    count = 0;
+    for (int m = 0; m < CHECKED_BEATS; m++) begin
+      if (captured[m] != (against_defaults ? default_ext[m] : ext_vec[m])) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic test_core_copy();
+    realtime release_ns;
+    realtime latch_ns;
+    int      set_a_misses;
+    int      reset_misses;
+    int      distinct;
+    logic [31:0] status;
+    logic [31:0] passes;
+    u_pt.valid_pct = 80;
+
+    // reset values from power-up
+    load_case("defaults");
+    power_up(1'b0);
+    if (frames != 1 || pass_total != 1 || !committed_is(1'b0)) begin
+      give_up("the defaults case must be one frame of one pass on the reset values");
+    end
+    smp_limit = smp_total;
+    wait_extrinsics(ext_total, 20000);
+    $display("core copy: frame on the reset values after power-up compared at %0.1f ns", $realtime);
+    for (int n = 0; n < FRAME_BEATS; n++) begin
+      default_samples[n] = smp_vec[n];
+    end
+    for (int m = 0; m < CHECKED_BEATS; m++) begin
+      default_ext[m] = ext_vec[m];
+    end
+
+    // same samples, other extrinsics
+    load_case("settings");
+    for (int n = 0; n < FRAME_BEATS; n++) begin
+      if (smp_vec[n] != default_samples[n]) begin
+        give_up($sformatf("sample %0d of the defaults case differs from frame 0 of the settings case", n));
+      end
+    end
+    distinct = 0;
+    for (int m = 0; m < CHECKED_BEATS; m++) begin
+      if (ext_vec[m] != default_ext[m]) begin
+        distinct++;
+      end
+    end
+    if (distinct == 0) begin
+      give_up("set A and the reset values give the same first extrinsics");
+    end
+
+    // a core reset alone keeps the committed set
+    write_settings(1'b0);
+    core_reset(4);
+    wait_extrinsics(STEPS, 20000);
+    $display("core copy: frame 0 after a core reset compared on set A at %0.1f ns", $realtime);
+
+    // register reset through the copy
+    compare = 1'b0;
+    for (int k = 0; k < COPY_SWEEP; k++) begin
+      write_settings(1'b0);
+      fork
+        begin
+          #(COPY_START + COPY_STEP * k);
+          core_reset(4);
+          release_ns = $realtime;
+        end
+        begin
+          repeat (2) @(posedge clk_reg);
+          reg_reset(4);
+        end
+      join
+      wait_extrinsics(CHECKED_BEATS, 20000);
+
+      latch_ns     = frame_start_ns[0] + core_period;
+      set_a_misses = differences(1'b0);
+      reset_misses = differences(1'b1);
+      $display("core copy: step %0d, register clear %0.1f ns and first sample %0.1f ns after the core reset, %s",
+               k, reg_clear_ns - release_ns, frame_start_ns[0] - release_ns,
+               (set_a_misses == 0) ? "set A" : (reset_misses == 0) ? "reset values" : "neither set");
+      if (set_a_misses != 0 && reset_misses != 0) begin
+        complain($sformatf("frame after a register reset at step %0d matches neither set (%0d and %0d of %0d beats differ)",
+                           k, set_a_misses, reset_misses, CHECKED_BEATS));
+      end else if (latch_ns < reg_clear_ns && set_a_misses != 0) begin
+        complain($sformatf("frame latched %0.1f ns before the registers cleared runs on the reset values (step %0d)",
+                           reg_clear_ns - latch_ns, k));
+      end else if (latch_ns > reg_clear_ns && reset_misses != 0) begin
+        complain($sformatf("frame latched %0.1f ns after the registers cleared runs on set A (step %0d)",
+                           latch_ns - reg_clear_ns, k));
+      end
+
+      // readback and copy after the reset
+      expect_shadow("after a register reset in the copy");
+      u_reg.wait_cycles(SETTLE_REG);
+      read_status(status, passes);
+      if (!status[23]) begin
+        complain($sformatf("STATUS 0x%08h shows no settings copy after a register reset (step %0d)", status, k));
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Sequencer
   // ==========================================================================
@@ -1490,6 +1859,8 @@ module ilvaite_bcjr_tb;
       "regport":   begin deadline = 100_000.0; test_regport();   end
       "mbist":     begin deadline = 100_000.0; test_mbist();     end
       "twins":     begin deadline = 100_000.0; test_twins();     end
+      "commit":    begin deadline = 100_000.0; test_commit();    end
+      "core_copy": begin deadline = 300_000.0; test_core_copy(); end
       default:     complain({"unknown test ", test_name});
     endcase
     finish_run();

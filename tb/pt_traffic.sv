@@ -35,6 +35,14 @@ module pt_traffic (
   // scan_mode set the synchronizer is bypassed, so its two edges drop out.
   int      recovery    = 5;
 
+  // clk_pt edges since rst_pt_n last changed; armed once a reset has acted.
+  // The edge check is off while scan_mode bypasses the synchronizer.
+  int      low_edges   = 0;
+  int      high_edges  = 0;
+  bit      armed       = 1'b0;
+  bit      edge_check  = 1'b1;
+  realtime rise_ns     = 0.0;
+
   // inputs in force at each rising edge, by edge number
   logic         history_valid [DEPTH];
   logic [511:0] history_data  [DEPTH];
@@ -54,6 +62,7 @@ module pt_traffic (
     forever begin
       clk_pt = 1'b1;
       cycle++;
+      count_edge();
       #(DRIVE);
       drive();
       #(PERIOD / 2 - DRIVE);
@@ -70,6 +79,37 @@ module pt_traffic (
       $display("ERROR %0.3f ns pt: %s", $realtime, text);
     end
   endfunction
+
+  function automatic void count_edge();
+    if (rst_pt_n) begin
+      low_edges = 0;
+      if (high_edges < 1000) begin
+        high_edges++;
+      end
+    end else begin
+      high_edges = 0;
+      low_edges++;
+      if (low_edges >= 3) begin
+        armed = 1'b1;
+      end
+    end
+  endfunction
+
+  // the valid stages reset at the second or third edge after the pin falls
+  function automatic bit quiet();
+    return rst_pt_n ? high_edges < 2 : low_edges >= 3;
+  endfunction
+
+  always @(posedge clk_pt) begin
+    rise_ns = $realtime;
+  end
+
+  always @(pt_out_valid or pt_out_data) begin
+    if (judge && armed && edge_check && $realtime != rise_ns) begin
+      complain($sformatf("pt_out_valid %0b or pt_out_data changed %0.3f ns after the clk_pt edge",
+                         pt_out_valid, $realtime - rise_ns));
+    end
+  end
 
   // new beat for the next edge
   function automatic void drive();
@@ -92,13 +132,13 @@ module pt_traffic (
     end else if (since_reset < 1000) begin
       since_reset++;
     end
-    if (!judge || cycle < DEPTH) begin
+    if (!judge || !armed || cycle < DEPTH) begin
       return;
     end
+    if (quiet() && pt_out_valid) begin
+      complain("pt_out_valid is high with the pass-through in reset");
+    end
     if (!rst_pt_n) begin
-      if (pt_out_valid) begin
-        complain("pt_out_valid is high while rst_pt_n is asserted");
-      end
       return;
     end
     if (pt_out_valid && latency < 0) begin

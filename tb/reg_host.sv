@@ -31,6 +31,12 @@ module reg_host (
   bit      idle_noise = 1'b1;
   longint  accesses   = 0;
 
+  // clk_reg edges since rst_reg_n last changed; armed once a reset has acted
+  int      low_edges  = 0;
+  int      high_edges = 0;
+  bit      armed      = 1'b0;
+  realtime rise_ns    = 0.0;
+
   // values seen just before the latest rising edge
   logic        seen_rst_n;
   logic        seen_req;
@@ -62,6 +68,7 @@ module reg_host (
     #(START);
     forever begin
       clk_reg = 1'b1;
+      count_edge();
       #(DRIVE);
       -> driven;
       #(PERIOD / 2 - DRIVE);
@@ -81,6 +88,49 @@ module reg_host (
   endfunction
 
   // --------------------------------------------------------------------------
+  // Reset tracking
+  // --------------------------------------------------------------------------
+  function automatic void count_edge();
+    if (rst_reg_n) begin
+      low_edges = 0;
+      if (high_edges < 1000) begin
+        high_edges++;
+      end
+    end else begin
+      high_edges = 0;
+      low_edges++;
+      if (low_edges >= 3) begin
+        armed = 1'b1;
+      end
+    end
+  endfunction
+
+  // The port enters reset at the second or third edge after the pin falls
+  // and leaves it at the second or third after the pin rises.
+  function automatic bit quiet();
+    return rst_reg_n ? high_edges < 2 : low_edges >= 3;
+  endfunction
+
+  // in reset from the second edge after the fall to the second after the rise
+  function automatic bit entered();
+    return rst_reg_n ? (armed && high_edges < 2) : low_edges >= 2;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Output edges
+  // --------------------------------------------------------------------------
+  always @(posedge clk_reg) begin
+    rise_ns = $realtime;
+  end
+
+  always @(reg_ack or reg_rdata) begin
+    if (judge && armed && $realtime != rise_ns) begin
+      complain($sformatf("reg_ack %0b reg_rdata 0x%08h changed %0.3f ns after the clk_reg edge",
+                         reg_ack, reg_rdata, $realtime - rise_ns));
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Protocol monitor
   // --------------------------------------------------------------------------
   function automatic void sample();
@@ -88,9 +138,9 @@ module reg_host (
     seen_req   = reg_req;
     seen_ack   = reg_ack;
     seen_rdata = reg_rdata;
-    if (judge) begin
-      if (!seen_rst_n && seen_ack) begin
-        complain("reg_ack is high while rst_reg_n is asserted");
+    if (judge && armed) begin
+      if (quiet() && (seen_ack || seen_rdata != '0)) begin
+        complain($sformatf("reg_ack %0b reg_rdata 0x%08h with the port in reset", seen_ack, seen_rdata));
       end
       if (seen_rst_n && !seen_ack && seen_rdata != '0) begin
         complain($sformatf("reg_rdata is 0x%08h while reg_ack is low", seen_rdata));

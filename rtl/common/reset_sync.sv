@@ -1,6 +1,10 @@
 // ============================================================================
-// reset_sync.sv : asynchronous assert, synchronous release
+// reset_sync.sv : synchronous assertion and release
 // ============================================================================
+// The pin is sampled by two flops of the domain's own clock, so the domain
+// enters and leaves reset at an edge of that clock, and every output that
+// the reset forces low changes only at an edge. The first stage can go
+// metastable on either transition and has a full cycle to settle.
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -8,20 +12,15 @@ module reset_sync (
   output logic rst_out_n
 );
 
-  logic stage1;
-  logic stage2;
+  logic meta;
+  logic sync_q;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  always_ff @(posedge clk) begin
+    meta   <= rst_in_n;
+    sync_q <= meta;
   end
 
   // scan bypass keeps the reset controllable from the pin
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  assign rst_out_n = scan_mode ? rst_in_n : sync_q;
 
 endmodule

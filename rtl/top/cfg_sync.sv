@@ -30,6 +30,7 @@ module cfg_sync #(
   logic                  settings_ack;
   logic                  settings_ack_reg;
   logic [SETTINGS_W-1:0] settings_shadow;
+  logic                  reg_run_core;
 
   logic                  status_req;
   logic                  status_req_reg;
@@ -67,9 +68,21 @@ module cfg_sync #(
     .q     (settings_req_core)
   );
 
+  // The register port's reset, seen in clk_core. While it is asserted the
+  // register file returns to its reset values, so the core's copy is no
+  // longer the register file's, and the core takes no word: the copy is
+  // invalid, smp_ready is 0, and the reset values come in the first
+  // transfer after the release.
+  sync_2ff u_reg_run_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (reg_rst_n),
+    .q     (reg_run_core)
+  );
+
   // capture and acknowledge
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !reg_run_core) begin
       settings_ack <= 1'b0;
       copy_valid   <= 1'b0;
     end else if (settings_req_core && !settings_ack) begin
@@ -81,7 +94,7 @@ module cfg_sync #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (settings_req_core && !settings_ack) begin
+    if (settings_req_core && !settings_ack && reg_run_core) begin
       settings_core <= settings_shadow;
     end
   end

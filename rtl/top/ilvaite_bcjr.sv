@@ -190,9 +190,9 @@ module ilvaite_bcjr (
     bist_mode    <= mbist_mode;
   end
 
-  // The partitions enter reset with the synchronizer's asynchronous
-  // assertion and leave it one cycle after it releases. The register alone
-  // would hold its old value over the first edge of a reset.
+  // The partitions enter reset at the same edge as the top's core logic and
+  // leave it one cycle after it. The register alone would reach them one
+  // edge later than the top's logic.
   assign engine_rst_n = core_rst_n & engine_rst_q;
 
   // ==========================================================================

@@ -29,6 +29,7 @@ module reg_file (
   localparam logic [15:0] ADDR_ISI_I1   = 16'h0007;
   localparam logic [15:0] ADDR_ISI_Q0   = 16'h0008;
   localparam logic [15:0] ADDR_ISI_Q1   = 16'h0009;
+  localparam logic [15:0] ADDR_COMMIT   = 16'h000A;
   localparam logic [15:0] ADDR_STATUS   = 16'h0010;
   localparam logic [15:0] ADDR_PASSES   = 16'h0011;
 
@@ -46,6 +47,8 @@ module reg_file (
   logic [7:0]  isi_i1;
   logic [31:0] isi_q0;
   logic [7:0]  isi_q1;
+  logic [216:0] staged;
+  logic [216:0] committed;
   logic [31:0] status_word;
   logic [31:0] passes_word;
 
@@ -85,9 +88,28 @@ module reg_file (
     end
   end
 
-  assign settings = {isi_q1, isi_q0, isi_i1, isi_i0,
-                     fir_q1, fir_q0, fir_i1, fir_i0,
-                     bnd_enable, bm_shift, passes};
+  assign staged = {isi_q1, isi_q0, isi_i1, isi_i0,
+                   fir_q1, fir_q0, fir_i1, fir_i0,
+                   bnd_enable, bm_shift, passes};
+
+  // --------------------------------------------------------------------------
+  // Commit
+  // --------------------------------------------------------------------------
+  // A write to COMMIT copies the whole set as it stands into the committed
+  // set, and only that crosses to the core, so a frame never starts on a set
+  // that is partly written. A register port reset returns both to the reset
+  // values.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      committed <= {8'd0, UNITY_TAP, 8'd0, UNITY_TAP,
+                    32'd0, UNITY_TAP, 32'd0, UNITY_TAP,
+                    1'b1, 4'd6, 4'd1};
+    end else if (write && addr == ADDR_COMMIT) begin
+      committed <= staged;
+    end
+  end
+
+  assign settings = committed;
 
   // --------------------------------------------------------------------------
   // Read
