@@ -72,6 +72,7 @@
   "bench": {
     "top": "ilvaite_bcjr_tb",
     "files": [
+      "tb/reset_watch.sv",
       "tb/reg_host.sv",
       "tb/pt_traffic.sv",
       "tb/ilvaite_bcjr_tb.sv"

@@ -50,6 +50,7 @@
       "rtl/top/pt_pipe.sv",
       "rtl/top/mbist_1p.sv",
       "rtl/top/ilvaite_bcjr.sv",
+      "tb/reset_watch.sv",
       "tb/reg_host.sv",
       "tb/pt_traffic.sv",
       "tb/ilvaite_bcjr_tb.sv"

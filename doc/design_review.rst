@@ -120,29 +120,34 @@ test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level 
      - After a core reset alone, a sample offered in the first cycle after the release could
        start frame 0 before the settings copy had arrived, on the copy's old contents.
      - medium
-     - Already handled: ``smp_ready`` stays 0 until the copy after the core reset has arrived
-       (the copy's valid flag is part of the core reset).
-     - ``+test=core_copy``: a non-reset set committed, only ``rst_core_n`` pulsed for four
-       cycles, a sample offered from the first cycle after the release; frame 0 compared with
-       the model's vectors for that set.
+     - Already handled: the copy's valid flag is part of the core reset, and ``smp_ready``
+       stays 0 until the copy after the core reset has arrived.
+     - ``+test=core_copy``: set A of the settings case committed, only ``rst_core_n`` pulsed for
+       four cycles, a sample offered from the pin's fall on; all of frame 0 compared with the
+       model's vectors for set A.
    * - S3
      - A frame could start between two register writes of one set, so taps 0 to 3 new and 4 to
        7 old whitened a whole frame.
      - high
      - Fixed: the RW registers reach the core only through a committed set, which a write to
        COMMIT (0x000A) copies as a whole. A frame gets the last committed set, complete.
-     - ``+test=commit``: a frame started between the writes of one set, before the commit, and
-       one started after it, each compared with the model's vectors for the complete old and
-       new set.
+     - ``+test=commit``: set B written in three parts, frame 0 started after the first and
+       frame 1 after the second, both before the commit, frame 2 started 20 clk_reg cycles
+       after it; all 12,150 extrinsics compared with the model (set A for frames 0 and 1, set
+       B for frame 2), readback checked after each part.
    * - S4
      - A register-port reset during the copy that follows a core reset could leave the core on
        a set that the register file no longer holds.
      - medium
      - Fixed: the core side sees the register port's reset through a synchronizer and holds its
-       copy invalid, with ``smp_ready`` at 0, until the reset values have been copied after the
-       release.
-     - ``+test=core_copy``: ``rst_reg_n`` pulsed in each clk_reg cycle of the copy after a core
-       reset; the frame checked against readback and the model's vectors.
+       copy invalid, with ``smp_ready`` at 0 from the fourth clk_core edge, until the reset
+       values have been copied after the release.
+     - ``+test=core_copy``: the copy after a core reset ends within one clk_reg cycle, so the
+       core reset's release is moved in 16 steps of 1 ns against a four-cycle ``rst_reg_n``,
+       which clears the registers from 16 ns to 1 ns after it, with a sample offered
+       throughout. Each frame's first 256 extrinsics are compared with the model's vectors
+       for set A or for the reset values (the defaults case), as its start dictates, with
+       readback and ``copy_valid`` after each step.
    * - S5
      - Handshake outputs fell in the cycle the reset pin fell, between clock edges, so a
        running neighbour could capture ``pri_ready``, ``ext_valid``, ``smp_ready`` or
@@ -150,8 +155,11 @@ test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level 
      - high
      - Fixed: every reset pin is sampled on assertion as on release by its domain's
        synchronizer, so each domain enters reset at an edge of its own clock. The minimum
-       lengths are derived again in the Interface document, section 7.2.
-     - ``+test=resets``: each reset at its four-cycle minimum, alone and together, from random
-       traffic, in each cycle of a transfer between clocks and with an access in the first
-       cycle after each release; a bench assertion in every run that each handshake output
-       changes only at an edge of its own clock.
+       lengths are derived again in the Interface document, section 7.2. The reset pins keep
+       their bound as asynchronous inputs, which no longer reaches an output in function.
+     - ``+test=resets``: each reset at its four-cycle minimum, alone and together, from
+       running traffic, in each cycle of the settings copy and of the status transfer, with a
+       sample, a prior, a register request and ``pt_in_valid`` offered in the first cycle after
+       each release. An assertion in every run that each handshake output, and the data
+       beside it, changes only at an edge of its own clock; with the old synchronizer it
+       failed, while the functional checks alone did not tell the two apart.

@@ -140,6 +140,8 @@ module ilvaite_bcjr_tb;
     .pt_out_data  (pt_out_data)
   );
 
+  reset_watch u_core_reset ();
+
   // ==========================================================================
   // Vectors of one case
   // ==========================================================================
@@ -214,12 +216,8 @@ module ilvaite_bcjr_tb;
   int      mode_clear_edges = 0;
   realtime frame_start_ns [MAX_FRAMES];
 
-  // clk_core edges since rst_core_n last changed and with the register port
-  // in reset; armed once a core reset has acted
-  int          core_low_edges  = 0;
-  int          core_high_edges = 0;
+  // clk_core edges with the register port in reset
   int          reg_reset_edges = 0;
-  bit          core_armed      = 1'b0;
   realtime     core_rise_ns    = 0.0;
 
   // values seen just before the latest clk_core edge
@@ -476,18 +474,18 @@ module ilvaite_bcjr_tb;
   // low and restart from its fall.
   function automatic void core_sample();
     bit counting;
-    counting       = judge && core_armed && rst_core_n;
+    counting       = judge && u_core_reset.armed && rst_core_n;
     seen_rst_n     = rst_core_n;
     seen_smp_fire  = counting && smp_valid && smp_ready;
     seen_pri_fire  = counting && pri_valid && pri_ready;
     seen_ext_fire  = counting && ext_valid && ext_ready;
     seen_ext_llr   = ext_llr;
-    if (!judge || !core_armed) begin
+    if (!judge || !u_core_reset.armed) begin
       return;
     end
 
     // no transfer while in reset or in memory test
-    if (core_quiet() && (smp_ready || pri_ready || ext_valid)) begin
+    if (u_core_reset.quiet(rst_core_n) && (smp_ready || pri_ready || ext_valid)) begin
       complain($sformatf("smp_ready %0b pri_ready %0b ext_valid %0b with the core in reset",
                          smp_ready, pri_ready, ext_valid));
     end
@@ -661,24 +659,7 @@ module ilvaite_bcjr_tb;
     end else begin
       reg_reset_edges = 0;
     end
-    if (rst_core_n) begin
-      core_low_edges = 0;
-      if (core_high_edges < 1000) begin
-        core_high_edges++;
-      end
-    end else begin
-      core_high_edges = 0;
-      core_low_edges++;
-      if (core_low_edges >= 3) begin
-        core_armed = 1'b1;
-      end
-    end
-  endfunction
-
-  // The core enters reset at the second or third edge after the pin falls
-  // and leaves it at the second or third after the pin rises.
-  function automatic bit core_quiet();
-    return rst_core_n ? core_high_edges < 2 : core_low_edges >= 3;
+    u_core_reset.count_edge(rst_core_n);
   endfunction
 
   always @(posedge clk_core) begin
@@ -686,7 +667,7 @@ module ilvaite_bcjr_tb;
   end
 
   always @(smp_ready or pri_ready or ext_valid or ext_llr) begin
-    if (judge && core_armed && $realtime != core_rise_ns) begin
+    if (judge && u_core_reset.armed && $realtime != core_rise_ns) begin
       complain($sformatf("smp_ready %0b pri_ready %0b ext_valid %0b or ext_llr changed %0.3f ns after the clk_core edge",
                          smp_ready, pri_ready, ext_valid, $realtime - core_rise_ns));
     end

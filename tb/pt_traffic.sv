@@ -35,17 +35,16 @@ module pt_traffic (
   // scan_mode set the synchronizer is bypassed, so its two edges drop out.
   int      recovery    = 5;
 
-  // clk_pt edges since rst_pt_n last changed; armed once a reset has acted.
   // The edge check is off while scan_mode bypasses the synchronizer.
-  int      low_edges   = 0;
-  int      high_edges  = 0;
-  bit      armed       = 1'b0;
   bit      edge_check  = 1'b1;
   realtime rise_ns     = 0.0;
 
   // inputs in force at each rising edge, by edge number
   logic         history_valid [DEPTH];
   logic [511:0] history_data  [DEPTH];
+
+  // the valid stages reset at the second or third edge after the pin falls
+  reset_watch u_reset ();
 
   // --------------------------------------------------------------------------
   // Clock, stimulus and check
@@ -62,7 +61,7 @@ module pt_traffic (
     forever begin
       clk_pt = 1'b1;
       cycle++;
-      count_edge();
+      u_reset.count_edge(rst_pt_n);
       #(DRIVE);
       drive();
       #(PERIOD / 2 - DRIVE);
@@ -80,32 +79,12 @@ module pt_traffic (
     end
   endfunction
 
-  function automatic void count_edge();
-    if (rst_pt_n) begin
-      low_edges = 0;
-      if (high_edges < 1000) begin
-        high_edges++;
-      end
-    end else begin
-      high_edges = 0;
-      low_edges++;
-      if (low_edges >= 3) begin
-        armed = 1'b1;
-      end
-    end
-  endfunction
-
-  // the valid stages reset at the second or third edge after the pin falls
-  function automatic bit quiet();
-    return rst_pt_n ? high_edges < 2 : low_edges >= 3;
-  endfunction
-
   always @(posedge clk_pt) begin
     rise_ns = $realtime;
   end
 
   always @(pt_out_valid or pt_out_data) begin
-    if (judge && armed && edge_check && $realtime != rise_ns) begin
+    if (judge && u_reset.armed && edge_check && $realtime != rise_ns) begin
       complain($sformatf("pt_out_valid %0b or pt_out_data changed %0.3f ns after the clk_pt edge",
                          pt_out_valid, $realtime - rise_ns));
     end
@@ -132,10 +111,10 @@ module pt_traffic (
     end else if (since_reset < 1000) begin
       since_reset++;
     end
-    if (!judge || !armed || cycle < DEPTH) begin
+    if (!judge || !u_reset.armed || cycle < DEPTH) begin
       return;
     end
-    if (quiet() && pt_out_valid) begin
+    if (u_reset.quiet(rst_pt_n) && pt_out_valid) begin
       complain("pt_out_valid is high with the pass-through in reset");
     end
     if (!rst_pt_n) begin

@@ -31,10 +31,6 @@ module reg_host (
   bit      idle_noise = 1'b1;
   longint  accesses   = 0;
 
-  // clk_reg edges since rst_reg_n last changed; armed once a reset has acted
-  int      low_edges  = 0;
-  int      high_edges = 0;
-  bit      armed      = 1'b0;
   realtime rise_ns    = 0.0;
 
   // values seen just before the latest rising edge
@@ -68,7 +64,7 @@ module reg_host (
     #(START);
     forever begin
       clk_reg = 1'b1;
-      count_edge();
+      u_reset.count_edge(rst_reg_n);
       #(DRIVE);
       -> driven;
       #(PERIOD / 2 - DRIVE);
@@ -90,30 +86,11 @@ module reg_host (
   // --------------------------------------------------------------------------
   // Reset tracking
   // --------------------------------------------------------------------------
-  function automatic void count_edge();
-    if (rst_reg_n) begin
-      low_edges = 0;
-      if (high_edges < 1000) begin
-        high_edges++;
-      end
-    end else begin
-      high_edges = 0;
-      low_edges++;
-      if (low_edges >= 3) begin
-        armed = 1'b1;
-      end
-    end
-  endfunction
-
-  // The port enters reset at the second or third edge after the pin falls
-  // and leaves it at the second or third after the pin rises.
-  function automatic bit quiet();
-    return rst_reg_n ? high_edges < 2 : low_edges >= 3;
-  endfunction
+  reset_watch u_reset ();
 
   // in reset from the second edge after the fall to the second after the rise
   function automatic bit entered();
-    return rst_reg_n ? (armed && high_edges < 2) : low_edges >= 2;
+    return rst_reg_n ? (u_reset.armed && u_reset.high_edges < 2) : u_reset.low_edges >= 2;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -124,7 +101,7 @@ module reg_host (
   end
 
   always @(reg_ack or reg_rdata) begin
-    if (judge && armed && $realtime != rise_ns) begin
+    if (judge && u_reset.armed && $realtime != rise_ns) begin
       complain($sformatf("reg_ack %0b reg_rdata 0x%08h changed %0.3f ns after the clk_reg edge",
                          reg_ack, reg_rdata, $realtime - rise_ns));
     end
@@ -138,8 +115,8 @@ module reg_host (
     seen_req   = reg_req;
     seen_ack   = reg_ack;
     seen_rdata = reg_rdata;
-    if (judge && armed) begin
-      if (quiet() && (seen_ack || seen_rdata != '0)) begin
+    if (judge && u_reset.armed) begin
+      if (u_reset.quiet(rst_reg_n) && (seen_ack || seen_rdata != '0)) begin
         complain($sformatf("reg_ack %0b reg_rdata 0x%08h with the port in reset", seen_ack, seen_rdata));
       end
       if (seen_rst_n && !seen_ack && seen_rdata != '0) begin

@@ -505,10 +505,23 @@ module bcjr_engine
     .ext       (ext_llr)
   );
 
+  // The checks start once the reset has acted. The top's synchronizer
+  // asserts it two or three edges after power-up, and until then the flops
+  // hold their power-up values.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    if (!rst_core_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // ext_valid comes from the sequencer, whose registers are reset. The LLR
   // pipeline has no reset and may carry stale valid bits just after one.
   always @(posedge clk) begin
-    if (rst_core_n && ext_valid) begin
+    if (rst_core_n && checks_on && ext_valid) begin
       assert (llr_out_valid)
         else $error("LLR unit and sequencer disagree on extrinsic timing");
     end

@@ -386,8 +386,21 @@ module window_seq
     end
   end
 
+  // The checks start once the reset has acted. The top's synchronizer
+  // asserts it two or three edges after power-up, and until then the flops
+  // hold their power-up values.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always @(posedge clk) begin
-    if (rst_n && !start) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_on && !start) begin
       if (alpha_write) begin
         assert (!alpha_unread[alpha_write_addr])
           else $error("forward metric word %0d overwritten before it was read", alpha_write_addr);

@@ -189,9 +189,22 @@ module frame_reader (
     end
   end
 
+  // The checks start once the reset has acted. The synchronizer asserts it
+  // two or three edges after power-up, and until then the flops hold their
+  // power-up values.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Left and right fetches fall on different ticks.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(left_fetch && right_fetch)) else $error("frame_reader: fetch collision");
     end
   end

@@ -91,9 +91,22 @@ module frame_writer (
     end
   end
 
+  // The checks start once the reset has acted. The synchronizer asserts it
+  // two or three edges after power-up, and until then the flops hold their
+  // power-up values.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The two filters run from one accept signal.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (in_valid_i == in_valid_q) else $error("frame_writer: rails out of step");
     end
   end

@@ -489,8 +489,21 @@ module pass_ctrl #(
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // The checks start once the reset has acted. The synchronizer asserts it
+  // two or three edges after power-up, and until then the flops hold their
+  // power-up values.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(pri_push && !pri_pop_mem && 32'(pri_count) == PRI_DEPTH))
         else $error("pass_ctrl: prior skid overflow");
       assert (!(pri_pop && !pri_head_valid))
