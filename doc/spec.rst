@@ -40,7 +40,9 @@ The RTL is frozen at commit ``2d0d706``. A later change to the RTL is made only 
 reason from a report, a review or a failing test, and its commit message names that
 reason. The changes since the freeze are the settings commit (2.2), the synchronous
 assertion of every reset and the register port's reset seen by the settings copy
-(7.1, 7.2), each for a case of the second review (design review record, S3 to S5).
+(7.1, 7.2), each for a case of the second review (design review record, S3 to S5), and
+a flag that holds the RTL's own assertions until the first reset has acted, for the
+gate-level runs from random starts that failed on them at the first edges.
 
 2 Frame and pass operation
 ==========================

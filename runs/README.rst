@@ -138,3 +138,23 @@ Runs that decided something have a record of their own in this folder.
      - 0
      - same figures as E5 and T5
      - ``clean_build.rst``
+   * - T6
+     - ilvaite_bcjr on E5, second review's RTL
+     - GDS, ECO variant, signoff runs, own checks
+     - +18.1
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 5,509 um2 own cells, die 393.984 x 246.240 um
+     - ``top_signoff.rst``
+   * - C2
+     - both levels, ``make signoff`` from a clean checkout of ``00956a9``
+     - see its record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clean_build.rst``

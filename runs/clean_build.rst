@@ -96,3 +96,12 @@ those of runs E5 and T5. It took 300 minutes (1,317 CPU minutes), and exited wit
 ``signoff/pending``: the top's power and ir (signoff stopped on a locked register-file
 entry, which the limits have since dropped; power and ir then passed on this layout, see
 ``top_signoff.rst``) and the flat timing check.
+
+6. Run C2: make signoff, commit 00956a9
+=======================================
+
+Run C2 is ``make signoff`` in a fresh clone of commit ``00956a9`` with an empty ``build/``
+folder and the default settings, started at 19:21 UTC. Its RTL differs from that of runs
+E5 and T6 by the assertion flag (``top_signoff.rst``, section 4), so its netlists and
+databases are expected to differ from theirs, and its figures are its own. The partition
+reached its views at 20:25.

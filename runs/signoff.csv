@@ -16,18 +16,19 @@ bcjr_engine,synth_cells,62284
 bcjr_engine,timed_endpoints,18804
 bcjr_engine,wire_length_um,308557
 ilvaite_bcjr,bench_pass_cycles,4259
-ilvaite_bcjr,bench_pass_end_ns,20391.3
-ilvaite_bcjr,bench_pass_start_ns,15383.9
+ilvaite_bcjr,bench_pass_end_ns,20451.2
+ilvaite_bcjr,bench_pass_start_ns,15443.8
 ilvaite_bcjr,bench_pt_latency_cycles,2
-ilvaite_bcjr,cell_area_um2,5476.04
+ilvaite_bcjr,cell_area_um2,5508.59
 ilvaite_bcjr,core_area_um2,95636.4
 ilvaite_bcjr,die_area_um2,97014.6
-ilvaite_bcjr,excepted_endpoints,4001
+ilvaite_bcjr,excepted_endpoints,4429
 ilvaite_bcjr,exceptions,14
-ilvaite_bcjr,hold_slack_ns,0.002395
+ilvaite_bcjr,hold_slack_ns,0.002406
 ilvaite_bcjr,max_delays_ns,12.176
 ilvaite_bcjr,period_ns,1.176
-ilvaite_bcjr,setup_slack_ns,0.012627
-ilvaite_bcjr,synth_cells,28796
-ilvaite_bcjr,timed_endpoints,35625
-ilvaite_bcjr,wire_length_um,514403
+ilvaite_bcjr,power_mw,174.18
+ilvaite_bcjr,setup_slack_ns,0.018083
+ilvaite_bcjr,synth_cells,29893
+ilvaite_bcjr,timed_endpoints,36954
+ilvaite_bcjr,wire_length_um,521522

@@ -157,5 +157,5 @@ reason = "the register port's synchronized reset, seen in clk_core to hold the s
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n", "rst_pt_n"]
-to     = ["u_rst_core.meta", "u_rst_core.sync_q", "u_rst_reg.meta", "u_rst_reg.sync_q", "u_rst_pt.meta", "u_rst_pt.sync_q"]
+to     = ["u_rst_core.meta", "u_rst_reg.meta", "u_rst_pt.meta"]
 reason = "asynchronous pins, sampled on assertion and release by the two flops of each domain's reset_sync"

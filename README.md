@@ -9,67 +9,65 @@ each, which together process four trellis steps a cycle and return 6-bit extrins
 decoder on every pass. Each partition has four 128x64 two-port register files, so the block has
 20 SRAMs.
 
-![Routed top level ilvaite_bcjr (run T5): the four partitions (east), the frame-buffer SRAMs (west) and the pass-through bus across them](doc/img/ilvaite_bcjr_layout.png)
+![Routed top level ilvaite_bcjr (run T6): the four partitions (east), the frame-buffer SRAMs (west) and the pass-through bus across them](doc/img/ilvaite_bcjr_layout.png)
 
 ## Status
 
-The design is **not signed off**. The partition `bcjr_engine` gives **SIGNOFF PASS** (run E5,
-signed again after the top's RTL change, since the top's bench tests it). The top
-`ilvaite_bcjr` (run T5 after its ECO stage, routed to GDS with its four partition instances)
-passes every check but two: 26 in its full run, among them timing, electrical, DRC, LVS,
-gatesim and levels, and clocks in a run of its own after a stale pending row was removed. Power
-and ir stay open in `signoff/pending` as rows whose reason starts with 'tool:', because
-signoff stops on a locked power entry for the register files, which lie inside the
-partitions; the project's own estimate stands in and meets the top's drop limit. `make
-signoff` as one command from a clean checkout of commit `66da177` (run C1, `runs/clean_build.rst`)
-rebuilt both levels to GDS in 300 minutes on 8 threads; the partition's final netlist and
-views and the top's placed, routed and ECO databases have the same checksums as those of runs E5 and T5, and
-both sign-off runs the same figures: the partition gave SIGNOFF PASS, the
-top SIGNOFF OPEN (28 passed; open: power, ir), and the own checks all passed but flat timing.
+The design is **signed off at both levels**. The partition `bcjr_engine` (run E5) and the top
+`ilvaite_bcjr` (run T6 after its ECO stage, routed to GDS with its four partition instances)
+each give **SIGNOFF PASS**, with 29 checks, among them timing in every mode and corner,
+clocks, electrical, crossings, power, IR drop, DRC, LVS by tracing, gatesim, mutants,
+levels and the die-area goals. The project's own checks pass too, flat timing across the
+hierarchy included. The one open item is the plan's instance estimate (`signoff/pending`).
+The figures below come from commit `00956a9` and the records in `runs/`
+(`runs/top_signoff.rst` for run T6).
+
+The RTL is frozen at commit `2d0d706`. Since then it changed only for reasons named in the
+commit messages: the settings commit register, the synchronous assertion of every reset and
+the register port's reset seen by the settings copy (second review, cases 3 to 5, commit
+`3b3ae0e`), and a flag that holds the RTL's assertions until the first reset (gate-level
+runs from random starts, commit `00956a9`). The layouts of runs E5 and T6 were synthesized
+before that flag. Both sign-off runs read the committed RTL, and signoff's `rtl` check proves
+each final netlist equal to it, but a rebuild gives equivalent netlists with other internal
+names (and 14 fewer partition cells), not the databases of runs E5 and T6. Run C1
+(`runs/clean_build.rst`, commit `66da177`) showed that `make signoff` from a clean checkout
+repeats its databases exactly on 8 threads; a rebuild of commit `00956a9` (run C2) was started
+and is reported in `runs/clean_build.rst`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +7.0 ps; top +12.6 ps (+33.7 ps at registers); flat -10 ps at the output `pri_ready` (own check, see `signoff/pending`) | E5, T5, C1 |
-| Hold at SS and FF | no negative slack | partition +10.1 ps; top +2.4 ps at FF; flat -4 ps at SS and -9 ps at FF at the input registers `u_fir_q/port_q[3]` and `u_pass_ctrl/pri_llr_q[0]` (own check) | E5, T5, C1 |
+| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +7.0 ps; top +18.1 ps; flat +1 ps on a path into `u_engine3` to its register file's write address (own check) | E5, T6 |
+| Hold at SS and FF | no negative slack | partition +10.1 ps; top +2.4 ps at FF; flat +8 ps at SS and +2 ps at FF at the input registers `u_fir_q/port_q`, +21 ps across a partition's edge (own check) | E5, T6 |
 | ACS loop (review R6) | one cycle | met inside the partition's +7.0 ps | E5 |
-| Port registers' clock arrival | within 59 ps of the mean (clk_core) | partition 12 ps; top 40.0 ps | E5, T5 |
-| Clock slew at TT | at most 60 ps | partition 19.3 ps; top 21.0 ps (135.1 ps on one pin before the ECO stage) | E5, T5 |
+| Port registers' clock arrival | within 5% of the period of the mean arrival | partition 12 ps; top 28.3 ps (clk_core, of 58.8), 36.5 ps (clk_pt, of 50.0) | E5, T6 |
+| Clock slew at TT | at most 60 ps | partition 19.3 ps; top 24.2 ps | E5, T6 |
 | Pass latency | at most 4,300 cycles | 4,259 | bench `+test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 | bench `+test=workload` |
-| SLVT share | at most 32% of cells | partition 0.2%, top 16.1%, whole block 2.7% | E5, T5 |
+| SLVT share | at most 32% of cells | partition 0.2%, top 15.6%, whole block 2.6% | E5, T6 |
 | Partition utilization | 54% | 54.6% of the rows (55.4% by signoff, macros included) | E5 |
-| Outline aspect | top 1.6:1, partition 1.3:1 | 393.984 x 246.240 um (1.600:1), 137.592 x 105.840 um (1.300:1) | T5, E5 |
-| Channels between partitions | at most 12 um | 10.824 um | T5 |
-| Static IR drop at 1.25 times the heaviest workload | at most 3% (partition share 0.8%, top share 1.6% at the workload) | partition 0.33%; top VDD 1.12%, VSS 1.29% (estimate, see below) | E5, T5 |
-| Power at the workload | estimate about 200 mW | partition 27.6 mW each; whole block 174.5 mW (estimate) | E5, T5 |
-| Instance count | about 117,000 with 20 SRAMs (estimate) | 242,384 cells over both levels by signoff's count | T5 |
-| Scan | full scan, chains in one domain | partition 4 chains (637, 637, 637, 636) and top 8 chains, all flushed on the final netlists | E5, T5 |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top open on power and ir (tool rows), every other check passes | E5, T5 |
+| Outline aspect and die area | top 1.6:1, partition 1.3:1; die-area goals 97,015 and 14,563 um2 | 393.984 x 246.240 um (1.600:1, 97,015 um2), 137.592 x 105.840 um (1.300:1, 14,563 um2) | T6, E5 |
+| Channels between partitions | at most 12 um | 10.824 um | T6 |
+| Static IR drop at 1.25 times the heaviest workload | at most 3% (partition share 0.8%, top share 1.6% at the workload) | partition 0.33%; top VDD 1.12%, VSS 1.04% | E5, T6 |
+| Power at the workload | estimate about 200 mW | partition 27.6 mW each; whole block 174.2 mW | E5, T6 |
+| Instance count | about 117,000 with 20 SRAMs (estimate) | 243,183 cells over both levels by signoff's count | T6 |
+| Scan | full scan, chains in one domain | partition 4 chains (637, 637, 637, 636) and top 8 chains, all flushed on the final netlists | E5, T6 |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | E5, T6 |
 
 Figures of the partition come from its sign-off run of run E5 (recorded in
-`runs/signoff.csv`); figures of the top from its sign-off run of the ECO variant of run T5
-(recorded in `runs/signoff.csv` by that run), whose only other failure was the `clocks` row
-in `signoff/pending` that the ECO had made stale; the row was removed, and a run of `clocks`
-alone then passed. The top flow of run T5 is that of commit `13de8d4`, its ECO stage that of
-commit `8651cdc`, and the runs used the files of commit `4553e5f`. Run C1 repeated both from
-a clean checkout of commit `66da177` with the same figures; the flat figures above are its own
-checks' on the top's ECO variant.
+`runs/signoff.csv`), signed again with the committed RTL and bench; figures of the top from
+its sign-off run of the ECO variant of run T6, made with `--record`. The flat figures are the
+own check's on both sign-off runs' netlists and parasitics.
 
-Closed: function against the reference model (bench, equivalence, coverage of 100% of lines and
-branches and the mutant bars at both levels, and gate-level simulation of every test from every
-start, the memory BIST included, on both netlists of both levels); the partition, which gives
-SIGNOFF PASS; at the top, timing in every mode and corner, the clock trees (port registers' arrival and
-clock slew), electrical limits, crossings, DRC, LVS by tracing, routing, the supply grid and the levels check;
-the partition's utilization and both outlines; channels; pass and pass-through latency.
+Closed: function against the reference model (bench, equivalence, coverage of 100% of lines
+and branches and the mutant bars at both levels, and gate-level simulation of every test from
+every start, the memory BIST included, on both netlists of both levels); the second review's
+cases 2 to 5 (`doc/design_review.rst`, S2 to S5); both levels' sign-off; flat timing;
+utilization, outlines and die area; channels; pass and pass-through latency; power and IR
+drop.
 
-Open, each listed in `signoff/pending` with its figure: the top's power and IR drop, which
-signoff does not run because the locked `[power.macro_mw]` entry names the register files, and
-at the top they sit inside the partitions (signoff 1.6d still stops there;
-`checks/top_power_estimate.py` runs the same checks on a copy of the configuration without that
-entry, and reads 174.5 mW, a VDD drop of 1.12% and a VSS rise of 1.29% against 1.6% on the
-routed database of run T5); flat timing across the hierarchy, as the own check reports it; and the
-instance estimate (the partition is about 2.3 times the planned 25,000 instances at 8 trellis
-states; 16 states would exceed the locked size limit).
+Open, listed in `signoff/pending` with its figure: the instance estimate (the partition is
+about 2.3 times the planned 25,000 instances at 8 trellis states; 16 states would exceed the
+locked size limit).
 
 ## Tools
 
@@ -93,9 +91,11 @@ both levels, and ends with a line `ci: N passed, N failed`.
 included and the top's when `TOP_LAYOUT=eco`, runs `signoff run` on the partition and then on
 the top, and then the project's own checks in
 `checks/`: flat timing across the hierarchy in `sta` from both sign-off runs' netlists and
-parasitics, the SLVT share, partition utilization, channel width, a scan flush through every
-chain of each level's final netlist, a four-state simulation of the control outputs after reset,
-and the top's power and drop estimate described above. Both flows run on 8 threads (ENGINE_CORES, TOP_CORES), pinned so that a rerun repeats. The SDC sets no clock-path slew limit, so
+parasitics (every mode and both corners, the worst path of all and the worst through a
+partition's pins, with the port budgets counted from the mean clock arrival at the top's own
+registers, as the Interface document states), the SLVT share, partition utilization, channel
+width, a scan flush through every chain of each level's final netlist, and a four-state
+simulation of the control outputs after reset. Both flows run on 8 threads (ENGINE_CORES, TOP_CORES), pinned so that a rerun repeats. The SDC sets no clock-path slew limit, so
 there is no own clock-slew script; signoff's `clocks` check holds clock pins to 60 ps at TT.
 
 ## Layout of the repository
