@@ -103,5 +103,24 @@ entry, which the limits have since dropped; power and ir then passed on this lay
 Run C2 is ``make signoff`` in a fresh clone of commit ``00956a9`` with an empty ``build/``
 folder and the default settings, started at 19:21 UTC. Its RTL differs from that of runs
 E5 and T6 by the assertion flag (``top_signoff.rst``, section 4), so its netlists and
-databases are expected to differ from theirs, and its figures are its own. The partition
-reached its views at 20:25.
+databases are expected to differ from theirs, and its figures are its own. The clone was
+brought to commit ``f274c80`` before the top's sign-off, a change of the sign-off
+configuration and documents only, which the flows do not read.
+
+The partition reached its views at 20:22 (61 minutes) and its sign-off ended at 20:41::
+
+    SIGNOFF PASS bcjr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its synthesized database has the same checksum as a synthesis of the same RTL made beside
+the flows of run T6 (``cd580326f0a9``). Its figures against those of run E5 are given in the
+following table.
+
+========================== ================ ================
+Figure                     Run E5           Run C2
+========================== ================ ================
+cells after synthesis      62,284           62,270
+setup slack, SS            +7.0 ps          +12.7 ps
+hold slack, FF             +10.1 ps         +7.0 ps
+wire length                308,557 um       313,000 um
+power at the workload      27.6 mW          27.6 mW
+========================== ================ ================
