@@ -114,7 +114,7 @@ happens on a rising edge of clk_core at which valid and ready are both 1. The
 source holds valid and the data from the cycle it raises valid until the transfer.
 Ready may rise and fall in any cycle, and the block never makes ready depend
 combinationally on valid. Every ready and valid output of the block is forced to 0
-while the reset of its domain is asserted (section 7), and changes only just after
+while its domain is in reset (section 7), and changes only just after
 a rising edge of its clock, reset included.
 
 The block registers ``smp_valid``, ``smp_data_i``, ``smp_data_q``, ``pri_valid`` and
@@ -140,7 +140,7 @@ The register port is a four-phase request and acknowledge in clk_reg.
    ``reg_req`` = 0.
 4. The host may start the next request once ``reg_ack`` is 0.
 
-``reg_rdata`` is 0 while ``reg_ack`` is 0, while ``rst_reg_n`` is asserted, and
+``reg_rdata`` is 0 while ``reg_ack`` is 0, while the register port is in reset, and
 throughout the acknowledge of a write. All inputs of the port are registered, and
 ``reg_ack`` and ``reg_rdata`` are register outputs ANDed with the synchronized
 register-port reset, itself a register output of clk_reg.
@@ -386,8 +386,8 @@ snapshot arrives, and a request still held through the reset is served again aft
 it, as a new request. After ``rst_pt_n`` ``pt_out_valid`` is 0 until the first
 ``pt_in_valid`` taken after the release has passed both stages.
 
-The transfers between clk_reg and clk_core return to idle on the side whose reset
-is asserted and resume from there, without any history of earlier transfers.
+The transfers between clk_reg and clk_core return to idle on the side that is in
+reset and resume from there, without any history of earlier transfers.
 
 7.2 Minimum lengths
 -------------------
