@@ -150,11 +150,11 @@ Runs that decided something have a record of their own in this folder.
      - ``top_signoff.rst``
    * - C2
      - both levels, ``make signoff`` from a clean checkout of ``00956a9``
-     - see its record
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - GDS, ECO variants, signoff runs
+     - partition +12.7
+     - 0
+     - partition +7.0, top -2.4 (three scan inputs)
+     - 0
+     - 0
+     - partition 62,270 cells after synthesis
      - ``clean_build.rst``

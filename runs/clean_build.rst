@@ -124,3 +124,20 @@ hold slack, FF             +10.1 ps         +7.0 ps
 wire length                308,557 um       313,000 um
 power at the workload      27.6 mW          27.6 mW
 ========================== ================ ================
+
+The top, synthesized on run C2's partition, routed with the flow's setup slack at +2.8 ps
+(+7.5 ps in run T6) and 517,039 um of wire, and its ECO stage ended at 22:28. Its sign-off
+failed ``slack``, on hold at FF in every mode::
+
+    FAIL  slack        51 of 54 items passed, 564 s
+            fail hold/func/FF: -0.002386 ns (at least 0), u_pass_ctrl/lane_q[4]$_DFFE_PP_/QN
+                 to u_pass_ctrl/lane_q[1]$_DFFE_PP_/SI; 3 of 11714 endpoints miss, by 0.003907 ns in all
+
+The three endpoints are scan inputs driven straight from a neighbour's output, with the
+capturing flop on another branch of the tree, 46 ps later. Hold repair at global routing
+left them inside its 15 ps margin, and detailed routing took the rest. The top's ECO stage
+moves registers onto leaf nets only (``TOP_ECO_REPAIR`` = 0, since repairs there left pins
+without access in runs T3 and T5), so nothing repaired them. So ``make signoff`` from a clean
+checkout of the final RTL does not yet close the top. The signed layouts are those of runs
+E5 and T6. A fix would be a hold-repair round in the top's ECO stage with the reroute of
+section 7 of ``top_route.rst``. It was not tried, for lack of time in this session.

@@ -31,8 +31,11 @@ before that flag. Both sign-off runs read the committed RTL, and signoff's `rtl`
 each final netlist equal to it, but a rebuild gives equivalent netlists with other internal
 names (and 14 fewer partition cells), not the databases of runs E5 and T6. Run C1
 (`runs/clean_build.rst`, commit `66da177`) showed that `make signoff` from a clean checkout
-repeats its databases exactly on 8 threads; a rebuild of commit `00956a9` (run C2) was started
-and is reported in `runs/clean_build.rst`.
+repeats its databases exactly on 8 threads. A rebuild of the final RTL from a clean clone
+(run C2, `runs/clean_build.rst`) gave a partition with SIGNOFF PASS (setup +12.7 ps, hold
++7.0 ps), but a top that misses hold at FF by 2.4 ps on three scan inputs, which its ECO stage
+(register moves only) does not repair. So `make signoff` from a clean checkout does not yet
+reproduce a closed top.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -67,7 +70,10 @@ drop.
 
 Open, listed in `signoff/pending` with its figure: the instance estimate (the partition is
 about 2.3 times the planned 25,000 instances at 8 trellis states; 16 states would exceed the
-locked size limit).
+locked size limit). Open and not in `signoff/pending`, because the signed layout of run T6
+passes the check: a rebuild of the top from a clean checkout (run C2) misses hold at FF by
+2.4 ps on three scan inputs (`u_pass_ctrl/lane_q`), and needs a hold-repair round in the top's
+ECO stage.
 
 ## Tools
 
