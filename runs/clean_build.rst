@@ -141,3 +141,11 @@ without access in runs T3 and T5), so nothing repaired them. So ``make signoff``
 checkout of the final RTL does not yet close the top. The signed layouts are those of runs
 E5 and T6. A fix would be a hold-repair round in the top's ECO stage with the reroute of
 section 7 of ``top_route.rst``. It was not tried, for lack of time in this session.
+
+The top's sign-off ended::
+
+    SIGNOFF FAIL ilvaite_bcjr (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +2.1 ps at SS, hold -2.4 ps at FF and 174.3 mW. Every other check passed, DRC,
+LVS, gatesim, crossings, power and IR drop among them. The own checks of run C2 were
+stopped before they ran, at the end of the session.
