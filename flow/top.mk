@@ -65,15 +65,18 @@ top-eco: top-final
 
 # The routed top of run T5 met timing and slew, and the repairs' new cells
 # left a neighbour's pin without access point in the reroute (DRT-1231, runs
-# T3 and T5), so the top's ECO only moves registers onto leaf nets unless
-# TOP_ECO_REPAIR = 1.
-TOP_ECO_REPAIR ?= 0
+# T3 and T5), so the top's ECO moves registers onto leaf nets and repairs
+# hold alone (TOP_ECO_REPAIR = hold; 0 for moves only, 1 for every repair).
+# The clean rebuild of run C2 read +4.1 ps of hold in this stage where
+# sign-off read -2.4 ps at FF: the margin covers that difference twice.
+TOP_ECO_REPAIR      ?= hold
+TOP_ECO_HOLD_MARGIN ?= 12
 
 $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl
 	mkdir -p $(TOP_ECO)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/5_route.sdc
 	rm -f $(TOP_ECO)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_SETUP_MARGIN=10 ECO_PADDING=1 ECO_CLOCK_LEAVES=1 ECO_REPAIR=$(TOP_ECO_REPAIR) \
+	$(TOP_ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_SETUP_MARGIN=10 ECO_PADDING=1 ECO_CLOCK_LEAVES=1 ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(TOP_ECO)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

@@ -165,8 +165,14 @@ if {[info exists ::env(ECO_CLOCK_LEAVES)] && $::env(ECO_CLOCK_LEAVES)} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 # ECO_REPAIR = 0 leaves timing and slew alone, for a routed database that
-# meets them and needs only the clock moves above.
-if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+# meets them and needs only the clock moves above. ECO_REPAIR = hold
+# repairs hold alone, to ECO_HOLD_MARGIN: a clean rebuild of the top (run
+# C2) read +4.1 ps of hold here, on this database's own parasitics, where
+# sign-off at FF read -2.4 ps on three scan inputs.
+set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
+if {$repair eq "hold"} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+} elseif {$repair} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -203,7 +209,95 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The router can stop on a pin that a new cell beside it left without an
+# access point (DRT-1231, runs T3 and T5 at the top). Then every new or
+# resized cell within 3 um of that pin's cell moves away from it in a new
+# legalization with 3 sites of padding, the others held, and the nets of
+# both cells are rerouted. Three attempts at most; a fourth miss stops
+# the stage.
+proc pin_without_access {message} {
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin]} {
+    return $pin
+  }
+  return ""
+}
+
+proc find_instance {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
+proc clear_pin {snapshot pin} {
+  set inst [find_instance [join [lrange [split $pin /] 0 end-1] /]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 955 "DRT-1231 names $pin, whose cell is not in the database"
+  }
+  set box [$inst getBBox]
+  set reach 3000
+  set movers {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {![[$other getMaster] isCore] || ![changed $snapshot $other]} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$obox xMax] >= [$box xMin] - $reach && [$obox xMin] <= [$box xMax] + $reach &&
+        [$obox yMax] >= [$box yMin] - $reach && [$obox yMin] <= [$box yMax] + $reach} {
+      lappend movers $other
+    }
+  }
+  utl::info FLW 956 "pin $pin without access: moving [llength $movers] new or resized cells near it"
+  global_route -start_incremental
+  set nets [dict create]
+  foreach cell [concat [list $inst] $movers] {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  if {[llength $movers] > 0} {
+    set names {}
+    foreach cell $movers {
+      lappend names [$cell getName]
+    }
+    set_placement_padding -instances $names -left 3 -right 3
+    foreach cell [[ord::get_db_block] getInsts] {
+      if {[[$cell getMaster] isCore] && [$cell getPlacementStatus] eq "PLACED" && [lsearch -exact $movers $cell] < 0} {
+        $cell setPlacementStatus LOCKED
+      }
+    }
+    remove_fillers
+    detailed_placement
+    unlock_all
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  set route_log ""
+  if {![catch {tee -variable route_log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+    break
+  }
+  # The error's own message is only its code; the pin is in the log.
+  set pin [pin_without_access $route_log]
+  if {$pin eq "" || $attempt >= 3} {
+    error $message
+  }
+  clear_pin $before $pin
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
