@@ -53,6 +53,7 @@ bench:
 include flow/flow.mk
 include flow/top.mk
 include checks/checks.mk
+include flow/handoff/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -72,7 +73,7 @@ signoff:
 	$(MAKE) --no-print-directory $(if $(filter eco,$(TOP_LAYOUT)),top-eco,top-final) || status=1; \
 	wait; cat build/engine-signoff.log; \
 	test "$$(cat build/.engine-signoff.rc 2>/dev/null)" = 0 || status=1; \
-	signoff run signoff/ilvaite_bcjr.toml -j 4 -D layout=$(TOP_LAYOUT) --out $(TOP_SIGNOFF) || status=1; \
+	signoff run signoff/ilvaite_bcjr.toml -j 8 -D layout=$(TOP_LAYOUT) --out $(TOP_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory -k -j 4 checks || status=1; \
 	exit $$status
 

@@ -21,7 +21,7 @@ TOP_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                ENGINE_VIEWS=$(abspath $(TOP_ENGINE)) \
                MACRO_PORTS=$(abspath $(TOP_WORK)/macro_ports.v)
 
-.PHONY: top-synth top-floorplan top-bumps top-place top-place-report top-cts top-grt top-route top-final top-eco top-abstract handoff top-clean
+.PHONY: top-synth top-floorplan top-bumps top-place top-place-report top-cts top-grt top-route top-final top-eco top-clean
 
 # Port-only declarations of the macros for synthesis. The partition enters
 # as its abstract from its repaired database (make engine-abstract), or from
@@ -59,53 +59,43 @@ top-route: top-grt
 top-final: top-route
 	$(TOP_ORFS) finish
 
-# Setup, hold and slew repair on the routed database, as the variant eco
+# Slew and hold repair on the routed database, as the variant eco
+#
+# The partition's views give each input a setup and hold figure at the
+# sharp slew of their sign-off, and no slew limit, so the top's repairs
+# left long wires into the partitions: at SS, 249 of 400 partition inputs
+# saw over 60 ps and 43 over 300 ps in run C2, and flat timing read -73 ps
+# where the top's sign-off read +16 ps. The ECO stage reads copies of the
+# views with a 60 ps limit on every data input, repairs slew and load to
+# the Liberty limits, then hold to 12 ps, which covers the 6.5 ps by which
+# run C2's sign-off read hold below this stage. The top's register moves
+# come first (ECO_CLOCK_LEAVES). New cells keep one free site on each side,
+# since a cell abutting a pin left it without an access point (DRT-1231, runs
+# T3 and T5).
+TOP_ECO_REPAIR      ?= slew_hold
+TOP_ECO_HOLD_MARGIN ?= 12
+TOP_ECO_INPUT_SLEW  ?= 60
+TOP_ECO_VIEWS        = $(TOP_ECO)/input_slew
+
 top-eco: top-final
 	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.gds
 
-# The routed top of run T5 met timing and slew, and the repairs' new cells
-# left a neighbour's pin without access point in the reroute (DRT-1231, runs
-# T3 and T5), so the top's ECO moves registers onto leaf nets and repairs
-# hold alone (TOP_ECO_REPAIR = hold; 0 for moves only, 1 for every repair).
-# The clean rebuild of run C2 read +4.1 ps of hold in this stage where
-# sign-off read -2.4 ps at FF: the margin covers that difference twice.
-TOP_ECO_REPAIR      ?= hold
-TOP_ECO_HOLD_MARGIN ?= 12
-
-$(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl
-	mkdir -p $(TOP_ECO)
+$(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl flow/ilvaite_bcjr/input_slew_views.py
+	mkdir -p $(TOP_ECO_VIEWS)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/5_route.sdc
 	rm -f $(TOP_ECO)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_SETUP_MARGIN=10 ECO_PADDING=1 ECO_CLOCK_LEAVES=1 ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	for corner in slow typ fast; do \
+	  python3 flow/ilvaite_bcjr/input_slew_views.py $(TOP_ENGINE)/bcjr_engine_$$corner.lib \
+	    $(TOP_ECO_VIEWS)/bcjr_engine_$$corner.lib $(TOP_ECO_INPUT_SLEW) || exit 1; \
+	done
+	$(TOP_ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_SETUP_MARGIN=10 ECO_PADDING=1 \
+	  ECO_CLOCK_LEAVES=1 ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ENGINE_LIB_SLOW=$(abspath $(TOP_ECO_VIEWS))/bcjr_engine_slow.lib \
+	  ENGINE_LIB_TYP=$(abspath $(TOP_ECO_VIEWS))/bcjr_engine_typ.lib \
+	  ENGINE_LIB_FAST=$(abspath $(TOP_ECO_VIEWS))/bcjr_engine_fast.lib \
 	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(TOP_ECO)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-
-# Views of the block for chip integration, one corner a session
-top-abstract: top-eco
-	$(MAKE) --no-print-directory $(TOP_ECO)/ilvaite_bcjr_typ.lib
-
-$(TOP_ECO)/ilvaite_bcjr_typ.lib: $(TOP_ECO)/6_final.gds
-	for corner in slow typ fast; do \
-	  $(TOP_ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner || exit 1; \
-	done
-
-# Hand-off: GDS, LEF, Liberty, netlist, SPEF, SDC and the bump map
-HANDOFF = build/handoff
-
-handoff: top-abstract
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(TOP_ECO)/6_final.gds $(HANDOFF)/ilvaite_bcjr.gds
-	cp $(TOP_ECO)/6_final.v $(HANDOFF)/ilvaite_bcjr.v
-	cp $(TOP_ECO)/6_final.spef $(HANDOFF)/ilvaite_bcjr.spef
-	cp $(TOP_ECO)/6_final.sdc $(HANDOFF)/ilvaite_bcjr.sdc
-	cp $(TOP_ECO)/ilvaite_bcjr.lef $(HANDOFF)/
-	cp $(TOP_ECO)/ilvaite_bcjr_slow.lib $(TOP_ECO)/ilvaite_bcjr_typ.lib $(TOP_ECO)/ilvaite_bcjr_fast.lib $(HANDOFF)/
-	cp $(TOP_ENGINE)/6_final.gds $(HANDOFF)/bcjr_engine.gds
-	cp $(TOP_ENGINE)/6_final.v $(HANDOFF)/bcjr_engine.v
-	cp $(TOP_ENGINE)/6_final.spef $(HANDOFF)/bcjr_engine.spef
-	cp flow/ilvaite_bcjr/bumps.csv $(HANDOFF)/
 
 top-place-report: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/ilvaite_bcjr/report_place.tcl) \

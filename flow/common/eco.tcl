@@ -168,9 +168,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # meets them and needs only the clock moves above. ECO_REPAIR = hold
 # repairs hold alone, to ECO_HOLD_MARGIN: a clean rebuild of the top (run
 # C2) read +4.1 ps of hold here, on this database's own parasitics, where
-# sign-off at FF read -2.4 ps on three scan inputs.
+# sign-off at FF read -2.4 ps on three scan inputs. ECO_REPAIR = slew_hold
+# repairs slew and load to the Liberty limits first, with no margin.
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
-if {$repair eq "hold"} {
+if {$repair in {hold slew_hold}} {
+  if {$repair eq "slew_hold"} {
+    repair_design -slew_margin 0 -cap_margin 0 -verbose
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 } elseif {$repair} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
@@ -288,7 +292,8 @@ proc clear_pin {snapshot pin} {
 
 for {set attempt 1} {1} {incr attempt} {
   set route_log ""
-  if {![catch {tee -variable route_log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+  set route [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+  if {![catch {tee -variable route_log $route} message]} {
     break
   }
   # The error's own message is only its code; the pin is in the log.
