@@ -46,41 +46,11 @@ foreach file [list $top_netlist $engine_netlist $top_spef $engine_spef] {
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {LVT RVT SLVT} {
-  foreach {part date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    lappend libraries $library_dir/asap7sc7p5t_${part}_${vt}_${kit_corner}_nldm_$date.lib.gz
-  }
-  lappend libraries $library_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-}
-lappend libraries $library_dir/fakeram7_256x256.lib $library_dir/fakeregfile_128x64.lib
-
-# The kit's clock gates give their falling CLK to GCLK arc a condition on
-# ENA and SE, which disables the default arc, so a gated clock would carry
-# no rising edge. The timer reads copies without that condition.
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/common/kit_libraries.tcl
 set mended_dir [file join [file dirname $report] liberty_$kit_corner]
-file mkdir $mended_dir
-set read_list {}
-foreach library $libraries {
-  if {![file readable $library]} {
-    give_up "no library $library"
-  }
-  if {[file extension $library] ne ".lib"} {
-    lappend read_list $library
-    continue
-  }
-  set channel [open $library]
-  set text [read $channel]
-  close $channel
-  set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
-  if {[regsub -all $pattern $text {\1} text]} {
-    set library [file join $mended_dir [file tail $library]]
-    set channel [open $library w]
-    puts -nonewline $channel $text
-    close $channel
-  }
-  lappend read_list $library
+if {[catch {kit_libraries $kit_corner $mended_dir} read_list]} {
+  give_up $read_list
 }
 
 suppress_msg 1212
@@ -110,39 +80,14 @@ proc load_design {} {
     read_spef -path $instance $::engine_spef
   }
 
-  # A SPEF read under the wrong names leaves nets bare without an error.
-  # Tie cells carry constants and the tree's dummy loads drive no net, so
-  # both are left out.
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set text [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $text -> count] ||
-      ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-    give_up "unread annotation report"
-  }
-  set bare {}
-  foreach line [split $text "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      lappend bare $name
-    } elseif {[$pin net] ne "NULL" &&
-              ![string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend bare $name
-    }
-  }
-  if {[llength $bare] || $partial} {
-    give_up "[llength $bare] drivers without parasitics ([lrange $bare 0 2]), $partial partly annotated"
+  if {[catch check_annotation message]} {
+    give_up $message
   }
 }
 
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
-set root [file dirname [file dirname [file normalize [info script]]]]
 set ::clock_tree_built 1
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
