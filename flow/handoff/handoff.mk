@@ -6,7 +6,7 @@ HANDOFF          = build/handoff
 HANDOFF_ENGINE   = $(HANDOFF)/bcjr_engine
 HANDOFF_TOP      = $(HANDOFF)/ilvaite_bcjr
 HANDOFF_TIMING   = $(HANDOFF)/timing
-HANDOFF_RUN     ?= commit $(shell git rev-parse --short HEAD)
+HANDOFF_RUN     ?= $(shell git rev-parse --short HEAD)
 HANDOFF_CORNERS  = slow:SS typ:TT fast:FF
 
 .PHONY: handoff handoff-views handoff-files handoff-timing handoff-summary handoff-maps handoff-pictures pictures
@@ -62,9 +62,18 @@ handoff-files: handoff-views
 # ----------------------------------------------------------------------------
 HANDOFF_SESSIONS = $(foreach level,bcjr_engine ilvaite_bcjr,$(foreach name,SS TT FF,$(HANDOFF_TIMING)/$(level)/$(name)/done))
 
+# Each session writes its modes' constraints as one stand-alone SDC. They
+# differ by corner only in the register that stands for the mean clock
+# arrival of the port budgets.
 handoff-timing: handoff-files
 	rm -rf $(HANDOFF_TIMING)
 	$(MAKE) --no-print-directory -j 3 $(HANDOFF_SESSIONS)
+	for level in bcjr_engine ilvaite_bcjr; do \
+	  mkdir -p $(HANDOFF)/$$level/sdc; \
+	  for name in SS TT FF; do for mode in func shift bist; do \
+	    cp $(HANDOFF_TIMING)/$$level/$$name/$$mode/$$mode.sdc $(HANDOFF)/$$level/sdc/$${level}_$${mode}_$$name.sdc || exit 1; \
+	  done; done; \
+	done
 
 $(HANDOFF_TIMING)/bcjr_engine/%/done:
 	mkdir -p $(@D)
@@ -98,9 +107,9 @@ handoff-summary: handoff-timing
 handoff-maps:
 	mkdir -p $(HANDOFF)/maps
 	python3 flow/common/power_maps.py --out $(ENGINE_SIGNOFF) --name bcjr_engine \
-	  --dest $(HANDOFF)/maps --label "$(HANDOFF_RUN)"
+	  --dest $(HANDOFF)/maps --label "run $(HANDOFF_RUN)"
 	python3 flow/common/power_maps.py --out $(TOP_SIGNOFF) --name ilvaite_bcjr \
-	  --dest $(HANDOFF)/maps --label "$(HANDOFF_RUN)" --lef $(abspath $(HANDOFF_ENGINE))/bcjr_engine.lef
+	  --dest $(HANDOFF)/maps --label "run $(HANDOFF_RUN)" --lef $(abspath $(HANDOFF_ENGINE))/bcjr_engine.lef
 
 # Layout pictures from the final reports of ORFS
 ENGINE_REPORTS = $(ENGINE_WORK)/reports/asap7/bcjr_engine/eco
