@@ -148,4 +148,13 @@ The top's sign-off ended::
 
 with setup +2.1 ps at SS, hold -2.4 ps at FF and 174.3 mW. Every other check passed, DRC,
 LVS, gatesim, crossings, power and IR drop among them. The own checks of run C2 were
-stopped before they ran, at the end of the session.
+stopped at the end of the session, after the flat check, which this record first left out.
+It failed at both corners::
+
+    func   slow  setup  boundary    -0.073  u_engine3/u_bm_table/y_table[141]$_DFF_P_/D
+    func   fast  hold   all         -0.002  u_pass_ctrl/lane_q[1]$_DFFE_PP_/SI
+    CHECK flat_timing_slow -0.073 0.000 FAIL
+    CHECK flat_timing_fast -0.002 0.000 FAIL
+
+The cause of the setup miss, slow edges at the partitions' inputs, and the change of the
+top's ECO stage for both misses are described in ``release.rst``.

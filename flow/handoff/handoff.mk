@@ -6,7 +6,7 @@ HANDOFF          = build/handoff
 HANDOFF_ENGINE   = $(HANDOFF)/bcjr_engine
 HANDOFF_TOP      = $(HANDOFF)/ilvaite_bcjr
 HANDOFF_TIMING   = $(HANDOFF)/timing
-HANDOFF_RUN     ?= $(shell git rev-parse --short HEAD)
+HANDOFF_RUN     ?= $$(git rev-parse --short HEAD)
 HANDOFF_CORNERS  = slow:SS typ:TT fast:FF
 
 .PHONY: handoff handoff-views handoff-files handoff-timing handoff-summary handoff-maps handoff-pictures pictures
