@@ -562,6 +562,14 @@ the top, ``u_engine0.bnd_alpha_out`` drives ``u_engine1.bnd_alpha_in`` and
 ``u_engine1.bnd_beta_out`` drives ``u_engine0.bnd_beta_in``, and likewise for
 ``u_engine2`` and ``u_engine3``. Unused boundary inputs are tied to 0.
 
+Each input keeps 60 % of the period inside the partition. The partition's timing
+views give every input one setup and one hold figure, taken at the sharp edge of a
+``BUFx4`` beside the pin, and carry no slew limit. A slow edge therefore costs time
+inside the partition that the top's timing does not see. The top must deliver every
+data input with a slew of at most 60 ps at SS, which its ECO stage repairs, and the
+flat timing check covers the rest. In run C2, before that repair, a 596 ps edge on
+one input made its partition's input buffer 113 ps slow.
+
 7 Clocking, resets and modes
 ============================
 
