@@ -19,6 +19,9 @@ TOP_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                NUM_CORES=$(TOP_CORES) \
                DONT_USE_CELLS='$(TOP_DONT_USE)' \
                ENGINE_VIEWS=$(abspath $(TOP_ENGINE)) \
+               ENGINE_LIB_SLOW=$(abspath $(TOP_WORK))/engine_views/bcjr_engine_slow.lib \
+               ENGINE_LIB_TYP=$(abspath $(TOP_WORK))/engine_views/bcjr_engine_typ.lib \
+               ENGINE_LIB_FAST=$(abspath $(TOP_WORK))/engine_views/bcjr_engine_fast.lib \
                MACRO_PORTS=$(abspath $(TOP_WORK)/macro_ports.v)
 
 .PHONY: top-synth top-floorplan top-bumps top-place top-place-report top-cts top-grt top-route top-final top-eco top-clean
@@ -26,7 +29,24 @@ TOP_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Port-only declarations of the macros for synthesis. The partition enters
 # as its abstract from its repaired database (make engine-abstract), or from
 # its placed database in CI (make engine-abstract-early).
-$(TOP_WORK)/macro_ports.v: $(TOP_ENGINE)/bcjr_engine_typ.lib
+#
+# The partition's views give each input one setup and one hold figure, at
+# the sharp edge of its own sign-off, and no slew limit. So the top's repairs
+# left long wires into the partitions: at SS, 249 of 400 partition inputs saw
+# over 60 ps and 43 over 300 ps in run C2, and flat timing read -73 ps where
+# the top's sign-off read +16 ps. The top's flow reads copies of the views
+# with a 100 ps limit on every data input, 60 ps after the flow's slew margin.
+TOP_INPUT_SLEW = 100
+TOP_VIEWS      = $(TOP_WORK)/engine_views
+
+$(TOP_VIEWS)/bcjr_engine_typ.lib: $(TOP_ENGINE)/bcjr_engine_typ.lib flow/ilvaite_bcjr/input_slew_views.py
+	mkdir -p $(@D)
+	for corner in slow typ fast; do \
+	  python3 flow/ilvaite_bcjr/input_slew_views.py $(TOP_ENGINE)/bcjr_engine_$$corner.lib \
+	    $(TOP_VIEWS)/bcjr_engine_$$corner.lib $(TOP_INPUT_SLEW) || exit 1; \
+	done
+
+$(TOP_WORK)/macro_ports.v: $(TOP_VIEWS)/bcjr_engine_typ.lib
 	mkdir -p $(@D)
 	yosys -q -p "read_liberty -lib $(TOP_ENGINE)/bcjr_engine_typ.lib \
 	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib; write_verilog -blackboxes $@"
@@ -59,40 +79,26 @@ top-route: top-grt
 top-final: top-route
 	$(TOP_ORFS) finish
 
-# Slew and hold repair on the routed database, as the variant eco
+# Hold repair on the routed database, as the variant eco
 #
-# The partition's views give each input a setup and hold figure at the
-# sharp slew of their sign-off, and no slew limit, so the top's repairs
-# left long wires into the partitions: at SS, 249 of 400 partition inputs
-# saw over 60 ps and 43 over 300 ps in run C2, and flat timing read -73 ps
-# where the top's sign-off read +16 ps. The ECO stage reads copies of the
-# views with a 60 ps limit on every data input, repairs slew and load to
-# the Liberty limits, then hold to 12 ps, which covers the 6.5 ps by which
-# run C2's sign-off read hold below this stage. The top's register moves
-# come first (ECO_CLOCK_LEAVES). New cells keep one free site on each side,
-# since a cell abutting a pin left it without an access point (DRT-1231, runs
-# T3 and T5).
-TOP_ECO_REPAIR      ?= slew_hold
+# The register moves come first (ECO_CLOCK_LEAVES). Hold is repaired to
+# 12 ps, which covers the 6.5 ps by which run C2's sign-off read hold below
+# this stage. New cells keep one free site on each side, since a cell
+# abutting a pin left it without an access point (DRT-1231, runs T3 and T5).
+# A slew repair here (ECO_REPAIR = slew_hold, run R1) split the long nets with
+# no wire in its analysis, and left -97 ps of setup.
+TOP_ECO_REPAIR      ?= hold
 TOP_ECO_HOLD_MARGIN ?= 12
-TOP_ECO_INPUT_SLEW  ?= 60
-TOP_ECO_VIEWS        = $(TOP_ECO)/input_slew
 
 top-eco: top-final
 	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl flow/ilvaite_bcjr/input_slew_views.py
-	mkdir -p $(TOP_ECO_VIEWS)
+$(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl
+	mkdir -p $(TOP_ECO)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/5_route.sdc
 	rm -f $(TOP_ECO)/6_1_fill.odb
-	for corner in slow typ fast; do \
-	  python3 flow/ilvaite_bcjr/input_slew_views.py $(TOP_ENGINE)/bcjr_engine_$$corner.lib \
-	    $(TOP_ECO_VIEWS)/bcjr_engine_$$corner.lib $(TOP_ECO_INPUT_SLEW) || exit 1; \
-	done
 	$(TOP_ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(TOP_RESULTS)) ECO_SETUP_MARGIN=10 ECO_PADDING=1 \
 	  ECO_CLOCK_LEAVES=1 ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ENGINE_LIB_SLOW=$(abspath $(TOP_ECO_VIEWS))/bcjr_engine_slow.lib \
-	  ENGINE_LIB_TYP=$(abspath $(TOP_ECO_VIEWS))/bcjr_engine_typ.lib \
-	  ENGINE_LIB_FAST=$(abspath $(TOP_ECO_VIEWS))/bcjr_engine_fast.lib \
 	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(TOP_ECO)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

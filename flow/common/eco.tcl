@@ -172,11 +172,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # repairs slew and load to the Liberty limits first, with no margin.
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
 if {$repair in {hold slew_hold}} {
-  # With the extracted parasitics alone the repair sees each net that it
-  # splits without wire, so it left a 565 ps edge at one of its own buffers
-  # and -97 ps of setup (run R1). Placement estimates cover the new nets.
   if {$repair eq "slew_hold"} {
-    estimate_parasitics -placement
     repair_design -slew_margin 0 -cap_margin 0 -verbose
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
