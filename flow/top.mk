@@ -19,9 +19,6 @@ TOP_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                NUM_CORES=$(TOP_CORES) \
                DONT_USE_CELLS='$(TOP_DONT_USE)' \
                ENGINE_VIEWS=$(abspath $(TOP_ENGINE)) \
-               ENGINE_LIB_SLOW=$(abspath $(TOP_WORK))/engine_views/bcjr_engine_slow.lib \
-               ENGINE_LIB_TYP=$(abspath $(TOP_WORK))/engine_views/bcjr_engine_typ.lib \
-               ENGINE_LIB_FAST=$(abspath $(TOP_WORK))/engine_views/bcjr_engine_fast.lib \
                MACRO_PORTS=$(abspath $(TOP_WORK)/macro_ports.v)
 
 .PHONY: top-synth top-floorplan top-bumps top-place top-place-report top-cts top-grt top-route top-final top-eco top-clean
@@ -29,24 +26,7 @@ TOP_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Port-only declarations of the macros for synthesis. The partition enters
 # as its abstract from its repaired database (make engine-abstract), or from
 # its placed database in CI (make engine-abstract-early).
-#
-# The partition's views give each input one setup and one hold figure, at
-# the sharp edge of its own sign-off, and no slew limit. So the top's repairs
-# left long wires into the partitions: at SS, 249 of 400 partition inputs saw
-# over 60 ps and 43 over 300 ps in run C2, and flat timing read -73 ps where
-# the top's sign-off read +16 ps. The top's flow reads copies of the views
-# with a 100 ps limit on every data input, 60 ps after the flow's slew margin.
-TOP_INPUT_SLEW = 100
-TOP_VIEWS      = $(TOP_WORK)/engine_views
-
-$(TOP_VIEWS)/bcjr_engine_typ.lib: $(TOP_ENGINE)/bcjr_engine_typ.lib flow/ilvaite_bcjr/input_slew_views.py
-	mkdir -p $(@D)
-	for corner in slow typ fast; do \
-	  python3 flow/ilvaite_bcjr/input_slew_views.py $(TOP_ENGINE)/bcjr_engine_$$corner.lib \
-	    $(TOP_VIEWS)/bcjr_engine_$$corner.lib $(TOP_INPUT_SLEW) || exit 1; \
-	done
-
-$(TOP_WORK)/macro_ports.v: $(TOP_VIEWS)/bcjr_engine_typ.lib
+$(TOP_WORK)/macro_ports.v: $(TOP_ENGINE)/bcjr_engine_typ.lib
 	mkdir -p $(@D)
 	yosys -q -p "read_liberty -lib $(TOP_ENGINE)/bcjr_engine_typ.lib \
 	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib; write_verilog -blackboxes $@"
@@ -85,8 +65,10 @@ top-final: top-route
 # 12 ps, which covers the 6.5 ps by which run C2's sign-off read hold below
 # this stage. New cells keep one free site on each side, since a cell
 # abutting a pin left it without an access point (DRT-1231, runs T3 and T5).
-# A slew repair here (ECO_REPAIR = slew_hold, run R1) split the long nets with
-# no wire in its analysis, and left -97 ps of setup.
+# A slew repair of the partitions' inputs here (ECO_REPAIR = slew_hold, run
+# R1) split their long nets with no wire in its analysis and left -97 ps of
+# setup, and the same limit in the flow (run R2) led to 1,296 hold buffers at
+# global routing and congestion. The partitions' inputs keep their edges.
 TOP_ECO_REPAIR      ?= hold
 TOP_ECO_HOLD_MARGIN ?= 12
 
