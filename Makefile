@@ -60,7 +60,8 @@ include flow/handoff/handoff.mk
 # ----------------------------------------------------------------------------
 # Every level to GDS, the partition first, then signoff at each level and the
 # own scripts. TOP_LAYOUT names the top's signed layout: base, the routed
-# database, or eco, after the ECO stage. The partition's sign-off (4 jobs)
+# database, eco, after the ECO stage, or eco2, after its second hold round
+# on sign-off's parasitics. The partition's sign-off (4 jobs)
 # runs beside the top's flow (8 threads), which reads only the partition's
 # views. Each step runs even when an earlier one fails, so that every
 # miss is known; the target fails if any did.
@@ -70,7 +71,7 @@ signoff:
 	mkdir -p build; rm -f build/.engine-signoff.rc; \
 	( signoff run signoff/bcjr_engine.toml -j 4 --out $(ENGINE_SIGNOFF) > build/engine-signoff.log 2>&1; \
 	  echo $$? > build/.engine-signoff.rc ) & \
-	$(MAKE) --no-print-directory $(if $(filter eco,$(TOP_LAYOUT)),top-eco,top-final) || status=1; \
+	$(MAKE) --no-print-directory $(if $(filter base,$(TOP_LAYOUT)),top-final,top-$(TOP_LAYOUT)) || status=1; \
 	wait; cat build/engine-signoff.log; \
 	test "$$(cat build/.engine-signoff.rc 2>/dev/null)" = 0 || status=1; \
 	signoff run signoff/ilvaite_bcjr.toml -j 8 -D layout=$(TOP_LAYOUT) --out $(TOP_SIGNOFF) || status=1; \

@@ -21,7 +21,7 @@ TOP_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                ENGINE_VIEWS=$(abspath $(TOP_ENGINE)) \
                MACRO_PORTS=$(abspath $(TOP_WORK)/macro_ports.v)
 
-.PHONY: top-synth top-floorplan top-bumps top-place top-place-report top-cts top-grt top-route top-final top-eco top-clean
+.PHONY: top-synth top-floorplan top-bumps top-place top-place-report top-cts top-grt top-route top-final top-eco top-eco2 top-clean
 
 # Port-only declarations of the macros for synthesis. The partition enters
 # as its abstract from its repaired database (make engine-abstract), or from
@@ -84,6 +84,32 @@ $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl
 	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(TOP_ECO)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# Second hold round on sign-off's own parasitics, as the variant eco2
+#
+# Sign-off extracts with its own via resistances, so it clocked three scan
+# inputs of run R1 late enough to miss hold at FF by 2.5 ps where the first
+# round read more than its 12 ps margin. This round reads sign-off's
+# extraction of the first round's layout.
+TOP_ECO2        = $(TOP_WORK)/results/asap7/ilvaite_bcjr/eco2
+TOP_ECO2_SOURCE = $(TOP_ECO2)/source
+TOP_ECO2_SPEF   = build/signoff/ilvaite_bcjr-eco-parasitics
+
+top-eco2: top-eco
+	$(MAKE) --no-print-directory $(TOP_ECO2)/6_final.gds
+
+$(TOP_ECO2)/6_final.gds: $(TOP_ECO)/6_final.gds
+	signoff run signoff/ilvaite_bcjr.toml --only parasitics -D layout=eco --out $(TOP_ECO2_SPEF)
+	mkdir -p $(TOP_ECO2_SOURCE)
+	cp $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.sdc $(TOP_ECO2_SOURCE)/
+	cp $(TOP_ECO2_SPEF)/parasitics/FF.spef $(TOP_ECO2_SOURCE)/6_final.spef
+	cp $(TOP_ECO)/5_route.sdc $(TOP_ECO2)/5_route.sdc
+	rm -f $(TOP_ECO2)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco2 ECO_SOURCE=$(abspath $(TOP_ECO2_SOURCE)) ECO_SETUP_MARGIN=10 ECO_PADDING=1 \
+	  ECO_CLOCK_LEAVES=0 ECO_REPAIR=hold ECO_HOLD_MARGIN=5 \
+	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(TOP_ECO2)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds
 
 top-place-report: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/ilvaite_bcjr/report_place.tcl) \

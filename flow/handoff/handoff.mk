@@ -18,7 +18,7 @@ handoff: handoff-files handoff-timing handoff-summary handoff-maps handoff-pictu
 # ----------------------------------------------------------------------------
 # The top's views read the partition's hand-off views, so that neither
 # level counts a port's driving cell into its arcs.
-handoff-views: engine-eco top-eco
+handoff-views: engine-eco top-$(TOP_LAYOUT)
 	rm -rf $(HANDOFF_ENGINE) $(HANDOFF_TOP)
 	mkdir -p $(HANDOFF_ENGINE) $(HANDOFF_TOP)
 	for pair in $(HANDOFF_CORNERS); do \
@@ -30,7 +30,7 @@ handoff-views: engine-eco top-eco
 	done
 	for pair in $(HANDOFF_CORNERS); do \
 	  corner=$${pair%%:*}; name=$${pair##*:}; \
-	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/handoff/views.tcl) \
+	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_LAYOUT) run RUN_SCRIPT=$(abspath flow/handoff/views.tcl) \
 	    RUN_LOG_NAME_STEM=7_handoff_views_$$name CORNERS=$$corner VIEW_CORNER=$$name \
 	    ENGINE_LIB_SLOW=$(abspath $(HANDOFF_ENGINE))/bcjr_engine_SS.lib \
 	    ENGINE_LIB_TYP=$(abspath $(HANDOFF_ENGINE))/bcjr_engine_TT.lib \
@@ -45,12 +45,12 @@ handoff-views: engine-eco top-eco
 # The kit's extraction rules hold one RC corner, so every corner's SPEF is
 # the same extraction.
 handoff-files: handoff-views
-	cp $(TOP_ECO)/6_final.gds $(HANDOFF_TOP)/ilvaite_bcjr.gds
-	cp $(TOP_ECO)/6_final.v $(HANDOFF_TOP)/ilvaite_bcjr.v
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF_TOP)/ilvaite_bcjr.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF_TOP)/ilvaite_bcjr.v
 	cp $(ENGINE_ECO)/6_final.gds $(HANDOFF_ENGINE)/bcjr_engine.gds
 	cp $(ENGINE_ECO)/6_final.v $(HANDOFF_ENGINE)/bcjr_engine.v
 	for name in SS TT FF; do \
-	  cp $(TOP_ECO)/6_final.spef $(HANDOFF_TOP)/ilvaite_bcjr_$$name.spef; \
+	  cp $(TOP_FINAL)/6_final.spef $(HANDOFF_TOP)/ilvaite_bcjr_$$name.spef; \
 	  cp $(ENGINE_ECO)/6_final.spef $(HANDOFF_ENGINE)/bcjr_engine_$$name.spef; \
 	done
 	cp flow/ilvaite_bcjr/bumps.csv $(HANDOFF)/ilvaite_bcjr_bumps.csv
@@ -113,7 +113,7 @@ handoff-maps:
 
 # Layout pictures from the final reports of ORFS
 ENGINE_REPORTS = $(ENGINE_WORK)/reports/asap7/bcjr_engine/eco
-TOP_REPORTS    = $(TOP_WORK)/reports/asap7/ilvaite_bcjr/eco
+TOP_REPORTS    = $(TOP_WORK)/reports/asap7/ilvaite_bcjr/$(TOP_LAYOUT)
 
 handoff-pictures:
 	mkdir -p $(HANDOFF)/maps
