@@ -150,11 +150,31 @@ Runs that decided something have a record of their own in this folder.
      - ``top_signoff.rst``
    * - C2
      - both levels, ``make signoff`` from a clean checkout of ``00956a9``
-     - GDS, ECO variants, signoff runs
-     - partition +12.7
+     - GDS, ECO variants, signoff runs, flat check
+     - partition +12.7, top +2.1; flat -73 (slow edge into ``u_engine3``)
      - 0
      - partition +7.0, top -2.4 (three scan inputs)
      - 0
      - 0
      - partition 62,270 cells after synthesis
      - ``clean_build.rst``
+   * - R1
+     - both levels, ``make signoff`` from a clean checkout of ``475430c``, then the hold-only top ECO stage
+     - GDS, ECO variants, ``--release`` signoff runs, own checks, hand-off
+     - partition +12.7, top +2.1; flat -74 (slow edges into ``u_engine3``)
+     - 0
+     - partition +7.0, top -2.5 after the first round (three scan inputs), repaired by the second
+     - 0
+     - 0
+     - databases of run C2 up to the top's ECO stage
+     - ``release.rst``
+   * - R2
+     - ilvaite_bcjr on R1's partition, 100 ps slew limit at the partition inputs
+     - global route (stopped)
+     - n/a
+     - n/a
+     - 836 hold endpoints, 1,296 hold buffers at global routing
+     - GRT-0116 after repair
+     - n/a
+     - 42,135 placed cells
+     - ``release.rst``

@@ -13,74 +13,92 @@ decoder on every pass. Each partition has four 128x64 two-port register files, s
 
 ## Status
 
-The design is **signed off at both levels**. The partition `bcjr_engine` (run E5) and the top
-`ilvaite_bcjr` (run T6 after its ECO stage, routed to GDS with its four partition instances)
-each give **SIGNOFF PASS**, with 29 checks, among them timing in every mode and corner,
-clocks, electrical, crossings, power, IR drop, DRC, LVS by tracing, gatesim, mutants,
-levels and the die-area goals. The project's own checks pass too, flat timing across the
-hierarchy included. The one open item is the plan's instance estimate (`signoff/pending`).
-The figures below come from commit `00956a9` and the records in `runs/`
-(`runs/top_signoff.rst` for run T6).
+**Release 1.0** is the commit that adds this paragraph; its flows and constraints are those
+of commit `b8230df`. Its figures come from the release run R1 (`runs/release.rst`): `make
+signoff` from a clean checkout of commit `475430c`, whose top ECO stage was then run again by
+hand as the two hold rounds of the release (variants eco and eco2), followed by sign-off of
+both levels with `--release`, the own checks and `make handoff`. A clean `make signoff` of
+the release commit itself was not run for lack of time. Its partition, its routed top and
+both hold rounds are the stages that run R1 ran, on the same inputs.
 
-The RTL is frozen at commit `2d0d706`. Since then it changed only for reasons named in the
-commit messages: the settings commit register, the synchronous assertion of every reset and
-the register port's reset seen by the settings copy (second review, cases 3 to 5, commit
-`3b3ae0e`), and a flag that holds the RTL's assertions until the first reset (gate-level
-runs from random starts, commit `00956a9`). The layouts of runs E5 and T6 were synthesized
-before that flag. Both sign-off runs read the committed RTL, and signoff's `rtl` check proves
-each final netlist equal to it, but a rebuild gives equivalent netlists with other internal
-names (and 14 fewer partition cells), not the databases of runs E5 and T6. Run C1
-(`runs/clean_build.rst`, commit `66da177`) showed that `make signoff` from a clean checkout
-repeats its databases exactly on 8 threads. A rebuild of the final RTL from a clean clone
-(run C2, `runs/clean_build.rst`) gave a partition with SIGNOFF PASS (setup +12.7 ps, hold
-+7.0 ps), but a top that misses hold at FF by 2.4 ps on three scan inputs, which its ECO stage
-(register moves only) does not repair. So `make signoff` from a clean checkout does not yet
-reproduce a closed top.
+The design is **not signed off**. The partition gives **SIGNOFF PASS** with `--release` (29
+checks). The top's sign-off with `--release` of the first hold round (variant eco) passed 29
+checks and failed `slack` on three scan inputs, 2.5 ps short of hold at FF, which the second
+hold round (variant eco2, 3 buffers) repairs; its sign-off is recorded in `runs/release.rst` once it has run. At this commit it had not finished. The project's flat timing check fails, by 74 ps of setup at SS into a
+partition, and stays open with the instance estimate (below). Every other own check passes.
 
-| Target | Requirement | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +7.0 ps; top +18.1 ps; flat +1 ps on a path into `u_engine3` to its register file's write address (own check) | E5, T6 |
-| Hold at SS and FF | no negative slack | partition +10.1 ps; top +2.4 ps at FF; flat +8 ps at SS and +2 ps at FF at the input registers `u_fir_q/port_q`, +21 ps across a partition's edge (own check) | E5, T6 |
-| ACS loop (review R6) | one cycle | met inside the partition's +7.0 ps | E5 |
-| Port registers' clock arrival | within 5% of the period of the mean arrival | partition 12 ps; top 28.3 ps (clk_core, of 58.8), 36.5 ps (clk_pt, of 50.0) | E5, T6 |
-| Clock slew at TT | at most 60 ps | partition 19.3 ps; top 24.2 ps | E5, T6 |
-| Pass latency | at most 4,300 cycles | 4,259 | bench `+test=workload` |
-| Pass-through latency | exactly 2 cycles | 2 | bench `+test=workload` |
-| SLVT share | at most 32% of cells | partition 0.2%, top 15.6%, whole block 2.6% | E5, T6 |
-| Partition utilization | 54% | 54.6% of the rows (55.4% by signoff, macros included) | E5 |
-| Outline aspect and die area | top 1.6:1, partition 1.3:1; die-area goals 97,015 and 14,563 um2 | 393.984 x 246.240 um (1.600:1, 97,015 um2), 137.592 x 105.840 um (1.300:1, 14,563 um2) | T6, E5 |
-| Channels between partitions | at most 12 um | 10.824 um | T6 |
-| Static IR drop at 1.25 times the heaviest workload | at most 3% (partition share 0.8%, top share 1.6% at the workload) | partition 0.33%; top VDD 1.12%, VSS 1.04% | E5, T6 |
-| Power at the workload | estimate about 200 mW | partition 27.6 mW each; whole block 174.2 mW | E5, T6 |
-| Instance count | about 117,000 with 20 SRAMs (estimate) | 243,183 cells over both levels by signoff's count | T6 |
-| Scan | full scan, chains in one domain | partition 4 chains (637, 637, 637, 636) and top 8 chains, all flushed on the final netlists | E5, T6 |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | E5, T6 |
-
-Figures of the partition come from its sign-off run of run E5 (recorded in
-`runs/signoff.csv`), signed again with the committed RTL and bench; figures of the top from
-its sign-off run of the ECO variant of run T6, made with `--record`. The flat figures are the
-own check's on both sign-off runs' netlists and parasitics.
+| Target | Requirement | Measured (run R1) |
+|---|---|---|
+| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +12.7 ps; top +2.1 ps; flat -74 ps into `u_engine3` (open, below) (own check) |
+| Hold at SS and FF | no negative slack | partition +7.0 ps; top -2.5 ps at FF on three scan inputs after the first hold round, +6.3 ps in the second round's own analysis on sign-off's parasitics (its sign-off had not finished at this commit); flat -2 ps at FF on the same scan input after the first round; +9 ps across a partition's edge (own check) |
+| ACS loop (review R6) | one cycle | met inside the partition's +12.7 ps |
+| Port registers' clock arrival | within 5% of the period of the mean arrival | partition 11.8 ps; top 34.4 ps (clk_core, of 58.8), 46.2 ps (clk_pt, of 50.0), 8.0 ps (clk_reg, of 500) |
+| Clock slew at TT | at most 60 ps | partition 18.2 ps; top 20.2 ps |
+| Pass latency | at most 4,300 cycles | 4,259 (bench `+test=workload`) |
+| Pass-through latency | exactly 2 cycles | 2 (bench `+test=workload`) |
+| SLVT share | at most 32% of cells | partition 0.2%, top 15.3%, whole block 2.5% |
+| Partition utilization | 54% | 54.8% of the rows (55.5% by signoff, macros included) |
+| Outline aspect and die area | top 1.6:1, partition 1.3:1; die-area goals 97,015 and 14,563 um2 | 393.984 x 246.240 um (1.600:1, 97,015 um2), 137.592 x 105.840 um (1.300:1, 14,563 um2) |
+| Channels between partitions | at most 12 um | 10.824 um |
+| Static IR drop at 1.25 times the heaviest workload | at most 3% | added over both levels at 1.25 times: VDD 1.78%, VSS 1.69% (partition 0.25% and 0.19%, top 1.17% and 1.16% at the workload, against shares of 0.8% and 1.6%) |
+| Power at the workload | estimate about 200 mW | partition 27.6 mW each; whole block 174.3 mW (SRAM power estimated) |
+| Instance count | about 117,000 with 20 SRAMs (estimate) | 243,046 cells over both levels by signoff's count |
+| Scan | full scan, chains in one domain | partition 4 chains (637, 637, 637, 636), top 24 chains (16 through the partitions), all flushed on the final netlists |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (`--release`); top FAIL on `slack` after the first hold round, the second round's sign-off had not finished at this commit; not signed off (flat timing) |
 
 Closed: function against the reference model (bench, equivalence, coverage of 100% of lines
 and branches and the mutant bars at both levels, and gate-level simulation of every test from
 every start, the memory BIST included, on both netlists of both levels); the second review's
-cases 2 to 5 (`doc/design_review.rst`, S2 to S5); both levels' sign-off; flat timing;
-utilization, outlines and die area; channels; pass and pass-through latency; power and IR
-drop.
+cases 2 to 5 (`doc/design_review.rst`, S2 to S5); the partition's sign-off; utilization, outlines and die
+area; channels; clock arrival at the port registers and clock slew; pass and pass-through
+latency; power and IR drop at both levels; scan flush and four-state checks; the hand-off
+views, reports, tables and maps (`make handoff`, `doc/integration.rst`).
 
-Open, listed in `signoff/pending` with its figure: the instance estimate (the partition is
-about 2.3 times the planned 25,000 instances at 8 trellis states; 16 states would exceed the
-locked size limit). Open and not in `signoff/pending`, because the signed layout of run T6
-passes the check: a rebuild of the top from a clean checkout (run C2) misses hold at FF by
-2.4 ps on three scan inputs (`u_pass_ctrl/lane_q`), and needs a hold-repair round in the top's
-ECO stage.
+Open, listed in `signoff/pending` with their figures:
+
+- Flat timing across the hierarchy: setup -74 ps at SS into
+  `u_engine3/u_bm_table/y_table[141]` from `u_pass_ctrl/eng_isi_q[16]` (run R1). Long top-level
+  wires bring edges of up to 767 ps to the partitions' inputs, and the partition's timing views
+  give each input one setup and hold figure at a sharp edge, so neither the top's repairs nor
+  its sign-off see the delay that the slow edge adds inside the partition. Three attempts
+  missed it (`runs/release.rst`, sections 2 and 3): a slew repair in the top's ECO stage on
+  extracted parasitics (-97 ps on a reset path), the same on placement estimates (2,168 hold
+  buffers) and a 100 ps limit at the partition inputs in the top's flow (836 hold endpoints and
+  congestion at global routing). The next step is a partition view whose input arcs depend on
+  the edge, or a top repair that buffers those nets and pads their hold together.
+- The instance estimate: 243,046 cells over both levels against the plan's estimate of about
+  117,000 (a partition at 8 trellis states places about 2.3 times its planned 25,000
+  instances; 16 states would exceed the locked size limit).
+
+The partition's timing views that the top's flow and sign-off read are written from
+constraints that drive every data input through a `BUFx4`, which the timing model counts
+into the input's arcs: hold at the partition's inputs reads 2 to 6 ps better at FF than in
+views without it. The flat check is not affected, and the hand-off views are written without
+driving cells. The flows' views are unchanged in this release, since a change would rebuild
+the top.
+
+The RTL is frozen at commit `2d0d706`. Since then it changed only for reasons named in the
+commit messages: the settings commit register, the synchronous assertion of every reset and
+the register port's reset seen by the settings copy (second review, cases 3 to 5, commit
+`3b3ae0e`), and a flag that holds the RTL's assertions until the first reset (commit
+`00956a9`). Earlier signed layouts (runs E5 and T6, `runs/top_signoff.rst`) were synthesized
+before that flag.
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off; OpenROAD and
-OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`); OpenSTA (`sta`); Yosys with
-`read_slang`; Verilator 5; Icarus Verilog 12 or later; KLayout; and Python 3 with NumPy for the
-reference model, the scan flush and the power maps.
+The project needs the machine's `signoff` command, which is its sign-off, and the tools below.
+Release 1.0 was built with the versions given.
+
+| Tool | Version |
+|---|---|
+| `signoff` | 1.6d |
+| OpenROAD, OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`) | OpenROAD 26Q2 |
+| OpenSTA (`sta`) | 3.1.0 |
+| Yosys with `read_slang` | 0.69 |
+| Verilator | 5.046 |
+| Icarus Verilog | 13.0 |
+| KLayout, and its Python module in `$PYTHON_EXE` | 0.30.8 |
+| Python 3 with NumPy (reference model, scan flush, tables and maps) | 3.11.7, NumPy 2.4.6 |
 
 ## Test command
 
@@ -93,16 +111,28 @@ both levels, and ends with a line `ci: N passed, N failed`.
 
 ## Sign-off
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, the partition's ECO stage
-included and the top's when `TOP_LAYOUT=eco`, runs `signoff run` on the partition and then on
-the top, and then the project's own checks in
-`checks/`: flat timing across the hierarchy in `sta` from both sign-off runs' netlists and
-parasitics (every mode and both corners, the worst path of all and the worst through a
-partition's pins, with the port budgets counted from the mean clock arrival at the top's own
-registers, as the Interface document states), the SLVT share, partition utilization, channel
-width, a scan flush through every chain of each level's final netlist, and a four-state
-simulation of the control outputs after reset. Both flows run on 8 threads (ENGINE_CORES, TOP_CORES), pinned so that a rerun repeats. The SDC sets no clock-path slew limit, so
-there is no own clock-slew script; signoff's `clocks` check holds clock pins to 60 ps at TT.
+`make signoff` rebuilds both levels from a clean checkout to GDS, the ECO stages included
+(`TOP_LAYOUT=eco`), runs `signoff run` on the partition, beside the top's flow, and then on
+the top, and then the project's own checks in `checks/`: flat timing across the hierarchy in
+`sta` from both sign-off runs' netlists and parasitics (every mode and both corners, the worst
+path of all and the worst through a partition's pins, with the port budgets counted from the
+mean clock arrival at the top's own registers, as the Interface document states), the SLVT
+share, partition utilization, channel width, a scan flush through every chain of each level's
+final netlist, and a four-state simulation of the control outputs after reset. Both flows run
+on 8 threads (`ENGINE_CORES`, `TOP_CORES`), pinned so that a rerun repeats. The SDC sets no
+clock-path slew limit, so there is no own clock-slew script. Signoff's `clocks` check holds
+clock pins to 60 ps at TT. A release is signed with `signoff run --release` at each level.
+
+## Hand-off
+
+`make handoff` writes what chip integration receives into `build/handoff`, from the final
+databases of both levels: the top's GDS with its partitions, the partition's GDS, the LEF
+abstract and the Liberty views at SS, TT and FF of each level (each view in a session with
+one corner, from constraints without driving cells), the scan-inserted netlists, SPEF, the
+stand-alone SDC of each mode and corner, the bump map, timing reports of every mode at every
+corner of both levels, and the timing and power summary tables. `doc/integration.rst` is
+written for the engineer who places the block. The committed summary tables of the release
+are in `runs/release.rst`.
 
 ## Layout of the repository
 
@@ -129,7 +159,8 @@ there is no own clock-slew script; signoff's `clocks` check holds clock pins to 
 | `make top-place`, `top-final`, `top-eco`, `top-bumps` | the same for the top, and the bump map |
 | `make checks` | the own sign-off scripts on the latest sign-off runs |
 | `make signoff` | everything above from a clean checkout, and both sign-off runs |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the top, the partition's views and the bump map in `build/handoff` |
+| `make handoff` | the hand-off views of both levels, timing reports of every mode and corner, the summary tables and the power, drop and layout pictures in `build/handoff` (`doc/integration.rst`, section 7) |
+| `make pictures` | the pictures of `doc/img` from the latest sign-off runs and layouts |
 | `make ci` | the checks run on every landing |
 
 Each `make` first gives every tracked file whose content is unchanged since the last build the
