@@ -20,8 +20,8 @@ Specification.
 Figures that depend on the layout name their run. Release 1.0 comes from run R1, a
 rebuild of both levels with ``make signoff`` from a clean checkout, whose routed top is the
 same database as that of the earlier rebuild, run C2. The top's sign-off figures are those
-of its ECO variant, which adds hold buffers to the routed database and moves two registers
-onto leaf nets of the clock tree. Figures that name no run follow from the constraints and
+of its second hold round (variant eco2), which adds 86 hold buffers to the routed database
+in two rounds and moves two registers onto leaf nets of the clock tree. Figures that name no run follow from the constraints and
 scripts.
 
 2 Floorplan
@@ -451,6 +451,5 @@ Release 1.0 is not signed off. Flat timing across the hierarchy misses setup at 
 74 ps (run R1) on a path from the top's ``u_pass_ctrl/eng_isi_q[16]`` into
 ``u_engine3``, because long top-level wires bring slow edges to the partitions' inputs
 (section 7). It stands in the pending list with the three attempts that missed it. The
-partition passes sign-off with ``--release`` (run R1). The top's sign-off of its first hold
-round missed hold at FF by 2.5 ps on three scan inputs, which its second round repairs
-(Release run R1 and release 1.0, section 5). The other own checks pass.
+partition and the top pass sign-off with ``--release`` (run R1, the top after its second
+hold round), and the other own checks pass.

@@ -161,9 +161,9 @@ Runs that decided something have a record of their own in this folder.
    * - R1
      - both levels, ``make signoff`` from a clean checkout of ``475430c``, then the hold-only top ECO stage
      - GDS, ECO variants, ``--release`` signoff runs, own checks, hand-off
-     - partition +12.7, top +2.1; flat -74 (slow edges into ``u_engine3``)
+     - partition +12.7, top +3.2; flat -74 (slow edges into ``u_engine3``)
      - 0
-     - partition +7.0, top -2.5 after the first round (three scan inputs), repaired by the second
+     - partition +7.0, top +6.3 after the second round (-2.5 after the first)
      - 0
      - 0
      - databases of run C2 up to the top's ECO stage

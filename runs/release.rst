@@ -142,31 +142,57 @@ endpoints below its 5 ps margin, inserted three hold buffers and rerouted six ne
 by hand in run R1's clone, with the commands of the ``top-eco2`` recipe.
 
 Its reroute ended clean after three passes of the router over the top (65, 2 and 0
-violations), from 04:34 to about 05:15 UTC.
+violations), and the stage ended at 05:16 UTC, with setup +3.2 ps in its final report.
+
+``signoff run --release`` of this layout (``-D layout=eco2``, 05:16 to 05:46 UTC) gave::
+
+    PASS  slack        54 of 54 items passed, 403 s
+    SIGNOFF PASS ilvaite_bcjr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +3.2 ps at SS, hold +6.3 ps at FF, port skew 34.4 ps on clk_core (of 58.8) and
+46.2 ps on clk_pt (of 50.0), clock slew 20.2 ps at TT, 174.34 mW and a drop of 1.17% on VDD.
+The partition's ``signoff run --release`` (02:18 to 02:38 UTC) had given::
+
+    SIGNOFF PASS bcjr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks on the second round's layout gave::
+
+    CHECK flat_timing_slow -0.074 0.000 FAIL      (setup, u_engine3/u_bm_table/y_table[141])
+    CHECK flat_timing_fast 0.006 0.000 PASS
+    CHECK partition_channels 10.824 12.0 PASS
+    CHECK slvt_share_bcjr_engine 0.2 32.0 PASS
+    CHECK slvt_share_ilvaite_bcjr 15.3 32.0 PASS
+    CHECK slvt_share_chip 2.5 32.0 PASS
+    SCAN FLUSH PASS                               (top, 24 chains)
+
+The partition's scan flush, its utilization (54.8%) and the four-state check, which do not
+depend on the top's layout, had passed on the first round's checks.
 
 6. Hand-off
 ===========
 
-``make handoff`` ran in run R1's clone on the partition's ECO variant and the top's first
-hold round (``make -o engine-eco -o top-eco handoff``, since the clone's dates would have
-rebuilt the ECO stages), in 5 minutes. Its GDS check found the four partitions with their
-layout, and the SRAMs as the kit's abstracts without layout::
+``make handoff`` ran in run R1's clone at commit ``344a4d6`` on the partition's ECO variant
+and the top's second hold round (``make -o engine-eco -o top-eco -o top-eco2 handoff
+TOP_LAYOUT=eco2``, since the clone's dates would have rebuilt the ECO stages), in 5 minutes
+and a second run of the summary tables once the top's sign-off had written its report. Its
+GDS check found the four partitions with their layout, and the SRAMs as the kit's abstracts
+without layout::
 
     bcjr_engine              4 placed, box (0,0;137.592,105.84)
     fakeram7_256x256         4 placed, box ()
-    GDS build/handoff/ilvaite_bcjr/ilvaite_bcjr.gds: 252 cells under ilvaite_bcjr
 
 Its summary tables are committed as ``release_timing.rst`` (18 sessions, every mode and
 corner of both levels, with the flat check beside them) and ``release_power.rst``, and its
 pictures in ``doc/img``. The top's hand-off views read the partition's views written without
-driving cells, so the top's setup at SS reads +12.1 ps there against +2.1 ps in sign-off,
+driving cells, so the top's setup at SS reads +12.3 ps there against +3.2 ps in sign-off,
 which reads the flow's views. The power table gives, at 1.25 times the heaviest workload,
 1.78% of drop on VDD and 1.69% on VSS over both levels, against 3%.
 
 7. Against the README
 =====================
 
-The README's targets table gives the figures above: the partition's sign-off with
-``--release``, the top's sign-off of the first hold round, the own checks of that layout
-and the hand-off tables. Flat timing (-74 ps) and the instance estimate (243,046 cells) stay
-open in ``signoff/pending``.
+The README's targets table gives the figures above: both levels' sign-off with
+``--release``, the own checks of the second round's layout and the hand-off tables. Flat
+timing (-74 ps) and the instance estimate (243,046 cells) stay open in ``signoff/pending``,
+so the release is not signed off. A clean ``make signoff`` of the release commit was not run:
+its stages are those that run R1 ran, and its second hold round ran by hand.

@@ -21,16 +21,16 @@ both levels with `--release`, the own checks and `make handoff`. A clean `make s
 the release commit itself was not run for lack of time. Its partition, its routed top and
 both hold rounds are the stages that run R1 ran, on the same inputs.
 
-The design is **not signed off**. The partition gives **SIGNOFF PASS** with `--release` (29
-checks). The top's sign-off with `--release` of the first hold round (variant eco) passed 29
-checks and failed `slack` on three scan inputs, 2.5 ps short of hold at FF, which the second
-hold round (variant eco2, 3 buffers) repairs; its sign-off is recorded in `runs/release.rst` once it has run. At this commit it had not finished. The project's flat timing check fails, by 74 ps of setup at SS into a
-partition, and stays open with the instance estimate (below). Every other own check passes.
+The design is **not signed off**, because the project's flat timing check fails. Both
+levels give **SIGNOFF PASS** with `--release`: the partition with 29 checks, and the top,
+after its second hold round (variant eco2), with 30. The flat check misses setup at SS by
+74 ps into a partition and stays open with the instance estimate (below). Every other own
+check passes.
 
 | Target | Requirement | Measured (run R1) |
 |---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +12.7 ps; top +2.1 ps; flat -74 ps into `u_engine3` (open, below) (own check) |
-| Hold at SS and FF | no negative slack | partition +7.0 ps; top -2.5 ps at FF on three scan inputs after the first hold round, +6.3 ps in the second round's own analysis on sign-off's parasitics (its sign-off had not finished at this commit); flat -2 ps at FF on the same scan input after the first round; +9 ps across a partition's edge (own check) |
+| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +12.7 ps; top +3.2 ps; flat -74 ps into `u_engine3` (open, below, own check) |
+| Hold at SS and FF | no negative slack | partition +7.0 ps; top +6.3 ps at FF; flat +6 ps at FF, +30 ps at SS (own check) |
 | ACS loop (review R6) | one cycle | met inside the partition's +12.7 ps |
 | Port registers' clock arrival | within 5% of the period of the mean arrival | partition 11.8 ps; top 34.4 ps (clk_core, of 58.8), 46.2 ps (clk_pt, of 50.0), 8.0 ps (clk_reg, of 500) |
 | Clock slew at TT | at most 60 ps | partition 18.2 ps; top 20.2 ps |
@@ -44,12 +44,12 @@ partition, and stays open with the instance estimate (below). Every other own ch
 | Power at the workload | estimate about 200 mW | partition 27.6 mW each; whole block 174.3 mW (SRAM power estimated) |
 | Instance count | about 117,000 with 20 SRAMs (estimate) | 243,046 cells over both levels by signoff's count |
 | Scan | full scan, chains in one domain | partition 4 chains (637, 637, 637, 636), top 24 chains (16 through the partitions), all flushed on the final netlists |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (`--release`); top FAIL on `slack` after the first hold round, the second round's sign-off had not finished at this commit; not signed off (flat timing) |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels with `--release`; not signed off, since the flat check fails |
 
 Closed: function against the reference model (bench, equivalence, coverage of 100% of lines
 and branches and the mutant bars at both levels, and gate-level simulation of every test from
 every start, the memory BIST included, on both netlists of both levels); the second review's
-cases 2 to 5 (`doc/design_review.rst`, S2 to S5); the partition's sign-off; utilization, outlines and die
+cases 2 to 5 (`doc/design_review.rst`, S2 to S5); both levels' sign-off with `--release`; utilization, outlines and die
 area; channels; clock arrival at the port registers and clock slew; pass and pass-through
 latency; power and IR drop at both levels; scan flush and four-state checks; the hand-off
 views, reports, tables and maps (`make handoff`, `doc/integration.rst`).
