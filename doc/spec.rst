@@ -565,10 +565,11 @@ the top, ``u_engine0.bnd_alpha_out`` drives ``u_engine1.bnd_alpha_in`` and
 Each input keeps 60 % of the period inside the partition. The partition's timing
 views give every input one setup and one hold figure, taken at the sharp edge of a
 ``BUFx4`` beside the pin, and carry no slew limit. A slow edge therefore costs time
-inside the partition that the top's timing does not see. The top must deliver every
-data input with a slew of at most 60 ps at SS, which its ECO stage repairs, and the
-flat timing check covers the rest. In run C2, before that repair, a 596 ps edge on
-one input made its partition's input buffer 113 ps slow.
+inside the partition that the top's timing does not see, and only the flat timing
+check measures it. In run C2 a 596 ps edge on one input made its partition's input
+buffer 113 ps slow, and flat timing missed setup at SS by 73 ps. Repairing the top's
+input nets to a slew limit, in the ECO stage or in the flow, has not yet closed this
+(the release record gives the three attempts), so it is an open item of the release.
 
 7 Clocking, resets and modes
 ============================

@@ -145,7 +145,7 @@ are in `runs/release.rst`.
 | `flow/` | per-level flow scripts and constraints (`sdc/func.sdc`, `shift.sdc`, `bist.sdc`), the ECO stage and the bump map |
 | `checks/` | the project's own sign-off scripts |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, design review record, layout, power and IR pictures |
+| `doc/` | specification, interface, integration notes, design review record, layout, power and IR pictures |
 | `runs/` | table of flow runs, their records and the recorded sign-off figures |
 
 ## Main targets
@@ -156,7 +156,7 @@ are in `runs/release.rst`.
 | `make cases` | regenerate the test vectors from the reference model |
 | `make bench` | signoff's lock, design and bench checks at the top |
 | `make engine-place`, `engine-final`, `engine-eco`, `engine-abstract` | partition flow to placement, to GDS, the ECO on the routed database, and its views for the top |
-| `make top-place`, `top-final`, `top-eco`, `top-bumps` | the same for the top, and the bump map |
+| `make top-place`, `top-final`, `top-eco`, `top-eco2`, `top-bumps` | the same for the top, its second hold round on sign-off's parasitics, and the bump map |
 | `make checks` | the own sign-off scripts on the latest sign-off runs |
 | `make signoff` | everything above from a clean checkout, and both sign-off runs |
 | `make handoff` | the hand-off views of both levels, timing reports of every mode and corner, the summary tables and the power, drop and layout pictures in `build/handoff` (`doc/integration.rst`, section 7) |
