@@ -168,6 +168,13 @@ The own checks on the second round's layout gave::
 The partition's scan flush, its utilization (54.8%) and the four-state check, which do not
 depend on the top's layout, had passed on the first round's checks.
 
+A listing of every failing path through a partition's pins at SS, in the flat check's own
+session on this layout, found 108 endpoints from two start registers: 61 from
+``u_pass_ctrl/eng_isi_q[16]`` over ``u_engine3/cfg_isi[16]`` into ``u_bm_table`` (-73.7 to
+-29.5 ps), and 47 from ``bist_mode`` over ``u_engine1/mbist_mode`` into the register files'
+address and data pins (-59.8 ps at worst). So two long nets carry the whole miss, and both
+are static while the engines run.
+
 6. Hand-off
 ===========
 

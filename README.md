@@ -64,8 +64,11 @@ Open, listed in `signoff/pending` with their figures:
   missed it (`runs/release.rst`, sections 2 and 3): a slew repair in the top's ECO stage on
   extracted parasitics (-97 ps on a reset path), the same on placement estimates (2,168 hold
   buffers) and a 100 ps limit at the partition inputs in the top's flow (836 hold endpoints and
-  congestion at global routing). The next step is a partition view whose input arcs depend on
-  the edge, or a top repair that buffers those nets and pads their hold together.
+  congestion at global routing). On the signed layout the 108 failing paths start at two
+  registers only: `u_pass_ctrl/eng_isi_q[16]`, whose net reaches `u_engine3/cfg_isi[16]` (61
+  endpoints, -74 ps), and `bist_mode`, whose net reaches `u_engine1/mbist_mode` (47 endpoints,
+  -60 ps). Both are static while the engines run. The next step is to buffer these two nets
+  by hand in a further ECO round and repair hold on sign-off's parasitics after it.
 - The instance estimate: 243,046 cells over both levels against the plan's estimate of about
   117,000 (a partition at 8 trellis states places about 2.3 times its planned 25,000
   instances; 16 states would exceed the locked size limit).
