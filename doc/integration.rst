@@ -246,16 +246,16 @@ The insertion delay of a clock is its mean arrival at the top's own registers. I
 reference of every port budget (section 5), the hand-off Liberty gives it as the clock
 latency, and the registers of the chip that face the block should see the clock at that
 arrival (the Ilvaite-BCJR Interface document, section 1). The insertion delays of run
-C2 are given in the following table, with the number of port registers and the largest
+R1 are given in the following table, with the number of port registers and the largest
 offset of one of them from the mean at SS. The offsets at TT and FF are smaller.
 
 ==================== ========= ========= ========= ========== =========== =========
 Clock                Mean, SS  Mean, TT  Mean, FF  Port       Offset, SS  Limit
                      (ps)      (ps)      (ps)      registers  (ps)        (ps)
 ==================== ========= ========= ========= ========== =========== =========
-clk_core             536.7     410.7     338.9     189        34.4        58.8
-clk_reg              211.6     158.4     128.8     86         8.0         500
-clk_pt               371.1     297.0     255.5     1,027      46.2        50
+clk_core             536.3     410.4     338.6     189        34.4        58.8
+clk_reg              211.5     158.3     128.7     86         8.0         500
+clk_pt               371.2     297.0     255.5     1,027      46.2        50
 clk_core, partition  235.5     170.6     134.5     799        11.8        58.8
 ==================== ========= ========= ========= ========== =========== =========
 
