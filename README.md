@@ -9,7 +9,7 @@ each, which together process four trellis steps a cycle and return 6-bit extrins
 decoder on every pass. Each partition has four 128x64 two-port register files, so the block has
 20 SRAMs.
 
-![Routed top level ilvaite_bcjr (run T6): the four partitions (east), the frame-buffer SRAMs (west) and the pass-through bus across them](doc/img/ilvaite_bcjr_layout.png)
+![Routed top level ilvaite_bcjr (run R1): the four partitions (east), the frame-buffer SRAMs (west) and the pass-through bus across them](doc/img/ilvaite_bcjr_layout.png)
 
 ## Status
 
