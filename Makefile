@@ -64,17 +64,20 @@ include flow/handoff/handoff.mk
 # on sign-off's parasitics. The partition's sign-off (4 jobs)
 # runs beside the top's flow (8 threads), which reads only the partition's
 # views. Each step runs even when an earlier one fails, so that every
-# miss is known; the target fails if any did.
+# miss is known; the target fails if any did. Both levels sign off with the
+# release bars (SIGNOFF_FLAGS), as release 1.0 was.
+SIGNOFF_FLAGS ?= --release
+
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory engine-abstract || status=1; \
 	mkdir -p build; rm -f build/.engine-signoff.rc; \
-	( signoff run signoff/bcjr_engine.toml -j 4 --out $(ENGINE_SIGNOFF) > build/engine-signoff.log 2>&1; \
+	( signoff run signoff/bcjr_engine.toml -j 4 $(SIGNOFF_FLAGS) --out $(ENGINE_SIGNOFF) > build/engine-signoff.log 2>&1; \
 	  echo $$? > build/.engine-signoff.rc ) & \
 	$(MAKE) --no-print-directory $(if $(filter base,$(TOP_LAYOUT)),top-final,top-$(TOP_LAYOUT)) || status=1; \
 	wait; cat build/engine-signoff.log; \
 	test "$$(cat build/.engine-signoff.rc 2>/dev/null)" = 0 || status=1; \
-	signoff run signoff/ilvaite_bcjr.toml -j 8 -D layout=$(TOP_LAYOUT) --out $(TOP_SIGNOFF) || status=1; \
+	signoff run signoff/ilvaite_bcjr.toml -j 8 $(SIGNOFF_FLAGS) -D layout=$(TOP_LAYOUT) --out $(TOP_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory -k -j 4 checks || status=1; \
 	exit $$status
 
