@@ -131,6 +131,40 @@ foreach mode $modes {
   if {![llength $boundary]} {
     give_up "no pins on the partitions' edges"
   }
+  # Each partition input's slowest edge and worst slacks at its first
+  # cells, in the functional mode: the slow edges that the partitions'
+  # one-figure timing views do not see.
+  if {$mode eq "func"} {
+    set inputs_report [file rootname $report]_inputs.txt
+    set channel [open $inputs_report w]
+    puts $channel [format "%-28s %9s %9s %9s  %s" input slew_ps setup_ps hold_ps top_net]
+    foreach instance $instances {
+      foreach pin [get_pins $instance/*] {
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        set inner [get_nets -quiet $instance/[get_property $pin lib_pin_name]]
+        if {![llength $inner]} {
+          give_up "no net inside [get_full_name $pin]"
+        }
+        set slew 0.0
+        set setup Inf
+        set hold Inf
+        foreach leaf [get_pins -quiet -of_objects $inner] {
+          if {[get_property $leaf direction] ne "input" || [get_property $leaf is_hierarchical]} {
+            continue
+          }
+          set slew  [expr {max($slew,  [get_property $leaf slew_max])}]
+          set setup [expr {min($setup, [get_property $leaf slack_max])}]
+          set hold  [expr {min($hold,  [get_property $leaf slack_min])}]
+        }
+        puts $channel [format "%-28s %9.1f %9.1f %9.1f  %s" [get_full_name $pin] $slew $setup $hold \
+          [get_full_name [get_nets -of_objects $pin]]]
+      }
+    }
+    close $channel
+  }
+
   foreach {check side} {setup max hold min} {
     foreach {scope through} [list all {} boundary [list -through $boundary]] {
       set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 {*}$through]

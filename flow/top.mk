@@ -21,7 +21,7 @@ TOP_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                ENGINE_VIEWS=$(abspath $(TOP_ENGINE)) \
                MACRO_PORTS=$(abspath $(TOP_WORK)/macro_ports.v)
 
-.PHONY: top-synth top-floorplan top-bumps top-place top-place-report top-cts top-grt top-route top-final top-eco top-eco2 top-clean
+.PHONY: top-synth top-floorplan top-bumps top-place top-place-report top-cts top-grt top-route top-final top-eco top-eco2 top-eco3 top-clean
 
 # Port-only declarations of the macros for synthesis. The partition enters
 # as its abstract from its repaired database (make engine-abstract), or from
@@ -110,6 +110,40 @@ $(TOP_ECO2)/6_final.gds: $(TOP_ECO)/6_final.gds
 	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(TOP_ECO2)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds
+
+# Listed edits on the paths into partition inputs that flat timing
+# missed, as the variant eco3
+#
+# The partitions' timing views give each input one setup figure, so slow
+# edges from long top wires, and the delay they cause in a partition's
+# first cells, are seen only by the flat check (checks/flat_timing.tcl). It
+# missed setup at SS on four partition inputs of the second round's layout
+# (run R1). flow/ilvaite_bcjr/eco3_edits.txt lists a stronger driver and a
+# repeater for each of two config nets, and a buffer of its own for each
+# partition's mbist_mode, read from that check's paths; the stage applies
+# them on sign-off's parasitics of the second round's layout and reroutes
+# the touched nets. The three attempts before (a slew repair in the ECO
+# stage, on extracted and on estimated parasitics, and a slew limit in the
+# flow) are recorded in runs/release.rst.
+TOP_ECO3        = $(TOP_WORK)/results/asap7/ilvaite_bcjr/eco3
+TOP_ECO3_SOURCE = $(TOP_ECO3)/source
+TOP_ECO3_SPEF   = build/signoff/ilvaite_bcjr-eco2-parasitics
+
+top-eco3: top-eco2
+	$(MAKE) --no-print-directory $(TOP_ECO3)/6_final.gds
+
+$(TOP_ECO3)/6_final.gds: $(TOP_ECO2)/6_final.gds flow/ilvaite_bcjr/eco3_edits.txt
+	signoff run signoff/ilvaite_bcjr.toml --only parasitics -D layout=eco2 --out $(TOP_ECO3_SPEF)
+	mkdir -p $(TOP_ECO3_SOURCE)
+	cp $(TOP_ECO2)/6_final.odb $(TOP_ECO2)/6_final.sdc $(TOP_ECO3_SOURCE)/
+	cp $(TOP_ECO3_SPEF)/parasitics/SS.spef $(TOP_ECO3_SOURCE)/6_final.spef
+	cp $(TOP_ECO2)/5_route.sdc $(TOP_ECO3)/5_route.sdc
+	rm -f $(TOP_ECO3)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco3 ECO_SOURCE=$(abspath $(TOP_ECO3_SOURCE)) ECO_SETUP_MARGIN=10 ECO_PADDING=1 \
+	  ECO_CLOCK_LEAVES=0 ECO_REPAIR=edits ECO_EDITS=$(abspath flow/ilvaite_bcjr/eco3_edits.txt) ECO_HOLD_MARGIN=5 \
+	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(TOP_ECO3)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco3 do-6_final.sdc do-6_report do-gds
 
 top-place-report: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/ilvaite_bcjr/report_place.tcl) \

@@ -130,6 +130,330 @@ proc move_registers_to_leaves {} {
 }
 
 # ----------------------------------------------------------------------------
+# Listed edits on the top's paths into partition inputs
+# ----------------------------------------------------------------------------
+# The partitions' timing views give each input one setup figure, taken at
+# the sharp edge of the partition's own sign-off. A long top wire brings a
+# slow edge, which the partition's first cells turn into delay that only a
+# flat analysis sees (run R1: 600 ps at u_engine3/cfg_isi[16], 113 ps in its
+# input buffer). ECO_EDITS lists edits of the top's netlist, one a line:
+#
+#   size    INSTANCE CELL              the instance takes the cell
+#   repeat  LOAD_PIN COUNT CELL        COUNT repeaters in front of the load,
+#                                      at equal steps along its net's route
+#   retap   NAME SOURCE_PIN CELL LOAD_PIN...
+#                                      a new buffer NAME, fed from the net of
+#                                      SOURCE_PIN where its route passes
+#                                      nearest to the loads, drives the loads
+#
+# Routes are taken from the nets' global-route guides, so that new cells
+# land in the channels where the wires run.
+
+# Guide boxes of a net in the plane, layers merged: {xl yl xh yh} in DBU
+proc guide_boxes {net} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort -unique $boxes]
+}
+
+proc box_distance {box x y} {
+  lassign $box xl yl xh yh
+  set dx [expr {$x < $xl ? $xl - $x : ($x > $xh ? $x - $xh : 0)}]
+  set dy [expr {$y < $yl ? $yl - $y : ($y > $yh ? $y - $yh : 0)}]
+  return [expr {$dx + $dy}]
+}
+
+proc nearest_box {boxes x y} {
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach box $boxes {
+    set distance [box_distance $box $x $y]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+proc boxes_touch {a b} {
+  lassign $a axl ayl axh ayh
+  lassign $b bxl byl bxh byh
+  return [expr {$axl <= $bxh && $bxl <= $axh && $ayl <= $byh && $byl <= $ayh}]
+}
+
+# The route of a net from one point to another through its guides, as a
+# polyline of box centres, by breadth-first search. Empty without guides.
+proc guide_route {net x0 y0 x1 y1} {
+  set boxes [guide_boxes $net]
+  if {![llength $boxes]} {
+    return {}
+  }
+  set start [nearest_box $boxes $x0 $y0]
+  set goal  [nearest_box $boxes $x1 $y1]
+  set count [llength $boxes]
+  set previous [lrepeat $count -2]
+  lset previous $start -1
+  set queue [list $start]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {$current == $goal} {
+      break
+    }
+    set box [lindex $boxes $current]
+    for {set other 0} {$other < $count} {incr other} {
+      if {[lindex $previous $other] == -2 && [boxes_touch $box [lindex $boxes $other]]} {
+        lset previous $other $current
+        lappend queue $other
+      }
+    }
+  }
+  if {[lindex $previous $goal] == -2} {
+    return {}
+  }
+  set chain {}
+  for {set node $goal} {$node >= 0} {set node [lindex $previous $node]} {
+    set chain [linsert $chain 0 $node]
+  }
+  set points [list [list $x0 $y0]]
+  foreach node $chain {
+    lassign [lindex $boxes $node] xl yl xh yh
+    lappend points [list [expr {($xl + $xh) / 2}] [expr {($yl + $yh) / 2}]]
+  }
+  lappend points [list $x1 $y1]
+  return $points
+}
+
+proc polyline_length {points} {
+  set length 0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] xa ya
+    lassign [lindex $points $i] xb yb
+    set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+  }
+  return $length
+}
+
+# The point at a given distance along a polyline
+proc polyline_point {points distance} {
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] xa ya
+    lassign [lindex $points $i] xb yb
+    set step [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$step > 0 && $distance <= $step} {
+      set f [expr {double($distance) / $step}]
+      return [list [expr {round($xa + $f * ($xb - $xa))}] [expr {round($ya + $f * ($yb - $ya))}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  return [lindex $points end]
+}
+
+# A point inside a macro or partition moves to the nearest point 1 um
+# outside it, so that legalization finds rows next to the wire.
+proc outside_macros {x y} {
+  set margin [ord::microns_to_dbu 1.0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set xl [expr {[$box xMin] - $margin}]
+    set yl [expr {[$box yMin] - $margin}]
+    set xh [expr {[$box xMax] + $margin}]
+    set yh [expr {[$box yMax] + $margin}]
+    if {$x > $xl && $x < $xh && $y > $yl && $y < $yh} {
+      set moves [list [list [expr {$x - $xl}] $xl $y] [list [expr {$xh - $x}] $xh $y] \
+                      [list [expr {$y - $yl}] $x $yl] [list [expr {$yh - $y}] $x $yh]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] -> x y
+    }
+  }
+  return [list $x $y]
+}
+
+proc find_instance {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
+proc pin_location {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin]} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [$iterm getNet] $x $y]
+  }
+  set port [get_ports -quiet $pin_name]
+  if {[llength $port]} {
+    set bterm [sta::sta_to_db_port $port]
+    set box [$bterm getBBox]
+    return [list [$bterm getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  utl::error FLW 960 "no pin or port $pin_name in the database"
+}
+
+# The point of a net's guides nearest to a point
+proc nearest_guide_point {net x y} {
+  set best ""
+  set best_distance 0
+  foreach box [guide_boxes $net] {
+    lassign $box xl yl xh yh
+    set px [expr {min(max($x, $xl), $xh)}]
+    set py [expr {min(max($y, $yl), $yh)}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $px $py]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc edit_master {cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 961 "ECO edit names an unknown cell $cell"
+  }
+  return $master
+}
+
+# Nets whose loads the edits moved, to be rerouted with the touched ones
+set ::edit_nets {}
+
+proc apply_edits {edit_file} {
+  if {![file readable $edit_file]} {
+    utl::error FLW 962 "no ECO edit list $edit_file"
+  }
+  set channel [open $edit_file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set block [ord::get_db_block]
+  set done 0
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string match #* $line]} {
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      size {
+        lassign $words -> name cell
+        set inst [find_instance $name]
+        if {$inst eq "NULL" || [llength $words] != 3} {
+          utl::error FLW 963 "bad ECO edit: $line"
+        }
+        edit_master $cell
+        # One library of each corner holds the cell: name the first.
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+        utl::info FLW 964 "$name sized to $cell"
+      }
+      repeat {
+        lassign $words -> load count cell
+        if {[llength $words] != 4 || ![string is integer -strict $count] || $count < 1} {
+          utl::error FLW 963 "bad ECO edit: $line"
+        }
+        edit_master $cell
+        lassign [pin_location $load] net x1 y1
+        if {$net eq "NULL"} {
+          utl::error FLW 963 "ECO edit names an unconnected pin: $line"
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        if {$driver eq ""} {
+          utl::error FLW 963 "net [$net getName] has no driving cell: $line"
+        }
+        lassign [$driver getAvgXY] -> x0 y0
+        set route [guide_route $net $x0 $y0 $x1 $y1]
+        if {![llength $route]} {
+          utl::error FLW 965 "net [$net getName] has no guides from its driver to $load"
+        }
+        set length [polyline_length $route]
+        set loads [list $load]
+        for {set k $count} {$k >= 1} {incr k -1} {
+          lassign [polyline_point $route [expr {$length * $k / ($count + 1)}]] x y
+          lassign [outside_macros $x $y] x y
+          # insert_buffer appends a number to the names that it is given,
+          # and returns the new cell.
+          set made [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_rep -net_name eco_rep_net]
+          if {[catch {$made getName} name]} {
+            set name [get_full_name $made]
+          }
+          utl::info FLW 966 "$name in front of $load at [format {%.2f %.2f} [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] on a [format %.1f [ord::dbu_to_microns $length]] um route"
+          set loads [list "$name/A"]
+        }
+      }
+      retap {
+        set loads [lassign $words -> name source cell]
+        if {![llength $loads] || [find_instance $name] ne "NULL"} {
+          utl::error FLW 963 "bad ECO edit: $line"
+        }
+        set master [edit_master $cell]
+        lassign [pin_location $source] source_net
+        set sx 0
+        set sy 0
+        foreach load $loads {
+          lassign [pin_location $load] -> x y
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+        }
+        set point [nearest_guide_point $source_net [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
+        if {$point eq ""} {
+          utl::error FLW 965 "net [$source_net getName] has no guides"
+        }
+        lassign [outside_macros {*}$point] x y
+        set inst [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType SIGNAL
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect $source_net
+          } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+          }
+        }
+        foreach load $loads {
+          set iterm [sta::sta_to_db_pin [get_pins $load]]
+          lappend ::edit_nets [$iterm getNet]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        utl::info FLW 967 "$name ($cell) on [$source_net getName] at [format {%.2f %.2f} [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] drives $loads"
+      }
+      default {
+        utl::error FLW 963 "bad ECO edit: $line"
+      }
+    }
+    incr done
+  }
+  if {$done == 0} {
+    utl::error FLW 968 "$edit_file lists no edit"
+  }
+  utl::info FLW 969 "$done ECO edits from $edit_file"
+}
+
+# ----------------------------------------------------------------------------
 # Routed database
 # ----------------------------------------------------------------------------
 set source_dir $::env(ECO_SOURCE)
@@ -171,7 +495,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # sign-off at FF read -2.4 ps on three scan inputs. ECO_REPAIR = slew_hold
 # repairs slew and load to the Liberty limits first, with no margin.
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
-if {$repair in {hold slew_hold}} {
+if {$repair eq "edits"} {
+  apply_edits $::env(ECO_EDITS)
+} elseif {$repair in {hold slew_hold}} {
   if {$repair eq "slew_hold"} {
     repair_design -slew_margin 0 -cap_margin 0 -verbose
   }
@@ -205,7 +531,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Reroute
 # ----------------------------------------------------------------------------
-set touched [lsort -unique [concat [touched_nets $before] $clock_nets]]
+set touched [lsort -unique [concat [touched_nets $before] $clock_nets $::edit_nets]]
 utl::info FLW 951 "rerouting [llength $touched] nets"
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
@@ -227,16 +553,6 @@ proc pin_without_access {message} {
   return ""
 }
 
-proc find_instance {name} {
-  set block [ord::get_db_block]
-  foreach candidate [list $name [string map {\\ {}} $name]] {
-    set inst [$block findInst $candidate]
-    if {$inst ne "NULL"} {
-      return $inst
-    }
-  }
-  return "NULL"
-}
 
 proc clear_pin {snapshot pin} {
   set inst [find_instance [join [lrange [split $pin /] 0 end-1] /]]
