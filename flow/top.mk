@@ -85,6 +85,26 @@ $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl
 	test -f $(TOP_ECO)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
+# A further ECO round on sign-off's extraction of an earlier round's layout:
+# $(call signoff_eco_round,FROM,TO,PARASITICS_OUT,CORNER,ECO_SETTINGS) writes
+# the variant TO from the variant FROM, with signoff's CORNER extraction of
+# FROM as the parasitics of every net that the round does not touch.
+TOP_VARIANTS = $(TOP_WORK)/results/asap7/ilvaite_bcjr
+
+define signoff_eco_round
+	signoff run signoff/ilvaite_bcjr.toml --only parasitics -D layout=$(1) --out $(3)
+	mkdir -p $(TOP_VARIANTS)/$(2)/source
+	cp $(TOP_VARIANTS)/$(1)/6_final.odb $(TOP_VARIANTS)/$(1)/6_final.sdc $(TOP_VARIANTS)/$(2)/source/
+	cp $(3)/parasitics/$(4).spef $(TOP_VARIANTS)/$(2)/source/6_final.spef
+	cp $(TOP_VARIANTS)/$(1)/5_route.sdc $(TOP_VARIANTS)/$(2)/5_route.sdc
+	rm -f $(TOP_VARIANTS)/$(2)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=$(2) ECO_SOURCE=$(abspath $(TOP_VARIANTS)/$(2)/source) ECO_SETUP_MARGIN=10 ECO_PADDING=1 \
+	  ECO_CLOCK_LEAVES=0 ECO_HOLD_MARGIN=5 $(5) \
+	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(TOP_VARIANTS)/$(2)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
+endef
+
 # Second hold round on sign-off's own parasitics, as the variant eco2
 #
 # Sign-off extracts with its own via resistances, so it clocked three scan
@@ -92,24 +112,13 @@ $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl
 # round read more than its 12 ps margin. This round reads sign-off's
 # extraction of the first round's layout.
 TOP_ECO2        = $(TOP_WORK)/results/asap7/ilvaite_bcjr/eco2
-TOP_ECO2_SOURCE = $(TOP_ECO2)/source
 TOP_ECO2_SPEF   = build/signoff/ilvaite_bcjr-eco-parasitics
 
 top-eco2: top-eco
 	$(MAKE) --no-print-directory $(TOP_ECO2)/6_final.gds
 
 $(TOP_ECO2)/6_final.gds: $(TOP_ECO)/6_final.gds
-	signoff run signoff/ilvaite_bcjr.toml --only parasitics -D layout=eco --out $(TOP_ECO2_SPEF)
-	mkdir -p $(TOP_ECO2_SOURCE)
-	cp $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.sdc $(TOP_ECO2_SOURCE)/
-	cp $(TOP_ECO2_SPEF)/parasitics/FF.spef $(TOP_ECO2_SOURCE)/6_final.spef
-	cp $(TOP_ECO)/5_route.sdc $(TOP_ECO2)/5_route.sdc
-	rm -f $(TOP_ECO2)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco2 ECO_SOURCE=$(abspath $(TOP_ECO2_SOURCE)) ECO_SETUP_MARGIN=10 ECO_PADDING=1 \
-	  ECO_CLOCK_LEAVES=0 ECO_REPAIR=hold ECO_HOLD_MARGIN=5 \
-	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(TOP_ECO2)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds
+	$(call signoff_eco_round,eco,eco2,$(TOP_ECO2_SPEF),FF,ECO_REPAIR=hold)
 
 # Listed edits on the paths into partition inputs that flat timing
 # missed, as the variant eco3
@@ -126,24 +135,13 @@ $(TOP_ECO2)/6_final.gds: $(TOP_ECO)/6_final.gds
 # stage, on extracted and on estimated parasitics, and a slew limit in the
 # flow) are recorded in runs/release.rst.
 TOP_ECO3        = $(TOP_WORK)/results/asap7/ilvaite_bcjr/eco3
-TOP_ECO3_SOURCE = $(TOP_ECO3)/source
 TOP_ECO3_SPEF   = build/signoff/ilvaite_bcjr-eco2-parasitics
 
 top-eco3: top-eco2
 	$(MAKE) --no-print-directory $(TOP_ECO3)/6_final.gds
 
 $(TOP_ECO3)/6_final.gds: $(TOP_ECO2)/6_final.gds flow/ilvaite_bcjr/eco3_edits.txt
-	signoff run signoff/ilvaite_bcjr.toml --only parasitics -D layout=eco2 --out $(TOP_ECO3_SPEF)
-	mkdir -p $(TOP_ECO3_SOURCE)
-	cp $(TOP_ECO2)/6_final.odb $(TOP_ECO2)/6_final.sdc $(TOP_ECO3_SOURCE)/
-	cp $(TOP_ECO3_SPEF)/parasitics/SS.spef $(TOP_ECO3_SOURCE)/6_final.spef
-	cp $(TOP_ECO2)/5_route.sdc $(TOP_ECO3)/5_route.sdc
-	rm -f $(TOP_ECO3)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco3 ECO_SOURCE=$(abspath $(TOP_ECO3_SOURCE)) ECO_SETUP_MARGIN=10 ECO_PADDING=1 \
-	  ECO_CLOCK_LEAVES=0 ECO_REPAIR=edits ECO_EDITS=$(abspath flow/ilvaite_bcjr/eco3_edits.txt) ECO_HOLD_MARGIN=5 \
-	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(TOP_ECO3)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco3 do-6_final.sdc do-6_report do-gds
+	$(call signoff_eco_round,eco2,eco3,$(TOP_ECO3_SPEF),SS,ECO_REPAIR=edits ECO_EDITS=$(abspath flow/ilvaite_bcjr/eco3_edits.txt))
 
 top-place-report: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/ilvaite_bcjr/report_place.tcl) \
