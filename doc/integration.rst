@@ -17,9 +17,12 @@ four ``fakeregfile_128x64`` register files, so the block has 20 SRAMs. The ports
 specified in the Ilvaite-BCJR Interface document and the function in the Ilvaite-BCJR
 Specification.
 
-Figures that depend on the layout name their run. Release 1.0 comes from run R1, a
-rebuild of both levels with ``make signoff`` from a clean checkout, whose routed top is the
-same database as that of the earlier rebuild, run C2. The top's sign-off figures are those
+Figures that depend on the layout name their run. Release 1.0 comes from run R3,
+``make signoff`` and ``make handoff`` from a clean checkout of commit ``1218055``. Run R3
+repeated the partition's netlist and timing views of the earlier release run R1, and the
+top's databases up to its signed layout, byte for byte, so the figures of run R1 given
+below are those of the release; run R1's routed top is in turn the same database as that
+of the earlier rebuild, run C2. The top's sign-off figures are those
 of its second hold round (variant eco2), which adds 86 hold buffers to the routed database
 in two rounds and moves two registers onto leaf nets of the clock tree. Figures that name no run follow from the constraints and
 scripts.
@@ -443,13 +446,16 @@ project's own models of both, because the kit's models write by OR and the regis
 file's model has one port.
 
 The sign-off pending list (``signoff/pending``) holds the open rows, flat timing (below)
-and the instance estimate among them. Sign-off counts 243,046 cells over both levels (run R1)
+and the instance estimate among them. Sign-off counts 243,046 cells over both levels (runs R1 and R3)
 against the plan's estimate of about 117,000, because a partition at 8 states places about
 2.3 times its planned 25,000 instances.
 
 Release 1.0 is not signed off. Flat timing across the hierarchy misses setup at SS by
-74 ps (run R1) on a path from the top's ``u_pass_ctrl/eng_isi_q[16]`` into
+74 ps (runs R1 and R3) on a path from the top's ``u_pass_ctrl/eng_isi_q[16]`` into
 ``u_engine3``, because long top-level wires bring slow edges to the partitions' inputs
-(section 7). It stands in the pending list with the three attempts that missed it. The
-partition and the top pass sign-off with ``--release`` (run R1, the top after its second
-hold round), and the other own checks pass.
+(section 7). It stands in the pending list with the attempts that missed it. The
+partition and the top pass sign-off with ``--release`` (run R3, the top after its second
+hold round), and the other own checks pass. A third ECO round of the top with listed edits
+(variant eco3, run F1) also passes the top's sign-off with ``--release`` and leaves a flat
+miss of 3.8 ps on ``u_engine3/mbist_mode``. It is not part of this release, and the views
+handed off are those of the second round.

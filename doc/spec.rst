@@ -568,8 +568,13 @@ views give every input one setup and one hold figure, taken at the sharp edge of
 inside the partition that the top's timing does not see, and only the flat timing
 check measures it. In run C2 a 596 ps edge on one input made its partition's input
 buffer 113 ps slow, and flat timing missed setup at SS by 73 ps. Repairing the top's
-input nets to a slew limit, in the ECO stage or in the flow, has not yet closed this
-(the release record gives the three attempts), so it is an open item of the release.
+input nets to a slew limit, in the ECO stage or in the flow, did not close this (the
+release record gives the three attempts), so it is an open item of the release. The
+top's third ECO round (variant eco3) applies listed edits to the four inputs that flat
+timing showed to miss (``flow/ilvaite_bcjr/eco3_edits.txt``): stronger drivers, repeaters
+along the routes and buffers of their own. It left one miss of 3.8 ps, on ``mbist_mode``
+of ``u_engine3``, whose register file is clocked 137 ps before the top's ``bist_mode``
+register (the record of run F1).
 
 7 Clocking, resets and modes
 ============================

@@ -178,3 +178,23 @@ Runs that decided something have a record of their own in this folder.
      - n/a
      - 42,135 placed cells
      - ``release.rst``
+   * - R3
+     - both levels, ``make signoff`` and ``make handoff`` from a clean checkout of ``1218055`` (release 1.0)
+     - GDS, ECO variants, ``--release`` signoff runs, own checks, hand-off
+     - partition +12.7, top +3.2; flat -74 (slow edges into ``u_engine3``)
+     - 0
+     - partition +7.0, top +6.3
+     - 0
+     - 0
+     - run R1's netlists, views and top databases, by checksum
+     - ``release.rst``
+   * - F1
+     - ilvaite_bcjr, third ECO round (listed edits) on run R1's variant eco2
+     - GDS (variant eco3), ``--release`` signoff run, flat check
+     - top +12.5; flat -3.8 (``u_engine3/mbist_mode``), was -74
+     - 0
+     - top +6.5; flat +7 at FF
+     - 0
+     - 0
+     - 6 edits, 4 new cells, 11 nets rerouted
+     - ``flat_eco.rst``

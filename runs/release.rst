@@ -201,5 +201,69 @@ which reads the flow's views. The power table gives, at 1.25 times the heaviest 
 The README's targets table gives the figures above: both levels' sign-off with
 ``--release``, the own checks of the second round's layout and the hand-off tables. Flat
 timing (-74 ps) and the instance estimate (243,046 cells) stay open in ``signoff/pending``,
-so the release is not signed off. A clean ``make signoff`` of the release commit was not run:
-its stages are those that run R1 ran, and its second hold round ran by hand.
+so the release is not signed off. A clean ``make signoff`` of the release commit was not run
+in this run: its stages are those that run R1 ran, and its second hold round ran by hand.
+Run R3 (section 8) is that rebuild.
+
+8. Run R3: make signoff and make handoff from a clean checkout of the release
+=============================================================================
+
+Run R3 is ``make signoff`` and then ``make handoff HANDOFF_RUN=R3`` in a fresh clone of
+commit ``1218055`` whose ``build/`` was an empty folder, with the default settings: both
+flows on 8 threads, ``TOP_LAYOUT`` = eco2, both levels signed off with ``--release``
+(``SIGNOFF_FLAGS``, the only change to the flow since run R1's hand-off besides
+``runs/signoff.csv``), the partition's sign-off (4 jobs) beside the top's flow, the top's
+sign-off on 8 jobs and the own checks with ``make -k -j 4``. It started at 06:27 UTC.
+
+============================================= ============= =========
+Stage                                         Ended (UTC)   Minutes
+============================================= ============= =========
+partition synthesis                           06:29         2
+partition floorplan to routed GDS             07:11         42
+partition ECO stage, views one corner a run   07:29         18
+top synthesis on the partition's views        07:31         2
+partition sign-off, beside the top's flow     07:51         20
+top floorplan to routed GDS                   08:50         79
+top ECO stage, first hold round               09:30         40
+second hold round on sign-off's parasitics    10:12         42
+top sign-off                                  10:40         28
+own checks, ``make -k -j 4``                  10:56         16
+``make handoff``                              11:02         6
+============================================= ============= =========
+
+The top's detailed routing was held (stopped) for 8.6 minutes, from 07:53 to 08:01, while
+run F1 (``flat_eco.rst``) routed beside it, since the two routes together do not fit in
+memory. The databases below show that this changed no result.
+
+The partition's netlist (``ac097fa15432``), its routed database (``50fb12c1b9a9``) and its
+three views have run R1's checksums. Its ECO variant's database differs over its second
+half, with the same netlist, views and parasitics (the SPEF differs in five bytes of its
+date line). The top's routed database (``fb9aba476d77``), its first hold round
+(``104271d1ccb2``) and its second (``be7ddb63d6bb``, netlist ``ce8dc872081b``) have run R1's
+checksums. The GDS files of both levels differ from run R1's only inside their BGNLIB and
+BGNSTR records, which hold the dates of writing. Both
+sign-off runs gave run R1's figures, every one of them equal but the RTL simulation's time::
+
+    SIGNOFF PASS bcjr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ilvaite_bcjr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks on the second round's layout gave run R1's figures::
+
+    CHECK flat_timing_slow -0.074 0.000 FAIL      (setup, u_engine3/u_bm_table/y_table[141])
+    CHECK flat_timing_fast 0.006 0.000 PASS
+    CHECK partition_channels 10.824 12.0 PASS
+    CHECK partition_utilization 54.8 52.0..56.0 PASS
+    CHECK slvt_share_bcjr_engine 0.2 32.0 PASS
+    CHECK slvt_share_ilvaite_bcjr 15.3 32.0 PASS
+    CHECK slvt_share_chip 2.5 32.0 PASS
+    SCAN FLUSH PASS                               (partition 4 chains, top 24 chains)
+    XSTATE PASS
+
+``make signoff`` therefore exited with an error, on the flat check alone, after 269
+minutes.
+
+``make handoff`` then ran in 6 minutes on the same build and exited 0. Its timing and power
+tables equal those of run R1 line for line but for the run's name and commit; they are
+committed as ``release_timing.rst`` and ``release_power.rst`` in place of run R1's. The
+README's targets table and the integration notes give these figures.
+

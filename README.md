@@ -13,23 +13,29 @@ decoder on every pass. Each partition has four 128x64 two-port register files, s
 
 ## Status
 
-**Release 1.0** is the commit that adds this paragraph; its flows and constraints are those
-of commit `b8230df`. Its figures come from the release run R1 (`runs/release.rst`): `make
-signoff` from a clean checkout of commit `475430c`, whose top ECO stage was then run again by
-hand as the two hold rounds of the release (variants eco and eco2), followed by sign-off of
-both levels with `--release`, the own checks and `make handoff`. A clean `make signoff` of
-the release commit itself was not run for lack of time. Its partition, its routed top and
-both hold rounds are the stages that run R1 ran, on the same inputs.
+**Release 1.0** is commit `1218055`. Its figures come from run R3 (`runs/release.rst`,
+section 8): `make signoff` and then `make handoff` in a fresh clone of that commit with an
+empty `build/`, which rebuilt both levels, both hold rounds of the top (variants eco and
+eco2) and the hand-off views, and signed both levels off with `--release`. It repeated the
+partition's netlist and views of the earlier release run R1, and the top's databases up to
+its signed layout, byte for byte.
 
 The design is **not signed off**, because the project's flat timing check fails. Both
 levels give **SIGNOFF PASS** with `--release`: the partition with 29 checks, and the top,
-after its second hold round (variant eco2), with 30. The flat check misses setup at SS by
-74 ps into a partition and stays open with the instance estimate (below). Every other own
-check passes.
+after its second hold round (variant eco2), with 30. On that layout the flat check misses
+setup at SS by 74 ps into a partition. Every other own check passes.
 
-| Target | Requirement | Measured (run R1) |
+After the release, the top's third ECO round (`make top-eco3`, variant eco3, commit
+`c0105bd`; run F1, `runs/flat_eco.rst`) applies listed edits to the four partition inputs
+that flat timing showed to miss. On its layout the top gives **SIGNOFF PASS** with
+`--release` too, and the flat check misses by 3.8 ps, on one input. The release keeps the
+second round's layout as its signed layout (`TOP_LAYOUT` = eco2), since the third round
+has neither been rebuilt from a clean checkout nor handed off, and does not close flat
+timing either.
+
+| Target | Requirement | Measured (run R3, whose figures equal run R1's) |
 |---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +12.7 ps; top +3.2 ps; flat -74 ps into `u_engine3` (open, below, own check) |
+| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +12.7 ps; top +3.2 ps; flat -74 ps into `u_engine3` (open, below, own check); after the third ECO round (run F1) top +12.5 ps, flat -3.8 ps |
 | Hold at SS and FF | no negative slack | partition +7.0 ps; top +6.3 ps at FF; flat +6 ps at FF, +30 ps at SS (own check) |
 | ACS loop (review R6) | one cycle | met inside the partition's +12.7 ps |
 | Port registers' clock arrival | within 5% of the period of the mean arrival | partition 11.8 ps; top 34.4 ps (clk_core, of 58.8), 46.2 ps (clk_pt, of 50.0), 8.0 ps (clk_reg, of 500) |
@@ -44,7 +50,7 @@ check passes.
 | Power at the workload | estimate about 200 mW | partition 27.6 mW each; whole block 174.3 mW (SRAM power estimated) |
 | Instance count | about 117,000 with 20 SRAMs (estimate) | 243,046 cells over both levels by signoff's count |
 | Scan | full scan, chains in one domain | partition 4 chains (637, 637, 637, 636), top 24 chains (16 through the partitions), all flushed on the final netlists |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels with `--release`; not signed off, since the flat check fails |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels with `--release` (runs R1 and R3); not signed off, since the flat check fails |
 
 Closed: function against the reference model (bench, equivalence, coverage of 100% of lines
 and branches and the mutant bars at both levels, and gate-level simulation of every test from
@@ -57,18 +63,20 @@ views, reports, tables and maps (`make handoff`, `doc/integration.rst`).
 Open, listed in `signoff/pending` with their figures:
 
 - Flat timing across the hierarchy: setup -74 ps at SS into
-  `u_engine3/u_bm_table/y_table[141]` from `u_pass_ctrl/eng_isi_q[16]` (run R1). Long top-level
-  wires bring edges of up to 767 ps to the partitions' inputs, and the partition's timing views
-  give each input one setup and hold figure at a sharp edge, so neither the top's repairs nor
-  its sign-off see the delay that the slow edge adds inside the partition. Three attempts
-  missed it (`runs/release.rst`, sections 2 and 3): a slew repair in the top's ECO stage on
+  `u_engine3/u_bm_table/y_table[141]` from `u_pass_ctrl/eng_isi_q[16]` on the released
+  layout (runs R1 and R3), and -3.8 ps into a register file of `u_engine3` from `bist_mode`
+  after the third ECO round (run F1). Long top-level wires bring slow edges to the partitions'
+  inputs, and the partition's timing views give each input one setup and hold figure at a
+  sharp edge, so neither the top's repairs nor its sign-off see the delay that a slow edge
+  adds inside the partition. Four attempts missed it: a slew repair in the top's ECO stage on
   extracted parasitics (-97 ps on a reset path), the same on placement estimates (2,168 hold
-  buffers) and a 100 ps limit at the partition inputs in the top's flow (836 hold endpoints and
-  congestion at global routing). On the signed layout the 108 failing paths start at two
-  registers only: `u_pass_ctrl/eng_isi_q[16]`, whose net reaches `u_engine3/cfg_isi[16]` (61
-  endpoints, -74 ps), and `bist_mode`, whose net reaches `u_engine1/mbist_mode` (47 endpoints,
-  -60 ps). Both are static while the engines run. The next step is to buffer these two nets
-  by hand in a further ECO round and repair hold on sign-off's parasitics after it.
+  buffers), a 100 ps limit at the partition inputs in the top's flow (836 hold endpoints and
+  congestion at global routing; `runs/release.rst`, sections 2 and 3), and listed edits on
+  the four failing inputs (`runs/flat_eco.rst`), which took three of them to +22 ps and more.
+  The last miss is on `u_engine3/mbist_mode`: the register file behind it is clocked 137 ps
+  before the top's `bist_mode` register, and the top's part of the path runs over about
+  320 um of wire. Moving that register's clock up the tree would gain about 64 ps, but its
+  scan output has only 37.8 ps of hold at FF, so that move needs a hold repair with it.
 - The instance estimate: 243,046 cells over both levels against the plan's estimate of about
   117,000 (a partition at 8 trellis states places about 2.3 times its planned 25,000
   instances; 16 states would exceed the locked size limit).
@@ -79,6 +87,14 @@ into the input's arcs: hold at the partition's inputs reads 2 to 6 ps better at 
 views without it. The flat check is not affected, and the hand-off views are written without
 driving cells. The flows' views are unchanged in this release, since a change would rebuild
 the top.
+
+The flat check's listing of the partition inputs (run F1) shows two more weaknesses that
+no check fails. The clock inputs of `u_engine1` and `u_engine3` are driven from the west
+edge of the partition rows over about 150 um, and reach their first clock cells with edges
+of 230 and 130 ps at SS, against 47 and 59 ps at the other two partitions; the partitions'
+views assume a sharp clock edge, and the flat check, which sees the slow edges, passes.
+And 34 data inputs still see edges above 300 ps (807 ps at most, `u_engine1/smp_data[1]`),
+each with more than 59 ps of flat setup slack.
 
 The RTL is frozen at commit `2d0d706`. Since then it changed only for reasons named in the
 commit messages: the settings commit register, the synchronous assertion of every reset and
@@ -115,8 +131,8 @@ both levels, and ends with a line `ci: N passed, N failed`.
 ## Sign-off
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, the ECO stages included
-(`TOP_LAYOUT=eco`), runs `signoff run` on the partition, beside the top's flow, and then on
-the top, and then the project's own checks in `checks/`: flat timing across the hierarchy in
+(`TOP_LAYOUT=eco2`: the top's two hold rounds), runs `signoff run --release`
+(`SIGNOFF_FLAGS`) on the partition, beside the top's flow, and then on the top, and then the project's own checks in `checks/`: flat timing across the hierarchy in
 `sta` from both sign-off runs' netlists and parasitics (every mode and both corners, the worst
 path of all and the worst through a partition's pins, with the port budgets counted from the
 mean clock arrival at the top's own registers, as the Interface document states), the SLVT
@@ -159,7 +175,7 @@ are in `runs/release.rst`.
 | `make cases` | regenerate the test vectors from the reference model |
 | `make bench` | signoff's lock, design and bench checks at the top |
 | `make engine-place`, `engine-final`, `engine-eco`, `engine-abstract` | partition flow to placement, to GDS, the ECO on the routed database, and its views for the top |
-| `make top-place`, `top-final`, `top-eco`, `top-eco2`, `top-bumps` | the same for the top, its second hold round on sign-off's parasitics, and the bump map |
+| `make top-place`, `top-final`, `top-eco`, `top-eco2`, `top-eco3`, `top-bumps` | the same for the top, its second hold round on sign-off's parasitics, its third round with the listed edits of `flow/ilvaite_bcjr/eco3_edits.txt` (not part of release 1.0; `TOP_LAYOUT=eco3` signs it), and the bump map |
 | `make checks` | the own sign-off scripts on the latest sign-off runs |
 | `make signoff` | everything above from a clean checkout, and both sign-off runs |
 | `make handoff` | the hand-off views of both levels, timing reports of every mode and corner, the summary tables and the power, drop and layout pictures in `build/handoff` (`doc/integration.rst`, section 7) |
