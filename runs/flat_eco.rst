@@ -65,7 +65,8 @@ the ``bist_mode`` path slower on the same estimates, since the nets were already
 ==========
 
 Run F1 is the ``top-eco3`` recipe run by hand in a clone of commit ``c0105bd``, on run R1's
-variant eco2 and on sign-off's parasitics of it, on 8 threads. The stage started at
+variant eco2, on 8 threads. Its parasitics were the SS extraction of run R1's ``--release``
+sign-off of that layout, in place of the recipe's own ``signoff run --only parasitics``. The stage started at
 07:25 UTC and rerouted 11 nets; detailed routing took 33 minutes (451, then 159
 violations, then 0) and the GDS was written at 08:05. The top's ECO stage of the release
 rebuild (run R3) waited 8.5 minutes for it, stopped, since the two routes together do not
