@@ -328,7 +328,10 @@ committed set, complete, and from the commit on a frame gets the new set, comple
 The core takes a copy of the whole committed set as it was at one instant, at most
 20 clk_reg cycles after a commit's ``reg_ack`` rises. At the clk_core edge after the
 transfer of a frame's first beat, the core latches its copy for that frame's FIR and
-for all of that frame's passes.
+for all of that frame's passes. Each detector partition registers the settings again
+at its edge at the start of every pass, from values that the core holds from before
+the pass starts until its last step, so every pass of a frame runs on that frame's
+settings.
 
 STATUS and PASSES are read from one snapshot of the core's status that is at most
 20 clk_reg cycles old. A read returns the whole snapshot, so its fields are

@@ -182,6 +182,12 @@ def detect_frame(raw_i, raw_q, settings, priors, states=16, stats=None):
     priors[p - 1][n, k]: prior of lane k at quarter step n for pass p >= 1.
     Returns the whitened rails and one record a pass, with every engine's
     inputs and outputs.
+
+    Every pass runs on the frame's settings. Each engine registers its
+    settings inputs at the pass start, the edge that ends the cycle of
+    ctl_start, and the top holds them from before that cycle to the pass's
+    last step, so the first branch metric of a pass, about 120 cycles
+    later, reads the frame's values.
     """
     if stats is None:
         stats = {}

@@ -63,13 +63,52 @@ module bcjr_engine
   // Registers advance once per tick. Reset and BIST open the gate so that a
   // synchronous reset and the memory test reach every register.
   logic clk;
+  logic bist_q;
 
   clock_gate u_clock_gate (
     .clk     (clk_core),
-    .en      (ctl_step | ctl_start | ~rst_core_n | mbist_mode),
+    .en      (ctl_step | ctl_start | ~rst_core_n | bist_q),
     .test_en (scan_en),
     .gclk    (clk)
   );
+
+  // --------------------------------------------------------------------------
+  // Settings and BIST mode at the edge
+  // --------------------------------------------------------------------------
+  // One register per input bit, so that the top's wire ends at a register.
+  // The copies load at the pass start, about 120 ticks before the first
+  // branch metric reads them.
+  localparam int ISI_USED = 8 * ($clog2(STATES) + 1);
+
+  logic [ISI_USED-1:0] isi_q;
+  logic [3:0]          bm_shift;
+  logic                bnd_enable_q;
+  logic                rail_start_q;
+  logic                rail_end_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      isi_q        <= '0;
+      bm_shift     <= '0;
+      bnd_enable_q <= 1'b0;
+      rail_start_q <= 1'b0;
+      rail_end_q   <= 1'b0;
+    end else begin
+      isi_q        <= cfg_isi[ISI_USED-1:0];
+      bm_shift     <= cfg_bm_shift;
+      bnd_enable_q <= cfg_bnd_enable;
+      rail_start_q <= cfg_rail_start;
+      rail_end_q   <= cfg_rail_end;
+    end
+  end
+
+  // The BIST copy has no reset. The gate is open through the core reset,
+  // under which mbist_mode changes, so the copy follows the pin before the
+  // reset ends and alone holds the gate open for the test. A reset value
+  // would close the gate at the release and the test would never start.
+  always_ff @(posedge clk) begin
+    bist_q <= mbist_mode;
+  end
 
   assign scan_out = 4'd0;
 
@@ -110,7 +149,7 @@ module bcjr_engine
   window_seq u_seq (
     .clk               (clk),
     .rst_n             (rst_core_n),
-    .start             (ctl_start & ~mbist_mode),
+    .start             (ctl_start & ~bist_q),
     .first             (ctl_first),
     .busy              (ctl_busy),
     .first_pass        (first_pass),
@@ -162,7 +201,7 @@ module bcjr_engine
   ) u_bist (
     .clk        (clk),
     .rst_n      (rst_core_n),
-    .mbist_mode (mbist_mode),
+    .mbist_mode (bist_q),
     .read_en    (bist_read_en),
     .read_addr  (bist_read_addr),
     .write_en   (bist_write_en),
@@ -189,7 +228,7 @@ module bcjr_engine
 
   rf_128x64 u_sample_ram (
     .clk             (clk),
-    .mbist_mode      (mbist_mode),
+    .mbist_mode      (bist_q),
     .read_en         (sample_read),
     .read_addr       (sample_read_addr),
     .write_en        (sample_write),
@@ -256,19 +295,11 @@ module bcjr_engine
   logic [GAMMAS_W-1:0] unit_a_gamma;
   logic [GAMMAS_W-1:0] unit_b_gamma;
 
-  // the shift is static during a pass; registering it keeps the port path
-  // out of the branch metric's shift stage
-  logic [3:0] bm_shift;
-
-  always_ff @(posedge clk) begin
-    bm_shift <= cfg_bm_shift;
-  end
-
   bm_table #(
     .STATES (STATES)
   ) u_bm_table (
     .clk     (clk),
-    .cfg_isi (cfg_isi),
+    .cfg_isi ({cfg_isi[39:ISI_USED], isi_q}),
     .y_table (y_table)
   );
 
@@ -333,8 +364,8 @@ module bcjr_engine
     .metric     (beta_received)
   );
 
-  assign use_alpha   = cfg_bnd_enable && !cfg_rail_start && !first_pass;
-  assign use_beta    = cfg_bnd_enable && !cfg_rail_end;
+  assign use_alpha   = bnd_enable_q && !rail_start_q && !first_pass;
+  assign use_beta    = bnd_enable_q && !rail_end_q;
   assign alpha_start = use_alpha ? alpha_received : '0;
   assign beta_end    = use_beta ? beta_received : '0;
 
@@ -367,7 +398,7 @@ module bcjr_engine
 
   rf_128x64 u_alpha_ram0 (
     .clk             (clk),
-    .mbist_mode      (mbist_mode),
+    .mbist_mode      (bist_q),
     .read_en         (alpha_read),
     .read_addr       (alpha_read_addr),
     .write_en        (alpha_write),
@@ -383,7 +414,7 @@ module bcjr_engine
 
   rf_128x64 u_alpha_ram1 (
     .clk             (clk),
-    .mbist_mode      (mbist_mode),
+    .mbist_mode      (bist_q),
     .read_en         (alpha_read),
     .read_addr       (alpha_read_addr),
     .write_en        (alpha_write),
@@ -399,7 +430,7 @@ module bcjr_engine
 
   rf_128x64 u_alpha_ram2 (
     .clk             (clk),
-    .mbist_mode      (mbist_mode),
+    .mbist_mode      (bist_q),
     .read_en         (alpha_read),
     .read_addr       (alpha_read_addr),
     .write_en        (alpha_write),
