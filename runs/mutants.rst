@@ -24,6 +24,12 @@ of 20, exactly on both bars. At the partition, mutant 15 (the clock gate's test 
 set aside by signoff's own rule, and mutants 25 and 33 are new survivors, which also survive the
 bench of the commit before; they are listed below.
 
+The partition's edge registers (commit 00bdf0f) shifted the partition's mutant numbers by
+one. The top then caught 27 of 30 and 15 of 20, and the partition 26 of 30 and 15 of 20, with
+the survivors below under their new numbers. Of the three mutants drawn in the new lines (the
+inverted BIST copy, the reset term of the gate enable stuck at 0, and the constant in
+``!rail_start_q``), ``mbist``, ``regport`` and ``workload`` caught one each.
+
 2. Survivors
 ============
 
@@ -41,7 +47,7 @@ and the one marked "not shown" rests on reasoning alone.
    * - top 4
      - ``u_input.lanes[30]`` inverted
      - The inverted output also feeds the register's hold path, so the stored word is right.
-   * - top 16, engine 95
+   * - top 16, engine 96
      - BIST mismatch term stuck at 0; register-file reads moved into the write-back cycle
      - They change only how a faulty macro is reported, and the bench cannot corrupt a macro.
    * - top 25, engine 16
@@ -71,17 +77,17 @@ and the one marked "not shown" rests on reasoning alone.
        vectors.
    * - engine 33
      - bit 5 of the constant in ``slot <= 7'd66`` inverted
-     - Slot 67 and beyond is never reached within a pass, as for engine 96.
-   * - engine 96
+     - Slot 67 and beyond is never reached within a pass, as for engine 97.
+   * - engine 97
      - upper bound of the slot count removed
      - Never reached during a pass.
-   * - engine 103
+   * - engine 104
      - ``last_check`` without reset
      - Recomputed from the reset state before the reset ends.
-   * - engine 104
+   * - engine 105
      - forward recursion runs outside its valid steps
      - The extra steps fall after the last forward-metric write and after ``alpha_4050`` is sent
        (not shown).
-   * - engine 108, 109
+   * - engine 109
      - partial sample word written on every capture tick
      - The last write of each word is unchanged, and no read of the word falls earlier.

@@ -1613,6 +1613,25 @@ module ilvaite_bcjr_tb;
     if (mbist_done || mbist_fail) begin
       complain("mbist_done or mbist_fail is high in function");
     end
+
+    // back to the memory test, the pin rising in the last cycle of the reset
+    fork
+      core_reset(4);
+      begin
+        @(negedge rst_core_n);
+        repeat (4) @(posedge clk_core);
+        #(0.1);
+        mbist_mode = 1'b1;
+      end
+    join
+    start = core_cycle;
+    while (!mbist_done) begin
+      @(posedge clk_core);
+      if (mbist_fail || core_cycle - start > BIST_LIMIT) begin
+        give_up("the memory test did not pass after a core reset from function");
+      end
+    end
+    $display("mbist_done after %0d cycles, entered from function", core_cycle - start);
   endtask
 
   // --------------------------------------------------------------------------
