@@ -322,9 +322,10 @@ scan_in, scan_out [23]                           south  clk_pt    200 ps    2.0 
 
 Each reset pin is bounded to one period of its own clock and has no hold requirement.
 ``scan_mode``, ``scan_en`` and ``mbist_mode`` are static in every mode and held there by
-case analysis. Inside the block each partition port keeps 40% of the core period outside
-the partition (470.4 ps in func and bist, 4.0 ns in shift), counted from the mean arrival
-at the partition's own registers.
+case analysis. Inside the block the partitions' ports have budgets of their own, by port
+group, counted from the mean arrival at the partition's own registers. They are given in
+the Ilvaite-BCJR Specification, section 6.1, with the transition that the top must deliver
+at each partition input.
 
 6 Test
 ======

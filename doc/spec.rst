@@ -70,6 +70,15 @@ and every pass over the bank uses the latched ISI response, ``bm_shift``,
 ``bnd_enable`` and passes per frame. A settings write therefore never changes a
 frame that has started. A value of 0 for passes per frame is treated as 1.
 
+The pass control drives the partitions' ``cfg_`` inputs from these registers, which
+load when the engines take the bank, at least one cycle before ``ctl_start`` rises,
+and hold until the bank is released after the frame's last pass. Each partition
+registers every ``cfg_`` bit that it reads at its edge, on its gated clock, so the
+copies load at the edge that ends the ``ctl_start`` cycle, the pass start. The first
+branch metric of a pass reads them about 120 cycles later, and nothing reads them at
+the pass start itself. The ``cfg_`` inputs must therefore be stable from the cycle
+before ``ctl_start`` rises until the pass's last ``ctl_step``.
+
 2.3 Passes
 ----------
 
@@ -521,10 +530,18 @@ before it is read, and none is read before it is written.
 Each ``bcjr_engine`` holds three branch-metric units (forward, ``u_warm`` and
 ``u_bwd``), the forward recursion, the two descending units, the LLR unit, the
 window sequencer and four two-port register files. Its registers run on a clock
-gated by ``ctl_step | ctl_start | ~rst_core_n | mbist_mode``, so every counter,
+gated by ``ctl_step | ctl_start | ~rst_core_n | bist_q``, so every counter,
 recursion, memory port and output register advances once per tick and stalls are
-invisible to it. ``STATES`` is a parameter with the default 8, which the top does not
-override. The partition's ports are listed in the following table.
+invisible to it. ``bist_q`` is the partition's register of ``mbist_mode``. It has no
+reset and loads at every gated edge, and the gate is open through the core reset,
+under which ``mbist_mode`` changes, so the copy holds the new mode before the reset
+ends and then keeps the gate open for the memory test, which starts at the first edge
+after the release, as it did before the register was added. A reset value would
+close the gate at the release, and the test would never start. Every ``cfg_`` bit
+that the partition reads is registered at its edge too (section 2.2), and every
+internal user reads the registers. ``STATES`` is a parameter with the default 8,
+which the top does not override. The partition's ports are listed in the following
+table.
 
 ================================== ===== ======= ==============================================================
 Port                               Dir   Width   Function
@@ -562,19 +579,77 @@ the top, ``u_engine0.bnd_alpha_out`` drives ``u_engine1.bnd_alpha_in`` and
 ``u_engine1.bnd_beta_out`` drives ``u_engine0.bnd_beta_in``, and likewise for
 ``u_engine2`` and ``u_engine3``. Unused boundary inputs are tied to 0.
 
-Each input keeps 60 % of the period inside the partition. The partition's timing
-views give every input one setup and one hold figure, taken at the sharp edge of a
-``BUFx4`` beside the pin, and carry no slew limit. A slow edge therefore costs time
-inside the partition that the top's timing does not see, and only the flat timing
-check measures it. In run C2 a 596 ps edge on one input made its partition's input
-buffer 113 ps slow, and flat timing missed setup at SS by 73 ps. Repairing the top's
-input nets to a slew limit, in the ECO stage or in the flow, did not close this (the
-release record gives the three attempts), so it is an open item of the release. The
-top's third ECO round (variant eco3) applies listed edits to the four inputs that flat
-timing showed to miss (``flow/ilvaite_bcjr/eco3_edits.txt``): stronger drivers, repeaters
-along the routes and buffers of their own. It left one miss of 3.8 ps, on ``mbist_mode``
-of ``u_engine3``, whose register file is clocked 137 ps before the top's ``bist_mode``
-register (the record of run F1).
+6.1 Port budgets
+----------------
+
+Each port's budget is an external delay against clk_core, counted from the mean
+clock arrival at the partition's own registers. The budgets of each port group are
+given in the following table as the share of the period outside the partition
+(setup), the earliest change at the pin (hold) and the edge that the top delivers at
+the pin at SS (transition). They hold in every mode, with the share taken of the
+mode's period.
+
+=============== ======================================= ================================ ====== ======= ==========
+Group           Ports                                   First stage                      Setup  Hold    Transition
+=============== ======================================= ================================ ====== ======= ==========
+settings        ``cfg_*``                               one register                     70 %   -30 ps  150 ps
+bist            ``mbist_mode``                          one register                     70 %   -30 ps  150 ps
+samples         ``smp_data``, ``pri_llr``               lane registers behind two cells  70 %   -30 ps  150 ps
+control         ``rst_core_n``, ``ctl_start``,          clock gate, sequencer and the    40 %   -30 ps  150 ps
+                ``ctl_first``, ``ctl_step``             reset tree
+boundary_in     ``bnd_alpha_in``, ``bnd_beta_in``       receiver registers behind one    40 %   0 ps    60 ps
+                and their valid pins                    cell
+test_in         ``scan_mode``, ``scan_en``,             clock gate test enable, scan     40 %   0 ps    150 ps
+                ``scan_in``                             enables, first scan flops
+status          ``ctl_busy``                            output register                  65 %   0 ps
+results         ``ext_valid``, ``ext_llr``              output registers                 65 %   0 ps
+boundary_out    ``bnd_alpha_out``, ``bnd_beta_out``     output registers                 65 %   0 ps
+                and their valid pins
+test_out        ``scan_out``, ``mbist_done``,           last scan flops, BIST result     65 %   0 ps
+                ``mbist_fail``                          registers
+=============== ======================================= ================================ ====== ======= ==========
+
+The top's part of an input path is at most about 425 ps at SS. Its port register can
+be clocked 30 ps before the mean and takes about 65 ps from clock to output, and the
+longest routes, 285 to 320 um from ``u_pass_ctrl`` and ``bist_mode`` to the east
+partitions, take about 330 ps with repeaters (run F1). Where the first stage is a
+register at most two cells from the pin, the partition needs about 200 ps at SS for
+its input buffer, a 150 ps edge, hold padding, the setup uncertainty and its own clock
+offset, so it keeps 30 % (353 ps) and the top 70 %. ``ctl_start``, ``ctl_step`` and
+``rst_core_n`` open the clock gate at the root of the tree, which is clocked nearly
+the whole insertion delay (235 ps at SS, run R1) before the registers and needs 54 ps
+of setup, and ``rst_core_n`` also reaches about 10,000 synchronous resets through its
+tree, so the partition keeps 60 % for the control inputs. ``scan_en`` has the same two
+kinds of load. Every output comes from a register through a port buffer, about 90 ps
+at SS in the synthesized netlist, while the top needs about 415 ps for the long route
+into a register that can be clocked 30 ps early, so the top takes 65 %. A boundary
+path then has 35 % in the sending partition and 60 % in the receiving one, and 5 %
+(59 ps) remains for the 10.8 um channel.
+
+An input that a register of the top launches takes -30 ps, because the top's port
+registers are built within 30 ps of the mean (section 7.4) and the wire from one of
+them to the pin can be short. The partition therefore pads its own hold from the pin
+to its first registers, and the clock-to-output of the top's register is left as
+margin. A boundary input takes 0 ps, since the neighbour's outputs keep a hold budget
+of 0 ps, and the test inputs come from the top's pins, whose own budgets have a
+minimum of 0.
+
+A route of about 300 um from a strong buffer with one repeater at its middle reaches
+the pin with a 100 to 120 ps edge at SS (run F1), so the top's inputs are budgeted at
+150 ps. Such an edge makes the partition's first cell 20 to 30 ps slower than the edge
+of a ``BUFx4`` beside the pin, which the shares above leave room for. The neighbour's
+port buffer drives 4 fF with a 30 ps edge, so the boundary inputs are budgeted at
+60 ps. The flat timing check holds every partition input to its group's transition.
+
+The partition is implemented, and its timing views are written, with these
+transitions at its inputs and 60 ps at ``clk_core``, and with no driving cell, which
+the views would count into every arc. Each input pin of the views carries its
+group's transition as a limit, so that the top's repair buffers every partition input
+net to it. Sign-off drives every input of the partition, ``clk_core`` included,
+through a ``BUFx4_ASAP7_75t_R``, because it accepts no other model at an input that
+meets no pad. The partition's sign-off therefore sees sharper edges than the stated
+ones, and the flat timing check, which reads both levels with their extracted wires,
+holds every partition input to its group's transition and gives its slack.
 
 7 Clocking, resets and modes
 ============================
@@ -617,8 +692,8 @@ Each reset pin is sampled by the two flops of a ``reset_sync`` in its own domain
 assertion and on release, so every domain enters and leaves reset at an edge of its
 own clock and no output changes between edges. ``scan_mode`` = 1 bypasses the
 synchronizer. All other flops reset synchronously from the synchronizer output or
-have no reset (pure data). The engines receive ``mbist_mode`` registered once more
-at the top, and the core reset as the AND of the synchronizer output and its own
+have no reset (pure data, and the partitions' copy of ``mbist_mode``, section 6). The engines receive ``mbist_mode`` registered once more
+at the top and register it again at their edge (section 6), and the core reset as the AND of the synchronizer output and its own
 registered copy. The engines therefore enter reset at the same edge as the top's
 core logic and leave it one cycle after it. The behaviour of each reset at the ports and the
 minimum lengths are specified in the Ilvaite-BCJR Interface document, section 7.

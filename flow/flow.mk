@@ -67,13 +67,17 @@ $(ENGINE_ECO)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb flow/common/eco.tcl
 
 # Views for the top from the repaired database, one corner a session. With
 # several corners loaded, every view takes the slow clock-to-output and the
-# top would read hold from the wrong delays.
+# top would read hold from the wrong delays. Each input pin then takes its
+# group's stated edge as a limit, which the top's repair meets.
+ENGINE_VIEW_LIMITS = tclsh flow/bcjr_engine/view_limits.tcl flow/bcjr_engine/sdc/budgets.tcl
+
 engine-abstract: engine-eco
 	$(MAKE) --no-print-directory $(ENGINE_ECO)/bcjr_engine_typ.lib
 
-$(ENGINE_ECO)/bcjr_engine_typ.lib: $(ENGINE_ECO)/6_final.gds
+$(ENGINE_ECO)/bcjr_engine_typ.lib: $(ENGINE_ECO)/6_final.gds flow/bcjr_engine/view_limits.tcl flow/bcjr_engine/sdc/budgets.tcl
 	for corner in slow typ fast; do \
 	  $(ENGINE_ECO_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  $(ENGINE_VIEW_LIMITS) $(ENGINE_ECO)/bcjr_engine_$$corner.lib || exit 1; \
 	done
 
 # Views for the top's early checks in CI, from the placed database. Their
@@ -84,6 +88,7 @@ engine-abstract-early: engine-place
 	  $(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
 	  tclsh flow/ilvaite_bcjr/ideal_views.tcl $(ENGINE_RESULTS)/bcjr_engine_$$corner.lib $(ENGINE_RESULTS)/bcjr_engine_$$corner.ideal || exit 1; \
 	  mv $(ENGINE_RESULTS)/bcjr_engine_$$corner.ideal $(ENGINE_RESULTS)/bcjr_engine_$$corner.lib; \
+	  $(ENGINE_VIEW_LIMITS) $(ENGINE_RESULTS)/bcjr_engine_$$corner.lib || exit 1; \
 	done
 
 engine-check: engine-place

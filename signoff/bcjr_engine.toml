@@ -47,13 +47,14 @@ sdc  = ["flow/bcjr_engine/sdc/bist.sdc"]
 # ------------------------------------------------------------------------------
 # Partition ports
 # ------------------------------------------------------------------------------
-# Every partition input comes from a register at the top and every output goes
-# to one, so each side keeps 40% of the period outside the partition. Inputs
-# are driven by BUFx4_ASAP7_75t_R and outputs drive 4 fF, as at the top.
+# Each input keeps at least 40% of the period outside the partition and each
+# output 65%, and the SDCs give every port group its own share. Sign-off takes
+# a driving cell on every input that meets no pad, clk_core included, so the
+# inputs are driven by BUFx4_ASAP7_75t_R. Outputs drive 4 fF.
 [[timing.port]]
 name       = "*"
 input_pct  = [0, 40]
-output_pct = [0, 40]
+output_pct = [0, 65]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 4
 

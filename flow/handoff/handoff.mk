@@ -27,6 +27,7 @@ handoff-views: engine-eco top-$(TOP_LAYOUT)
 	    RUN_LOG_NAME_STEM=7_handoff_views_$$name CORNERS=$$corner VIEW_CORNER=$$name \
 	    HANDOFF_DIR=$(abspath $(HANDOFF_ENGINE)) WRITE_LEF=$$([ $$name = TT ] && echo 1 || echo 0) \
 	    SUPPLY_PIN_LAYERS= || exit 1; \
+	  $(ENGINE_VIEW_LIMITS) $(HANDOFF_ENGINE)/bcjr_engine_$$name.lib || exit 1; \
 	done
 	for pair in $(HANDOFF_CORNERS); do \
 	  corner=$${pair%%:*}; name=$${pair##*:}; \

@@ -7,13 +7,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # Final constraints without the ports' driving cells, because
 # write_timing_model counts a port's driving cell into every arc from that
 # port, clock ports included, and the integrator's own driver would then be
-# counted twice.
+# counted twice. The partition's constraints give input transitions instead
+# and have none to drop.
 set channel [open $::env(RESULTS_DIR)/6_final.sdc]
 set constraints [read $channel]
 close $channel
 set dropped [regsub -all -line {^set_driving_cell .*$} $constraints {} constraints]
-if {$dropped == 0} {
-  utl::error FLW 960 "6_final.sdc holds no set_driving_cell line to drop"
+if {$dropped == 0 && ![regexp -line {^set_input_transition } $constraints]} {
+  utl::error FLW 960 "6_final.sdc holds neither a set_driving_cell line to drop nor input transitions"
 }
 set channel [open $::env(RESULTS_DIR)/6_final_views.sdc w]
 puts -nonewline $channel $constraints

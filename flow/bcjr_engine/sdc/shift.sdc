@@ -3,6 +3,7 @@
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
+source flow/bcjr_engine/sdc/budgets.tcl
 
 # ----------------------------------------------------------------------------
 # clk_core
@@ -39,27 +40,4 @@ set_load 4.0 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Every port meets a register of the top. The top keeps 40% of the period
-# (4,000 ps) for that register's clock-to-output or setup (about 70 ps at SS)
-# and up to 250 um of buffered M6/M7 wire (about 250 ps), and the partition
-# keeps the remaining 60%.
-set outside [at_mean_arrival clk_core]
-set budget  [expr {0.40 * $period}]
-
-set settings [get_ports {cfg_*}]
-set control  [get_ports {rst_core_n ctl_start ctl_first ctl_step}]
-set status   [get_ports {ctl_busy}]
-set samples  [get_ports {smp_* pri_*}]
-set results  [get_ports {ext_*}]
-set bnd_in   [get_ports {bnd_alpha_in* bnd_beta_in*}]
-set bnd_out  [get_ports {bnd_alpha_out* bnd_beta_out*}]
-set test_in  [get_ports {scan_mode scan_en scan_in* mbist_mode}]
-set test_out [get_ports {scan_out* mbist_done mbist_fail}]
-
-set inputs  [concat $settings $control $samples $bnd_in $test_in]
-set outputs [concat $status $results $bnd_out $test_out]
-
-set_input_delay  {*}$outside -max $budget $inputs
-set_input_delay  {*}$outside -min 0.0     $inputs
-set_output_delay {*}$outside -max $budget $outputs
-set_output_delay {*}$outside -min 0.0     $outputs
+set_port_budgets $period
