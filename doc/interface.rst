@@ -428,7 +428,8 @@ the register port works as in function. The memory BIST starts when the core res
 ends, and ``mbist_done`` rises within 3,000 clk_core cycles after the release of
 ``rst_core_n``. ``mbist_done`` and ``mbist_fail`` then hold their values until a
 core reset. They clear within three clk_core edges after ``mbist_mode`` falls and
-stay 0 while it is 0.
+stay 0 while it is 0. Scan shift and capture leave shifted values in every register,
+so the block returns to function after scan only through the resets of section 7.
 
 9 Concurrent requests
 =====================

@@ -752,8 +752,9 @@ partition  clk_core     one clock gate (``u_clock_gate``) at the root feeds ever
 top        clk_core     the top's registers, the four partitions' ``clk_core`` pins and the
                         four frame-buffer SRAMs. Each partition pin is clocked earlier by the
                         clock-tree path of its timing view, so that the partition's
-                        registers meet the top's at the same time. The SRAMs join the
-                        nearest leaf after the build, as in the partition.
+                        registers meet the top's at the same time. After the build each
+                        partition pin gets a clock buffer of its own beside it (below). The
+                        SRAMs join the nearest leaf after the build, as in the partition.
 top        clk_pt       the 1,026 pass-through flops in two columns at the west and east
                         core edges
 top        clk_reg      the register port, register file and settings crossing
@@ -762,6 +763,19 @@ top        clk_reg      the register port, register file and settings crossing
 The partition's timing views are written from its routed database, one corner in
 each session, from the constraints without a driving cell on the clock port, since
 a driving cell there would enter every arc of the view.
+
+The tree builder leaves each partition pin at the end of a leaf wire that can run
+150 um, and in release 1.0 two partitions saw 230 ps and 130 ps edges at their first
+clock cells at SS. After the build, each partition pin is therefore driven by a
+``BUFx8`` placed beside it, which a ``BUFx12`` tap beside a buffer of the tree feeds
+through the long wire. The tap's level is the one at which the pin's arrival plus
+the view's insertion delay meets the mean arrival at the top's registers at SS on
+estimated parasitics, and it is moved one level a round while the pin misses that
+aim by more than half a level. A buffer placed at the pin before the build would be
+counted as a sink with no insertion delay and would clock the partition about 250 ps
+late. The flat timing check holds each partition to an edge of 60 ps at its first
+clock cells and to 30 ps between the mean arrival at its registers and at the top's,
+at SS.
 
 At the top, the registers on ``clk_core`` port paths must be clocked within 59 ps
 (5 % of the period) of the mean arrival of all the clock's registers. The tree

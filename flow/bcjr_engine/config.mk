@@ -100,6 +100,11 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
 
 # ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route_pre.tcl
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The register files' clock pins leave the net for the build and join the

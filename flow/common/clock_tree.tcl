@@ -421,3 +421,178 @@ proc balance_port_registers {clock corner margin rounds static} {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+# The tree is built with each partition's clock pin as a sink, so that the
+# insertion delay in the partition's timing view sets how early the pin is
+# clocked. The builder leaves the pin at the end of a long leaf wire (up to
+# 230 ps edges at SS in release 1.0). Each pin then gets a clock buffer of
+# its own beside it, fed by a tap beside the ancestor at which the pin
+# keeps the partition's registers on the mean of the top's.
+
+# Insertion delay of a partition's clock pin from its slow view: the late
+# clock-tree path of the rising edge. The views hold it as a scalar.
+proc view_insertion_delay {view pin} {
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set scale 1e-9
+  if {[regexp {time_unit\s*:\s*"1ps"} $text]} {
+    set scale 1e-12
+  }
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    utl::error FLW 972 "no pin $pin in $view"
+  }
+  set start [string first "max_clock_tree_path" $text $start]
+  if {$start < 0} {
+    utl::error FLW 973 "no max_clock_tree_path on $pin in $view"
+  }
+  set table [string range $text $start [string first "\}" $text [string first "cell_rise" $text $start]]]
+  if {![regexp {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $table -> value]} {
+    utl::error FLW 974 "clock-tree path of $pin in $view is no scalar: $table"
+  }
+  return [expr {$value * $scale}]
+}
+
+proc drive_partition_clock_pins {clock corner master view} {
+  if {[info commands ::clock_arrival::measure] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  set block [ord::get_db_block]
+  set tap_master    [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set driver_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set insertion [view_insertion_delay $view clk_core]
+  set clock_nets {}
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] 1
+  }
+
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure $clock] name pins means
+  set target [expr {[dict get $means $corner] - $insertion}]
+  utl::info FLW 975 [format "%s clock pins aimed at %.0f ps: top registers' mean %.0f ps, view insertion %.0f ps" \
+    $master [expr {$target * 1e12}] [expr {[dict get $means $corner] * 1e12}] [expr {$insertion * 1e12}]]
+
+  # one tap and one pin buffer a partition
+  set count 0
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set iterm ""
+    foreach candidate [$inst getITerms] {
+      set net [$candidate getNet]
+      if {[$candidate isInputSignal] && $net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
+        set iterm $candidate
+      }
+    }
+    if {$iterm eq ""} {
+      utl::error FLW 976 "no clock pin on [$inst getName]"
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set before [clock_arrival_at $pin_name $clock $corner]
+    set path {}
+    foreach step [clock_path_buffers $pin_name] {
+      lappend path [lindex $step 0]
+    }
+    if {[llength $path] < 2} {
+      utl::error FLW 977 "no tree above $pin_name"
+    }
+
+    # one level of the tree, from the buffer that drives the pin now
+    set driver [lindex $path 0]
+    set level [expr {[clock_arrival_at [output_pin_name $driver] $clock $corner] \
+                     - [clock_arrival_at "[$driver getName]/A" $clock $corner]}]
+    set chosen 0
+    set expected Inf
+    for {set index 0} {$index < [llength $path]} {incr index} {
+      set arrival [expr {[clock_arrival_at [output_pin_name [lindex $path $index]] $clock $corner] + 2 * $level}]
+      if {abs($arrival - $target) < abs($expected - $target)} {
+        set expected $arrival
+        set chosen $index
+      }
+    }
+    set ancestor [lindex $path $chosen]
+
+    set box [$iterm getBBox]
+    set tap [odb::dbInst_create $block $tap_master "clkbuf_partition_tap_$count"]
+    $tap setLocation {*}[$ancestor getLocation]
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block "clknet_partition_tap_$count"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect [[output_iterm $ancestor] getNet]
+    [$tap findITerm Y] connect $tap_net
+
+    set pin_buffer [odb::dbInst_create $block $driver_master "clkbuf_partition_$count"]
+    $pin_buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $pin_buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block "clknet_partition_$count"]
+    $pin_net setSigType CLOCK
+    [$pin_buffer findITerm A] connect $tap_net
+    [$pin_buffer findITerm Y] connect $pin_net
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $pin_net
+
+    # a leaf buffer that drove only this pin
+    set lowest 0
+    if {[$old_net getITermCount] == 1 && $chosen > 0} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      set lowest 1
+    }
+    lappend taps [list $pin_name $tap $path $chosen $lowest $level]
+    utl::info FLW 978 [format "%s tapped from %s: %.0f ps before, %.0f ps expected" \
+      $pin_name [$ancestor getName] [expr {$before * 1e12}] [expr {$expected * 1e12}]]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 979 "no instance of $master"
+  }
+
+  # The tap's long wire is not in the estimate: move a tap one level a round
+  # while its pin misses the aim by more than half a level.
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    set updated {}
+    foreach entry $taps {
+      lassign $entry pin_name tap path chosen lowest level
+      set error [expr {[clock_arrival_at $pin_name $clock $corner] - $target}]
+      set next $chosen
+      if {$error > $level / 2 && $chosen + 1 < [llength $path]} {
+        set next [expr {$chosen + 1}]
+      } elseif {$error < -$level / 2 && $chosen - 1 >= $lowest} {
+        set next [expr {$chosen - 1}]
+      }
+      if {$next != $chosen} {
+        set input [$tap findITerm A]
+        $input disconnect
+        $input connect [[output_iterm [lindex $path $next]] getNet]
+        $tap setLocation {*}[[lindex $path $next] getLocation]
+        utl::info FLW 981 [format "%s %+.0f ps from the aim, tap moved to %s" $pin_name \
+          [expr {$error * 1e12}] [[lindex $path $next] getName]]
+        set chosen $next
+        incr moved
+      }
+      lappend updated [list $pin_name $tap $path $chosen $lowest $level]
+    }
+    set taps $updated
+    if {$moved == 0} {
+      break
+    }
+  }
+
+  estimate_parasitics -placement
+  foreach entry $taps {
+    set pin_name [lindex $entry 0]
+    set arrival [clock_arrival_at $pin_name $clock $corner]
+    utl::info FLW 980 [format "%s at %.0f ps, %+.0f ps from the aim, edge %s" $pin_name \
+      [expr {$arrival * 1e12}] [expr {($arrival - $target) * 1e12}] \
+      [get_property [get_pins $pin_name] slew_max]]
+  }
+}

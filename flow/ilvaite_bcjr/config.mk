@@ -32,7 +32,7 @@ export VERILOG_FILES = $(REPO_DIR)/rtl/engine/bcjr_pkg.sv \
 # ------------------------------------------------------------------------------
 ENGINE_VIEWS    ?= $(REPO_DIR)/build/flow/bcjr_engine/results/asap7/bcjr_engine/base
 ENGINE_LEF      ?= $(ENGINE_VIEWS)/bcjr_engine.lef
-ENGINE_LIB_SLOW ?= $(ENGINE_VIEWS)/bcjr_engine_slow.lib
+export ENGINE_LIB_SLOW ?= $(ENGINE_VIEWS)/bcjr_engine_slow.lib
 ENGINE_LIB_TYP  ?= $(ENGINE_VIEWS)/bcjr_engine_typ.lib
 ENGINE_LIB_FAST ?= $(ENGINE_VIEWS)/bcjr_engine_fast.lib
 
