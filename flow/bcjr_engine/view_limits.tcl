@@ -30,7 +30,8 @@ foreach line $lines {
     set pin ""
     continue
   }
-  if {$pin ne "clk_core"} {
+  # The timing model lists the supply pins as inputs too.
+  if {$pin ni {clk_core VDD VSS}} {
     set slew ""
     dict for {group budget} $port_budgets {
       if {[dict get $budget direction] ne "in"} {
