@@ -10,19 +10,34 @@ TOP_LAYOUT      ?= eco2
 TOP_FINAL       ?= $(TOP_WORK)/results/asap7/ilvaite_bcjr/$(TOP_LAYOUT)
 CHECKS_OPENROAD  = openroad -exit -no_init -no_splash -threads 4
 
-.PHONY: checks checks-flat-timing checks-slvt checks-utilization checks-channels \
+.PHONY: checks checks-flat-timing checks-flat-estimate checks-slvt checks-utilization checks-channels \
         scan-flush scan-flush-engine scan-flush-top xstate
 
 checks: checks-flat-timing checks-slvt checks-utilization checks-channels scan-flush xstate
 
 # ----------------------------------------------------------------------------
-# Flat timing from both levels' sign-off netlists and parasitics
+# Flat timing, partition edges and clocks from both levels' sign-off views
 # ----------------------------------------------------------------------------
 checks-flat-timing:
 	mkdir -p $(CHECKS_WORK)
 	status=0; for corner in slow fast; do \
 	  TOP_OUT=$(TOP_SIGNOFF) ENGINE_OUT=$(ENGINE_SIGNOFF) CORNER=$$corner \
 	  REPORT=$(CHECKS_WORK)/flat_timing_$$corner.txt \
+	  sta -no_init -no_splash -threads 4 -exit checks/flat_timing.tcl || status=1; \
+	done; exit $$status
+
+# The same check on the top's global route, with the router's estimates for
+# the top and the partition's sign-off extraction, to judge a run before
+# detailed routing. It is not part of make checks.
+TOP_ESTIMATE = $(CHECKS_WORK)/top_estimate
+
+checks-flat-estimate:
+	mkdir -p $(TOP_ESTIMATE)
+	$(TOP_ORFS) ESTIMATE_DIR=$(abspath $(TOP_ESTIMATE)) \
+	  run RUN_SCRIPT=$(abspath checks/top_estimate.tcl) RUN_LOG_NAME_STEM=5_9_estimate
+	status=0; for corner in slow fast; do \
+	  TOP_OUT=$(TOP_ESTIMATE) ENGINE_OUT=$(ENGINE_SIGNOFF) CORNER=$$corner \
+	  REPORT=$(CHECKS_WORK)/flat_estimate_$$corner.txt \
 	  sta -no_init -no_splash -threads 4 -exit checks/flat_timing.tcl || status=1; \
 	done; exit $$status
 
