@@ -597,7 +597,7 @@ bist            ``mbist_mode``                          one register            
 samples         ``smp_data``, ``pri_llr``               lane registers behind two cells  70 %   -30 ps  150 ps
 control         ``rst_core_n``, ``ctl_start``,          clock gate, sequencer and the    40 %   -30 ps  150 ps
                 ``ctl_first``, ``ctl_step``             reset tree
-boundary_in     ``bnd_alpha_in``, ``bnd_beta_in``       receiver registers behind one    40 %   0 ps    60 ps
+boundary_in     ``bnd_alpha_in``, ``bnd_beta_in``       receiver registers behind one    40 %   0 ps    100 ps
                 and their valid pins                    cell
 test_in         ``scan_mode``, ``scan_en``,             clock gate test enable, scan     40 %   0 ps    150 ps
                 ``scan_in``                             enables, first scan flops
@@ -638,8 +638,10 @@ A route of about 300 um from a strong buffer with one repeater at its middle rea
 the pin with a 100 to 120 ps edge at SS (run F1), so the top's inputs are budgeted at
 150 ps. Such an edge makes the partition's first cell 20 to 30 ps slower than the edge
 of a ``BUFx4`` beside the pin, which the shares above leave room for. The neighbour's
-port buffer drives 4 fF with a 30 ps edge, so the boundary inputs are budgeted at
-60 ps. The flat timing check holds every partition input to its group's transition.
+port buffer drives 4 fF with a 30 ps edge, and the edge reaches the receiver's first
+cells at 61 to 70 ps at SS through the receiver's own wire (run N1 at global route), so
+the boundary inputs are budgeted at 100 ps. The flat timing check holds every
+partition input to its group's transition, measured at its first cells.
 
 The partition is implemented, and its timing views are written, with these
 transitions at its inputs and 60 ps at ``clk_core``, and with no driving cell, which
@@ -766,12 +768,15 @@ a driving cell there would enter every arc of the view.
 
 The tree builder leaves each partition pin at the end of a leaf wire that can run
 150 um, and in release 1.0 two partitions saw 230 ps and 130 ps edges at their first
-clock cells at SS. After the build, each partition pin is therefore driven by a
-``BUFx8`` placed beside it, which a ``BUFx12`` tap beside a buffer of the tree feeds
-through the long wire. The tap's level is the one at which the pin's arrival plus
-the view's insertion delay meets the mean arrival at the top's registers at SS on
-estimated parasitics, and it is moved one level a round while the pin misses that
-aim by more than half a level. A buffer placed at the pin before the build would be
+clock cells at SS. After the build and the port-register balancing below, each
+partition pin is therefore driven by a ``BUFx16f`` placed beside it, which a
+``BUFx12`` tap beside a buffer of the tree feeds through the long wire. The tap's
+level is the one at which the pin's arrival plus the view's insertion delay meets
+the mean arrival at the top's registers at SS on estimated parasitics. The view's
+insertion delay is taken midway between its clock-tree paths to the earliest and the
+latest register, since the latest alone left every partition 23 to 48 ps early (run
+N1). The tap is moved one level a round while the pin misses the aim by more than
+half a level, and an early pin takes a weaker tap. A buffer placed at the pin before the build would be
 counted as a sink with no insertion delay and would clock the partition about 250 ps
 late. The flat timing check holds each partition to an edge of 60 ps at its first
 clock cells and to 30 ps between the mean arrival at its registers and at the top's,

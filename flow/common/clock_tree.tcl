@@ -432,8 +432,9 @@ proc balance_port_registers {clock corner margin rounds static} {
 # its own beside it, fed by a tap beside the ancestor at which the pin
 # keeps the partition's registers on the mean of the top's.
 
-# Insertion delay of a partition's clock pin from its slow view: the late
-# clock-tree path of the rising edge. The views hold it as a scalar.
+# Insertion delay of a partition's clock pin from its slow view: the rising
+# edge's clock-tree paths, midway between the earliest register (min) and
+# the latest (max), for the mean. The views hold them as scalars.
 proc view_insertion_delay {view pin} {
   set channel [open $view]
   set text [read $channel]
@@ -446,15 +447,35 @@ proc view_insertion_delay {view pin} {
   if {$start < 0} {
     utl::error FLW 972 "no pin $pin in $view"
   }
-  set start [string first "max_clock_tree_path" $text $start]
-  if {$start < 0} {
-    utl::error FLW 973 "no max_clock_tree_path on $pin in $view"
+  set sum 0.0
+  foreach side {min max} {
+    set found [string first "${side}_clock_tree_path" $text $start]
+    if {$found < 0} {
+      utl::error FLW 973 "no ${side}_clock_tree_path on $pin in $view"
+    }
+    set table [string range $text $found [string first "\}" $text [string first "cell_rise" $text $found]]]
+    if {![regexp {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $table -> value]} {
+      utl::error FLW 974 "clock-tree path of $pin in $view is no scalar: $table"
+    }
+    set sum [expr {$sum + $value}]
   }
-  set table [string range $text $start [string first "\}" $text [string first "cell_rise" $text $start]]]
-  if {![regexp {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $table -> value]} {
-    utl::error FLW 974 "clock-tree path of $pin in $view is no scalar: $table"
+  return [expr {$sum / 2 * $scale}]
+}
+
+# Clock arrival at a partition pin, which must be known
+proc pin_clock_arrival {pin_name clock corner} {
+  set arrival [clock_arrival_at $pin_name $clock $corner]
+  if {$arrival eq ""} {
+    utl::error FLW 983 "no $clock arrival at $pin_name"
   }
-  return [expr {$value * $scale}]
+  return $arrival
+}
+
+proc move_tap {tap ancestor} {
+  set input [$tap findITerm A]
+  $input disconnect
+  $input connect [[output_iterm $ancestor] getNet]
+  $tap setLocation {*}[$ancestor getLocation]
 }
 
 proc drive_partition_clock_pins {clock corner master view} {
@@ -463,7 +484,7 @@ proc drive_partition_clock_pins {clock corner master view} {
   }
   set block [ord::get_db_block]
   set tap_master    [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  set driver_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
   set insertion [view_insertion_delay $view clk_core]
   set clock_nets {}
   foreach net [sta::find_all_clk_nets] {
@@ -494,7 +515,7 @@ proc drive_partition_clock_pins {clock corner master view} {
       utl::error FLW 976 "no clock pin on [$inst getName]"
     }
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-    set before [clock_arrival_at $pin_name $clock $corner]
+    set before [pin_clock_arrival $pin_name $clock $corner]
     set path {}
     foreach step [clock_path_buffers $pin_name] {
       lappend path [lindex $step 0]
@@ -555,25 +576,36 @@ proc drive_partition_clock_pins {clock corner master view} {
   }
 
   # The tap's long wire is not in the estimate: move a tap one level a round
-  # while its pin misses the aim by more than half a level.
-  for {set round 1} {$round <= 3} {incr round} {
+  # while its pin misses the aim by more than half a level, and end on the
+  # best level seen. An early pin then takes a weaker tap, which drives the
+  # long wire more slowly, where that comes closer.
+  set best_level {}
+  set best_error {}
+  set visited {}
+  for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
+    sta::worst_slack_cmd max
     set moved 0
     set updated {}
     foreach entry $taps {
       lassign $entry pin_name tap path chosen lowest level
-      set error [expr {[clock_arrival_at $pin_name $clock $corner] - $target}]
+      set error [expr {[pin_clock_arrival $pin_name $clock $corner] - $target}]
+      if {![dict exists $best_error $pin_name] || abs($error) < abs([dict get $best_error $pin_name])} {
+        dict set best_level $pin_name $chosen
+        dict set best_error $pin_name $error
+      }
+      dict set visited $pin_name,$chosen 1
       set next $chosen
       if {$error > $level / 2 && $chosen + 1 < [llength $path]} {
         set next [expr {$chosen + 1}]
       } elseif {$error < -$level / 2 && $chosen - 1 >= $lowest} {
         set next [expr {$chosen - 1}]
       }
+      if {$round == 4 || [dict exists $visited $pin_name,$next]} {
+        set next [dict get $best_level $pin_name]
+      }
       if {$next != $chosen} {
-        set input [$tap findITerm A]
-        $input disconnect
-        $input connect [[output_iterm [lindex $path $next]] getNet]
-        $tap setLocation {*}[[lindex $path $next] getLocation]
+        move_tap $tap [lindex $path $next]
         utl::info FLW 981 [format "%s %+.0f ps from the aim, tap moved to %s" $pin_name \
           [expr {$error * 1e12}] [[lindex $path $next] getName]]
         set chosen $next
@@ -587,10 +619,34 @@ proc drive_partition_clock_pins {clock corner master view} {
     }
   }
 
+  foreach entry $taps {
+    lassign $entry pin_name tap
+    foreach master {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set error [expr {[pin_clock_arrival $pin_name $clock $corner] - $target}]
+      if {$error > -10e-12} {
+        break
+      }
+      set previous [[$tap getMaster] getName]
+      $tap swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set weaker [expr {[pin_clock_arrival $pin_name $clock $corner] - $target}]
+      if {abs($weaker) >= abs($error)} {
+        $tap swapMaster [[ord::get_db] findMaster $previous]
+        break
+      }
+      utl::info FLW 982 [format "%s %+.0f ps from the aim, tap now %s, %+.0f ps" $pin_name \
+        [expr {$error * 1e12}] $master [expr {$weaker * 1e12}]]
+    }
+  }
+
   estimate_parasitics -placement
+  sta::worst_slack_cmd max
   foreach entry $taps {
     set pin_name [lindex $entry 0]
-    set arrival [clock_arrival_at $pin_name $clock $corner]
+    set arrival [pin_clock_arrival $pin_name $clock $corner]
     utl::info FLW 980 [format "%s at %.0f ps, %+.0f ps from the aim, edge %s" $pin_name \
       [expr {$arrival * 1e12}] [expr {($arrival - $target) * 1e12}] \
       [get_property [get_pins $pin_name] slew_max]]

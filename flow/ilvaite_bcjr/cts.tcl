@@ -8,15 +8,15 @@ source $::env(FLOW_COMMON)/clock_tree.tcl
 attach_macro_clocks
 set_clock_wire_rc
 
-# Partition clock pins, sharp and on time
-set ::clock_tree_built 1
-drive_partition_clock_pins clk_core slow bcjr_engine $::env(ENGINE_LIB_SLOW)
-
 # Port registers within 30 ps of the mean, against the sign-off limit of
 # 59 ps (5% of the core period), before the SDC takes its references from
 # this tree. In run T3 the pass control's port registers in the south strip
 # were clocked up to 98 ps after the mean.
+set ::clock_tree_built 1
 balance_port_registers clk_core slow 30 6 {rst_core_n rst_reg_n rst_pt_n scan_mode scan_en mbist_mode}
+
+# Partition clock pins, sharp and on time against the balanced tree's mean
+drive_partition_clock_pins clk_core slow bcjr_engine $::env(ENGINE_LIB_SLOW)
 
 # The SDC is read again once the tree is built, so that at_mean_arrival
 # gives every port budget its reference register. SDC_FILE is unset at this

@@ -55,15 +55,16 @@ dict set port_budgets control {
 # ----------------------------------------------------------------------------
 # Inputs from the neighbour and the top's pins
 # ----------------------------------------------------------------------------
-# The neighbour's output buffer drives 11 um of channel, so the boundary
-# inputs have sharper edges than the top's long wires give.
+# The neighbour's output buffer drives 11 um of channel and the receiver's
+# own wire to its first cells, so the boundary inputs have sharper edges
+# than the top's long wires give.
 dict set port_budgets boundary_in {
   ports      {bnd_alpha_in* bnd_beta_in*}
   direction  in
   registered 0
   top_pct    40
   min_ps     0
-  slew_ps    60
+  slew_ps    100
 }
 
 dict set port_budgets test_in {
