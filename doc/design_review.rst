@@ -13,7 +13,10 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 below came with a failing case worked through the plan. The plan was then fixed, and each fix is
 covered by a testbench run, an assertion or a flow run of this repository. Findings R1 to R10
 come from the first review of the plan, and S1 to S5 from a second reading of the plan and of
-the Ilvaite-BCJR Interface document as it was built.
+the Ilvaite-BCJR Interface document as it was built. E1 to E4 come from a reading of the plan
+for release 1.1, which registers the partitions' settings and BIST inputs at their edge and
+drives their clock pins sharp, and D1 to D7 from a reading of the design of that change by a
+reader who had only the requirements and the design, and worked cases through it.
 
 2. Findings
 ===========
@@ -163,3 +166,108 @@ test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level 
        each release. An assertion in every run that each handshake output, and the data
        beside it, changes only at an edge of its own clock; with the old synchronizer it
        failed, while the functional checks alone did not tell the two apart.
+   * - E1
+     - A clock buffer at each partition's clock pin, placed before the top's tree is built,
+       counts as a sink with no insertion delay, so the builder aligns it with the top's
+       registers and every partition is clocked about 250 ps late at SS, 150 ps at FF, and
+       misses hold at FF on its shallow inputs.
+     - high
+     - The tree is built with the partitions' clock pins as sinks, so that the insertion delay
+       in their views sets how early each is clocked. Afterwards each pin gets a clock buffer
+       beside it, fed by a tap beside the tree level at which the partition's registers meet
+       the top's mean (``drive_partition_clock_pins``, section 7.4 of the specification).
+     - The flat timing check's clock listing, which fails on an edge above 60 ps at a
+       partition's first clock cells or an offset beyond 30 ps from the top's mean at SS.
+       On release 1.0's top at global route (run R10, ``runs/edge.rst``) it failed with a
+       283 ps edge at ``u_engine1`` and ``u_engine3`` 59 ps early. Run N1 judged the new tree
+       with it at global route; no routed layout of the change has been checked yet.
+   * - E2
+     - A registered ``mbist_mode`` behind the clock gate, alone in its enable, is cleared by
+       the core reset under which the BIST is entered, so the gate closes at the release and
+       the BIST never starts. Copies on the ungated clock instead form an early branch about
+       200 ps ahead of the gated registers and miss hold into them.
+     - high
+     - The copy (``bist_q``) is on the gated clock and has no reset. The gate is open through
+       the core reset, under which ``mbist_mode`` changes, so the copy holds the new mode
+       before the release and alone keeps the gate open for the test.
+     - ``+test=mbist`` fails with a reset copy alone in the enable (``mbist_done did not rise
+       within 3000 cycles``) and passes on the design: 2,555 cycles from power-up, 2,568 after
+       core resets in mid-test and after entry from function with ``mbist_mode`` rising in
+       the last cycle of the core reset.
+   * - E3
+     - Flops at the pin lose the hold margin that the deep logic gave, up to 192 endpoints
+       10 to 20 ps short at FF on short top nets.
+     - medium
+     - Every input that a register of the top launches takes a minimum input delay of -30 ps
+       (specification, section 6.1), so the partition pads its own hold from the pin.
+     - Run N1: the partition's repair padded the new budgets (383 hold buffers after the
+       tree, 211 on the release RTL) and met hold in its flow, and the top's hold misses
+       before repair lay in its own units, none at a partition input. The partition's
+       sign-off and the flat check's hold at FF on a routed layout are still to run.
+   * - E4
+     - The top's views had no driving cell while the partition was implemented with one, and
+       no edge limit held the top's wires to what the partition was built for.
+     - medium
+     - One set of constraints (``flow.sdc``, with the stated transitions and no driving cell)
+       implements the partition and writes the flows' and the hand-off's views, whose input
+       pins carry the stated transitions as limits. Sign-off's mode constraints keep a
+       ``BUFx4`` driving cell, the only model that signoff accepts at a partition input.
+     - The flat timing check's input listing, which fails on an edge above its group's
+       transition at the first cells. On run N1's top at global route every input from the
+       top met its transition (``runs/edge.rst``); release 1.0 had 146 of 392 over.
+   * - D1
+     - The settings copies hold the previous frame's values, or the reset values, in the
+       cycle of ``ctl_start``, so a register that read them at the pass start would take
+       stale settings.
+     - medium
+     - No register reads them at the pass start: the branch-metric table and the boundary
+       selects are first used about 120 ticks later. The rule is stated in the specification,
+       section 2.2, and the interface document, section 6.3.
+     - ``+test=commit`` (frame 2 on set B, which changes ``bnd_enable`` and every ISI tap; all
+       12,150 extrinsics equal the model's) and ``+test=core_copy`` (the first frames after a
+       core reset, on set A and on the reset values).
+   * - D2
+     - With a reset copy of ``mbist_mode`` and the pin in the gate's enable, a ``ctl_start``
+       in the first cycle after the core reset would start a pass while the register files
+       switch to the BIST.
+     - medium
+     - The copy has no reset and follows the pin through the core reset, so the start is
+       blocked from the first cycle after the release.
+     - By construction. The top's pass control never raises ``ctl_start`` while
+       ``bist_mode`` is 1, so no run drives the case. ``+test=mbist`` covers the latest
+       change of the pin that the interface allows.
+   * - D3
+     - The design's stated reason for the copy in the enable was wrong: the pin falls only
+       under a core reset, when the gate is open anyway.
+     - low
+     - The copy alone is in the enable, for the reason given under E2.
+     - ``+test=mbist`` (exit to function and entry from function under a core reset).
+   * - D4
+     - ``ctl_step``, ``ctl_start`` and ``rst_core_n`` reach the clock gate at the root of the
+       tree and about 10,000 resets, not one flop, so a budget that gives most of the period
+       to the top fails there.
+     - medium
+     - The control group keeps 60 % of the period inside the partition (specification,
+       section 6.1).
+     - The flat timing check's input listing, which names ``rst_core_n``'s edge and slacks
+       at every partition, and the partition's sign-off (gating and setup at SS), still to
+       run on a routed layout of the change.
+   * - D5
+     - The hold budget at the new flops had no value or derivation.
+     - low
+     - -30 ps, from the 30 ps within which the top's port registers are built around the mean
+       and a short top wire (specification, section 6.1).
+     - As E3.
+   * - D6
+     - After scan shift the BIST copy can hold 1, which blocks the first start.
+     - low
+     - Function resumes after scan only through the resets, as the interface document now
+       states (section 8), and the copy follows the pin during the core reset.
+     - By construction. No run follows scan with function.
+   * - D7
+     - The copies of ``cfg_rail_start`` and ``cfg_rail_end``, which the top ties, hold their
+       reset values until the first pass start.
+     - low
+     - Kept, so that every ``cfg_`` input meets a register as the plan states. No reader uses
+       them before the pass start (D1).
+     - As D1.

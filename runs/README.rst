@@ -198,3 +198,23 @@ Runs that decided something have a record of their own in this folder.
      - 0
      - 6 edits, 4 new cells, 11 nets rerouted
      - ``flat_eco.rst``
+   * - R10
+     - both levels, release 1.0 (``5482ab1``) rebuilt to show the extended flat check failing
+     - partition views; top global route (its detailed route killed for memory)
+     - flat -70 at SS on the router's estimates (R1: -74 on sign-off's extraction)
+     - n/a
+     - n/a
+     - 0 (top)
+     - n/a
+     - clock edge 283 ps at ``u_engine1``, 146 of 392 inputs over their transition
+     - ``edge.rst``
+   * - N1
+     - bcjr_engine, registered edge and port budgets (``9e3b0f4``)
+     - detailed routing, stopped with 2 M4 shorts after 43 iterations
+     - -0.2 (flow, global route)
+     - -0.2
+     - +6.5 (flow, global route)
+     - 3 at a 25 % reserve, 0 at 20 %
+     - 2
+     - 59,393 instances, 55.9 % with the register files
+     - ``edge.rst``

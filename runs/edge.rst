@@ -1,0 +1,118 @@
+.. ===========================================================================
+.. edge.rst : runs R10 and N1, registered partition edge and clock pins
+.. ===========================================================================
+
+=====================================================================
+Runs R10 and N1: the registered partition edge and its clock pins
+=====================================================================
+
+1. Starting point
+=================
+
+Release 1.0 misses flat timing at SS by 74 ps (run R1, ``release.rst``) because the
+partitions' ``cfg_`` and ``mbist_mode`` inputs run from the pin into deep logic, the top's
+long wires bring edges up to 807 ps to the partitions' inputs, and two partitions' clock
+pins are reached over about 150 um of leaf wire. The change of commits ``00bdf0f`` to
+``327ea50`` registers every ``cfg_`` bit and ``mbist_mode`` at the partition's edge, gives
+the partition's ports budgets by group with stated input transitions (specification,
+section 6.1), drives each partition's clock pin from a buffer of its own (section 7.4), and
+extends the flat timing check with a bar on every input's edge and on each partition's clock
+edge and offset. Run R10 rebuilds release 1.0 to show the extended check failing on it, and
+run N1 is the first implementation of the change. Both ran on 8 threads.
+
+2. Run R10: release 1.0 under the extended check
+================================================
+
+Run R10 is ``make engine-abstract`` and ``make top-final`` in a fresh clone of ``5482ab1``
+with an empty ``build/``. The partition reached its views, and ``signoff run --only
+parasitics`` extracted it. The top reached global routing. Its detailed routing was killed
+by the kernel for memory after 52 minutes at 28.9 GB, while run N1's partition route held
+about 16 GB beside it::
+
+    Out of memory: Killed process 6174 (openroad.bin) total-vm:28568552kB
+
+The extended check therefore ran on the top's global route with the router's parasitic
+estimates (``make checks-flat-estimate``), beside the partition's sign-off extraction. On
+that database it reads setup -70 ps at SS, against -74 ps on sign-off's extraction of run
+R1's routed top, so the estimate is close enough to judge a run by. The clock listing at
+SS, in ps, is given below.
+
+============ ============= ================= =========================== ============
+Partition    Edge at pin   Edge at clock     Offset of mean register     Verdict
+             driver        gate inside       from the top's mean
+============ ============= ================= =========================== ============
+u_engine0    30.1          48.0              +50.8                       OFFSET
+u_engine1    29.8          282.9             +41.8                       EDGE, OFFSET
+u_engine2    35.2          61.2              -22.4                       EDGE
+u_engine3    21.7          158.7             -59.1                       EDGE, OFFSET
+============ ============= ================= =========================== ============
+
+The 283 ps edge of ``u_engine1`` (230 ps on sign-off's extraction, run F1) comes from the
+wire between the top's last buffer, whose own edge is 30 ps, and the partition. 146 of
+392 partition inputs are over their group's transition at SS, the worst
+``u_engine1/smp_data[1]`` at 722 ps against 150 ps, and 73 at FF. ``rst_core_n`` reaches
+the four partitions with 102, 143, 123 and 168 ps at SS, with at least 87 ps of setup
+slack. The check fails at both corners, as it should::
+
+    CHECK flat_clock_edge_slow 282.9 60.0 FAIL (u_engine1)
+    CHECK flat_clock_offset_slow 59.1 30.0 FAIL (u_engine3)
+    CHECK flat_edges_slow 572.5 0.0 FAIL (146 of 392 inputs over their transition, worst u_engine1/smp_data[1])
+    CHECK flat_timing_slow -0.070 0.000 FAIL
+
+3. Run N1: the partition
+========================
+
+Run N1 is ``make engine-abstract`` on the RTL and constraints of ``9e3b0f4``. The
+registered edge and the port budgets gave the partition 2,589 flip-flops after synthesis.
+Placement met setup by 23.6 ps. The -30 ps minimum input delays asked for hold padding:
+after the tree, repair found 294 hold endpoints and inserted 383 buffers (192 and 211 in
+run R10 on the release RTL), and met setup and hold.
+
+Global routing ended with three gcells one track over at 38.6 % usage, with the
+platform's 25 % reserve on every layer::
+
+    Total          1517022        586159           38.64%             2 /  0 /  3
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 20%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The gcells lay in the branch metrics' datapath at (82, 94) to (88, 99) um, not at the
+pins. A 20 % reserve, set in ``PRE_GLOBAL_ROUTE_TCL`` so that placement keeps the
+platform's figure, routed with no overflow (M2 53.5 %, M3 44.9 %, M4 32.6 %, M5 11.5 %),
+setup -0.2 ps and hold +6.5 ps in the flow's own timing, and 59,393 instances.
+
+Detailed routing did not converge. It was down to two violations by its 21st iteration,
+both M4 shorts to VSS, and still had them after the 43rd, whose stubborn-tile passes took
+up to 25 minutes each::
+
+    violation type: Short
+      srcs: net:unit_a_first_step\[53\] net:VSS
+      bbox = (82.3280, 82.6080) - (82.4320, 82.6320) on Layer M4
+    violation type: Short
+      srcs: net:llr_beta\[12\] net:VSS
+      bbox = (82.3280, 83.1480) - (82.4320, 83.1600) on Layer M4
+
+It was stopped after 2 h 36 min. The partition has no routed database from this session,
+so it has neither a sign-off nor its final views. Both shorts sit on the power grid's via
+stack under the M5 strap at x = 82.38 um, at the row edges y = 82.62 and 83.16 um, where
+the stack lands on M4. No register file is near (the nearest, ``u_alpha_ram0``, spans
+y = 36.7 to 70.3 um). Why the router cannot leave those two landings is not yet known, and
+whether the 20 % reserve, which lets global routing put more wires through each gcell,
+plays a part was not tried.
+
+4. Run N1: the top on the partition's global-route views
+========================================================
+
+So that the top could be judged while the partition routed, the partition's views were
+written from its global route (``ABSTRACT_SOURCE`` = 5_1_grt, one corner a session) with
+the view limits applied, and the top ran from synthesis to global routing on them in a
+folder of its own. Its flat check ran on the router's estimates at both levels.
+
+The first pass aimed each partition pin at the top's mean less the view's latest
+register path (283 ps), before the port-register balancing. Every pin buffer gave a sharp
+edge at the pin (38 to 44 ps), but the check read the partitions 23 to 48 ps early, since
+the mean register sits about 246 ps behind the pin and the balancing moved the top's mean
+by 11 ps afterwards, and 61 to 66 ps at the partitions' clock gates, against 60 ps.
+Every partition input from the top met its transition; the only 18 over it were boundary
+inputs at 61 to 70 ps against their 60 ps budget, which had left out the receiver's own
+wire. No hold miss before repair lay at a partition input, where run R2 had found most of
+its 836.

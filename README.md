@@ -13,6 +13,23 @@ decoder on every pass. Each partition has four 128x64 two-port register files, s
 
 ## Status
 
+**The main branch is past release 1.0 and has not been built to GDS.** Commits `00bdf0f`
+to `327ea50` prepare release 1.1, which closes flat timing at its cause: each partition
+registers every `cfg_` bit that it reads and `mbist_mode` at its edge; its ports have
+budgets by group with stated input transitions, which its implementation and every view
+use (specification, section 6.1); the top drives each partition's clock pin from a buffer
+of its own after the tree is built (section 7.4); and the flat check also fails on an input
+edge over its group's transition and on a partition clock edge over 60 ps or an offset
+over 30 ps at SS. The bench passes with the change (17 of 17 runs) and the mutant bars
+hold at both levels. Its first implementation (run N1, `runs/edge.rst`) is not finished:
+the partition's detailed routing stopped on two M4 shorts beside a register file, and the
+top was taken to global routing on views from the partition's global route, where the
+check on the router's estimates read every partition input from the top within its
+transition. `make signoff` of this branch therefore builds a design that has no recorded
+run, and the figures below are release 1.0's. On release 1.0's layout the extended check
+fails on the clock of `u_engine1` (283 ps at global route), on an offset of 59 ps at
+`u_engine3` and on 146 input edges (run R10).
+
 **Release 1.0** is commit `1218055`. Its figures come from run R3 (`runs/release.rst`,
 section 8): `make signoff` and then `make handoff` in a fresh clone of that commit with an
 empty `build/`, which rebuilt both levels, both hold rounds of the top (variants eco and
@@ -81,15 +98,18 @@ Open, listed in `signoff/pending` with their figures:
   117,000 (a partition at 8 trellis states places about 2.3 times its planned 25,000
   instances; 16 states would exceed the locked size limit).
 
-The partition's timing views that the top's flow and sign-off read are written from
-constraints that drive every data input through a `BUFx4`, which the timing model counts
-into the input's arcs: hold at the partition's inputs reads 2 to 6 ps better at FF than in
-views without it. The flat check is not affected, and the hand-off views are written without
-driving cells. The flows' views are unchanged in this release, since a change would rebuild
-the top.
+In release 1.0 the partition's timing views that the top's flow and sign-off read are
+written from constraints that drive every data input through a `BUFx4`, which the timing
+model counts into the input's arcs: hold at the partition's inputs reads 2 to 6 ps better
+at FF than in views without it. From `9e3b0f4` on, the flows' and the hand-off's views are
+written from one set of constraints with the stated input transitions and no driving cell.
+The partition's sign-off constraints keep the `BUFx4`, because signoff accepts no other
+model at an input that meets no pad (its sdc check fails on `set_input_transition` there),
+so the flat check's edge bar stands in for signing the partition at its stated
+transitions.
 
-The flat check's listing of the partition inputs (run F1) shows two more weaknesses that
-no check fails. The clock inputs of `u_engine1` and `u_engine3` are driven from the west
+On release 1.0, the flat check's listing of the partition inputs (run F1) showed two more
+weaknesses, which the extended check now fails. The clock inputs of `u_engine1` and `u_engine3` are driven from the west
 edge of the partition rows over about 150 um, and reach their first clock cells with edges
 of 230 and 130 ps at SS, against 47 and 59 ps at the other two partitions; the partitions'
 views assume a sharp clock edge, and the flat check, which sees the slow edges, passes.
@@ -100,7 +120,8 @@ The RTL is frozen at commit `2d0d706`. Since then it changed only for reasons na
 commit messages: the settings commit register, the synchronous assertion of every reset and
 the register port's reset seen by the settings copy (second review, cases 3 to 5, commit
 `3b3ae0e`), and a flag that holds the RTL's assertions until the first reset (commit
-`00956a9`). Earlier signed layouts (runs E5 and T6, `runs/top_signoff.rst`) were synthesized
+`00956a9`), and after release 1.0 the registered partition edge (commit `00bdf0f`), for
+flat timing. Earlier signed layouts (runs E5 and T6, `runs/top_signoff.rst`) were synthesized
 before that flag.
 
 ## Tools
