@@ -388,13 +388,8 @@ proc balance_port_registers {clock corner margin rounds static} {
         continue
       }
 
-      set tap [odb::dbInst_create $block $tap_master "clkbuf_port_$::port_tap_count"]
-      $tap setLocation {*}[$target getLocation]
-      $tap setPlacementStatus PLACED
-      set tap_net [odb::dbNet_create $block "clknet_port_$::port_tap_count"]
-      $tap_net setSigType CLOCK
-      [$tap findITerm A] connect [[output_iterm $target] getNet]
-      [$tap findITerm Y] connect $tap_net
+      lassign [place_clock_buffer $tap_master "clkbuf_port_$::port_tap_count" "clknet_port_$::port_tap_count" \
+        [$target getLocation] [[output_iterm $target] getNet]] tap tap_net
       $input disconnect
       $input connect $tap_net
       incr ::port_tap_count
@@ -460,6 +455,19 @@ proc view_insertion_delay {view pin} {
     set sum [expr {$sum + $value}]
   }
   return [expr {$sum / 2 * $scale}]
+}
+
+# A clock buffer at location, driven from input_net, and its output net
+proc place_clock_buffer {master name net_name location input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  return [list $inst $net]
 }
 
 # Clock arrival at a partition pin, which must be known
@@ -539,22 +547,12 @@ proc drive_partition_clock_pins {clock corner master view} {
     }
     set ancestor [lindex $path $chosen]
 
+    lassign [place_clock_buffer $tap_master "clkbuf_partition_tap_$count" "clknet_partition_tap_$count" \
+      [$ancestor getLocation] [[output_iterm $ancestor] getNet]] tap tap_net
     set box [$iterm getBBox]
-    set tap [odb::dbInst_create $block $tap_master "clkbuf_partition_tap_$count"]
-    $tap setLocation {*}[$ancestor getLocation]
-    $tap setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block "clknet_partition_tap_$count"]
-    $tap_net setSigType CLOCK
-    [$tap findITerm A] connect [[output_iterm $ancestor] getNet]
-    [$tap findITerm Y] connect $tap_net
-
-    set pin_buffer [odb::dbInst_create $block $driver_master "clkbuf_partition_$count"]
-    $pin_buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $pin_buffer setPlacementStatus PLACED
-    set pin_net [odb::dbNet_create $block "clknet_partition_$count"]
-    $pin_net setSigType CLOCK
-    [$pin_buffer findITerm A] connect $tap_net
-    [$pin_buffer findITerm Y] connect $pin_net
+    set pin_location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign [place_clock_buffer $driver_master "clkbuf_partition_$count" "clknet_partition_$count" \
+      $pin_location $tap_net] pin_buffer pin_net
     set old_net [$iterm getNet]
     $iterm disconnect
     $iterm connect $pin_net
