@@ -218,3 +218,26 @@ Runs that decided something have a record of their own in this folder.
      - 2
      - 59,393 instances, 55.9 % with the register files
      - ``edge.rst``
+   * - N1 top
+     - ilvaite_bcjr on run N1's partition views from its global route, second pass (``a617ee4``)
+     - global route, flat check on the router's estimates
+     - +4.7 (flow); flat +8
+     - 0
+     - +15 (flow); flat +22 at SS
+     - 0
+     - n/a
+     - 50,595 instances; partition clocks 19 to 41 ps early (bar 30)
+     - ``edge.rst``
+
+2. CI
+=====
+
+The following table gives the time of ``.ci/run`` in a fresh clone with an empty home
+folder and an empty ``build/``, against the aim of 20 minutes.
+
+=========== ========== ======================= ==================================================
+Commit      Time       Result                  Conditions
+=========== ========== ======================= ==================================================
+``327ea50`` 23.4 min   8 passed, 0 failed      beside run N1's top flow on 8 threads, so not
+                                               the machine's time alone
+=========== ========== ======================= ==================================================

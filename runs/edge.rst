@@ -116,3 +116,55 @@ Every partition input from the top met its transition; the only 18 over it were 
 inputs at 61 to 70 ps against their 60 ps budget, which had left out the receiver's own
 wire. No hold miss before repair lay at a partition input, where run R2 had found most of
 its 836.
+
+The second pass (commits ``327ea50`` and ``a617ee4``) aims each pin at the midpoint of the
+view's earliest and latest register paths (259 ps), after the port-register balancing,
+with a ``BUFx16f`` at the pin, and budgets the boundary inputs at 100 ps. The top ran again
+from synthesis. On placement estimates the tree put the four pins within 6 ps of the aim,
+with 18 to 23 ps edges::
+
+    [INFO FLW-0975] bcjr_engine clock pins aimed at 355 ps: top registers' mean 614 ps, view insertion 259 ps
+    [INFO FLW-0981] u_engine0/clk_core -20 ps from the aim, tap moved to delaybuf_2_clk_core
+    [INFO FLW-0980] u_engine0/clk_core at 357 ps, +2 ps from the aim, edge 18.515715
+    [INFO FLW-0980] u_engine1/clk_core at 349 ps, -6 ps from the aim, edge 22.864988
+
+Global routing had no overflow (M2 36 %, M3 22 %, M4 24 %), setup +4.7 ps and hold +15 ps
+in the flow's own timing, 122 hold buffers (341 endpoints) and 50,595 instances. The flat
+check on both levels' estimates reads at SS:
+
+============ ============= ================= =========================== ============
+Partition    Edge at pin   Edge at clock     Offset of mean register     Verdict
+             driver        gate inside       from the top's mean
+============ ============= ================= =========================== ============
+u_engine0    20.8          51.2              -19.1                       ok
+u_engine1    23.8          53.3              -40.7                       OFFSET
+u_engine2    20.8          51.5              -26.6                       ok
+u_engine3    23.8          53.6              -38.6                       OFFSET
+============ ============= ================= =========================== ============
+
+::
+
+    CHECK flat_clock_edge_slow 53.6 60.0 PASS (u_engine3)
+    CHECK flat_clock_offset_slow 40.7 30.0 FAIL (u_engine1)
+    CHECK flat_edges_slow -17.1 0.0 PASS (0 of 392 inputs over their transition, worst u_engine1/bnd_alpha_in[6])
+    CHECK flat_timing_slow 0.008 0.000 FAIL
+
+Setup is +8 ps at SS into ``u_pass_ctrl`` and +22 ps across a partition's edge (at
+``u_engine1``'s clock gate), hold +22 ps, and every partition input, ``cfg_`` and
+``mbist_mode`` included, is within its transition. ``rst_core_n`` reaches the partitions
+with 67, 21, 42 and 120 ps, at least 22 ps of setup slack. The check fails only on the
+offsets of ``u_engine1`` and ``u_engine3``, which are clocked about 40 ps before the top's
+registers. Two figures account for most of it: the top's mean moved from 614 ps on the
+tree's placement estimates to 631 ps on the router's, and the mean register inside a
+partition lies about 240 ps behind its pin, against the 259 ps midpoint of the view. The
+next pass should take the aim from the partition's own mean register arrival, which the
+views do not carry, and judge it on the router's estimates.
+
+5. Not run
+==========
+
+The partition was not routed, so neither level has a sign-off, a routed flat check or hand-off
+views of this change, and the figures above rest on the router's estimates at the top and,
+for run N1, at the partition too. The FF listing of the second pass is in the run's build
+folder only. No run of this change has been made from a clean checkout.
+
