@@ -771,16 +771,17 @@ The tree builder leaves each partition pin at the end of a leaf wire that can ru
 clock cells at SS. After the build and the port-register balancing below, each
 partition pin is therefore driven by a ``BUFx16f`` placed beside it, which a
 ``BUFx12`` tap beside a buffer of the tree feeds through the long wire. The tap's
-level is the one at which the pin's arrival plus the view's insertion delay meets
-the mean arrival at the top's registers at SS on estimated parasitics. The view's
-insertion delay is taken midway between its clock-tree paths to the earliest and the
-latest register, since the latest alone left every partition 23 to 48 ps early (run
-N1). The tap is moved one level a round while the pin misses the aim by more than
-half a level, and an early pin takes a weaker tap. A buffer placed at the pin before the build would be
-counted as a sink with no insertion delay and would clock the partition about 250 ps
-late. The flat timing check holds each partition to an edge of 60 ps at its first
-clock cells and to 30 ps between the mean arrival at its registers and at the top's,
-at SS.
+level is the one at which the pin's arrival plus the partition's mean register clock
+arrival meets the mean arrival at the top's registers at SS on estimated parasitics.
+The timing views give the clock-tree paths to the earliest and the latest register
+only, and the latest alone left every partition 23 to 48 ps early (run N1), so the
+partition's flow writes its mean register arrival at SS beside its views
+(``bcjr_engine_clock_slow.txt``, from the same database). The tap is moved one level
+a round while the pin misses the aim by more than half a level, and an early pin
+takes a weaker tap. A buffer placed at the pin before the build would be counted as
+a sink with no insertion delay and would clock the partition about 250 ps late. The
+flat timing check holds each partition to an edge of 60 ps at its first clock cells
+and to 30 ps between the mean arrival at its registers and at the top's, at SS.
 
 At the top, the registers on ``clk_core`` port paths must be clocked within 59 ps
 (5 % of the period) of the mean arrival of all the clock's registers. The tree

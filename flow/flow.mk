@@ -74,11 +74,13 @@ ENGINE_VIEW_LIMITS = tclsh flow/bcjr_engine/view_limits.tcl flow/bcjr_engine/sdc
 engine-abstract: engine-eco
 	$(MAKE) --no-print-directory $(ENGINE_ECO)/bcjr_engine_typ.lib
 
-$(ENGINE_ECO)/bcjr_engine_typ.lib: $(ENGINE_ECO)/6_final.gds flow/bcjr_engine/view_limits.tcl flow/bcjr_engine/sdc/budgets.tcl
+$(ENGINE_ECO)/bcjr_engine_typ.lib: $(ENGINE_ECO)/6_final.gds flow/bcjr_engine/view_limits.tcl flow/bcjr_engine/sdc/budgets.tcl \
+                                    flow/bcjr_engine/clock_mean.tcl
 	for corner in slow typ fast; do \
 	  $(ENGINE_ECO_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
 	  $(ENGINE_VIEW_LIMITS) $(ENGINE_ECO)/bcjr_engine_$$corner.lib || exit 1; \
 	done
+	$(ENGINE_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/bcjr_engine/clock_mean.tcl) RUN_LOG_NAME_STEM=7_clock_mean CORNERS=slow
 
 # Views for the top's early checks in CI, from the placed database. Their
 # clock-tree paths hold the unbuffered clock net (about 7 ns), so they are

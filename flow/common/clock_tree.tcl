@@ -427,34 +427,19 @@ proc balance_port_registers {clock corner margin rounds static} {
 # its own beside it, fed by a tap beside the ancestor at which the pin
 # keeps the partition's registers on the mean of the top's.
 
-# Insertion delay of a partition's clock pin from its slow view: the rising
-# edge's clock-tree paths, midway between the earliest register (min) and
-# the latest (max), for the mean. The views hold them as scalars.
-proc view_insertion_delay {view pin} {
-  set channel [open $view]
-  set text [read $channel]
+# Mean register clock arrival behind a partition's clock pin, at SS, as
+# the partition's flow writes it beside its views
+proc partition_clock_mean {file} {
+  if {![file readable $file]} {
+    utl::error FLW 972 "no partition clock file $file"
+  }
+  set channel [open $file]
+  set value [string trim [read $channel]]
   close $channel
-  set scale 1e-9
-  if {[regexp {time_unit\s*:\s*"1ps"} $text]} {
-    set scale 1e-12
+  if {![string is double -strict $value] || $value <= 0.0} {
+    utl::error FLW 973 "no clock arrival in $file"
   }
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} {
-    utl::error FLW 972 "no pin $pin in $view"
-  }
-  set sum 0.0
-  foreach side {min max} {
-    set found [string first "${side}_clock_tree_path" $text $start]
-    if {$found < 0} {
-      utl::error FLW 973 "no ${side}_clock_tree_path on $pin in $view"
-    }
-    set table [string range $text $found [string first "\}" $text [string first "cell_rise" $text $found]]]
-    if {![regexp {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $table -> value]} {
-      utl::error FLW 974 "clock-tree path of $pin in $view is no scalar: $table"
-    }
-    set sum [expr {$sum + $value}]
-  }
-  return [expr {$sum / 2 * $scale}]
+  return [expr {$value * 1e-12}]
 }
 
 # A clock buffer at location, driven from input_net, and its output net
@@ -486,14 +471,14 @@ proc move_tap {tap ancestor} {
   $tap setLocation {*}[$ancestor getLocation]
 }
 
-proc drive_partition_clock_pins {clock corner master view} {
+proc drive_partition_clock_pins {clock corner master clock_file} {
   if {[info commands ::clock_arrival::measure] eq ""} {
     source /opt/signoff/sdc.tcl
   }
   set block [ord::get_db_block]
   set tap_master    [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-  set insertion [view_insertion_delay $view clk_core]
+  set insertion [partition_clock_mean $clock_file]
   set clock_nets {}
   foreach net [sta::find_all_clk_nets] {
     dict set clock_nets [$net getName] 1
@@ -502,7 +487,7 @@ proc drive_partition_clock_pins {clock corner master view} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure $clock] name pins means
   set target [expr {[dict get $means $corner] - $insertion}]
-  utl::info FLW 975 [format "%s clock pins aimed at %.0f ps: top registers' mean %.0f ps, view insertion %.0f ps" \
+  utl::info FLW 975 [format "%s clock pins aimed at %.0f ps: top registers' mean %.0f ps, partition's %.0f ps" \
     $master [expr {$target * 1e12}] [expr {[dict get $means $corner] * 1e12}] [expr {$insertion * 1e12}]]
 
   # one tap and one pin buffer a partition

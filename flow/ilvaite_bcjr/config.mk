@@ -32,7 +32,7 @@ export VERILOG_FILES = $(REPO_DIR)/rtl/engine/bcjr_pkg.sv \
 # ------------------------------------------------------------------------------
 ENGINE_VIEWS    ?= $(REPO_DIR)/build/flow/bcjr_engine/results/asap7/bcjr_engine/base
 ENGINE_LEF      ?= $(ENGINE_VIEWS)/bcjr_engine.lef
-export ENGINE_LIB_SLOW ?= $(ENGINE_VIEWS)/bcjr_engine_slow.lib
+ENGINE_LIB_SLOW ?= $(ENGINE_VIEWS)/bcjr_engine_slow.lib
 ENGINE_LIB_TYP  ?= $(ENGINE_VIEWS)/bcjr_engine_typ.lib
 ENGINE_LIB_FAST ?= $(ENGINE_VIEWS)/bcjr_engine_fast.lib
 
@@ -40,6 +40,9 @@ FRAME_RAM_LEF    = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 FRAME_RAM_LIB    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 
 ENGINE_GDS      ?= $(ENGINE_VIEWS)/6_final.gds
+
+# Mean register clock arrival behind the partition pin, at SS (clock_mean.tcl)
+export ENGINE_CLOCK_MEAN ?= $(ENGINE_VIEWS)/bcjr_engine_clock_slow.txt
 
 export ADDITIONAL_LEFS = $(FRAME_RAM_LEF) $(ENGINE_LEF)
 export ADDITIONAL_GDS  = $(ENGINE_GDS)

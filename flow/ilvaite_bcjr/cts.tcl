@@ -16,7 +16,7 @@ set ::clock_tree_built 1
 balance_port_registers clk_core slow 30 6 {rst_core_n rst_reg_n rst_pt_n scan_mode scan_en mbist_mode}
 
 # Partition clock pins, sharp and on time against the balanced tree's mean
-drive_partition_clock_pins clk_core slow bcjr_engine $::env(ENGINE_LIB_SLOW)
+drive_partition_clock_pins clk_core slow bcjr_engine $::env(ENGINE_CLOCK_MEAN)
 
 # The SDC is read again once the tree is built, so that at_mean_arrival
 # gives every port budget its reference register. SDC_FILE is unset at this
