@@ -228,6 +228,16 @@ Runs that decided something have a record of their own in this folder.
      - n/a
      - 50,595 instances; partition clocks 19 to 41 ps early (bar 30)
      - ``edge.rst``
+   * - N1 top, third pass
+     - ilvaite_bcjr, as above, pins aimed with the partition's mean clock arrival (``8ea6264``)
+     - global route, flat check on the router's estimates
+     - flat -63 (``rst_core_n`` left at 800 ps into ``u_engine1``)
+     - n/a
+     - flat +20 at SS
+     - 0
+     - n/a
+     - partition clocks 13 to 33 ps early (bar 30)
+     - ``edge.rst``
 
 2. CI
 =====

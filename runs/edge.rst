@@ -160,11 +160,46 @@ partition lies about 240 ps behind its pin, against the 259 ps midpoint of the v
 next pass should take the aim from the partition's own mean register arrival, which the
 views do not carry, and judge it on the router's estimates.
 
+A third pass (commit ``8ea6264``) takes the aim from the partition's own mean register
+arrival, 249 ps on run N1's global route, and ran the top's tree step and global routing
+again on the same placement. The tree put the pins 3 to 10 ps before the aim on placement
+estimates, and the check on the router's estimates reads at SS:
+
+============ ============= ================= =========================== ============
+Partition    Edge at pin   Edge at clock     Offset of mean register     Verdict
+             driver        gate inside       from the top's mean
+============ ============= ================= =========================== ============
+u_engine0    20.8          53.3              -17.1                       ok
+u_engine1    24.2          53.5              -32.9                       OFFSET
+u_engine2    21.1          51.6              -12.9                       ok
+u_engine3    24.2          53.8              -27.4                       ok
+============ ============= ================= =========================== ============
+
+::
+
+    CHECK flat_clock_edge_slow 53.8 60.0 PASS (u_engine3)
+    CHECK flat_clock_offset_slow 32.9 30.0 FAIL (u_engine1)
+    CHECK flat_edges_slow 649.7 0.0 FAIL (2 of 392 inputs over their transition, worst u_engine1/rst_core_n)
+    CHECK flat_timing_slow -0.063 0.000 FAIL
+
+The offsets came 8 to 14 ps closer, and ``u_engine1`` still misses by 2.9 ps. The two
+partitions with the longest taps, ``u_engine1`` and ``u_engine3``, stay about 15 ps earlier
+than their estimate at the tree step, so the router's estimate of a tap's long wire is
+faster than the placement estimate that chose its level. In this pass the top's repair
+also left ``rst_core_n`` of ``u_engine1``, ``u_engine2`` and ``u_engine3`` on one net from a
+``BUFx5`` placed at synthesis, which reaches ``u_engine1`` and ``u_engine3`` with 800 and
+756 ps edges and misses setup by 63 ps at ``u_engine1``'s clock gate. In the second pass,
+on the same placement, that net had been split by long-wire buffers. Why the repair did not
+split it this time has not been traced; the inputs' view limits were the same. These two
+are the open items of this change at global route.
+
 5. Not run
 ==========
 
 The partition was not routed, so neither level has a sign-off, a routed flat check or hand-off
 views of this change, and the figures above rest on the router's estimates at the top and,
-for run N1, at the partition too. The FF listing of the second pass is in the run's build
-folder only. No run of this change has been made from a clean checkout.
+for run N1, at the partition too. At FF the second pass read hold -9 ps into
+``u_pass_ctrl/lane_q[16]`` from a partition output, before any of the top's ECO rounds;
+the third pass's FF listing was not read. No run of this change has been made from a clean
+checkout.
 

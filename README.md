@@ -24,10 +24,13 @@ over 30 ps at SS. The bench passes with the change (17 of 17 runs) and the mutan
 hold at both levels. Its first implementation (run N1, `runs/edge.rst`) is not finished:
 the partition's detailed routing stopped on two M4 shorts at the power grid's via stack,
 and the top was taken to global routing on views from the partition's global route. There,
-on the router's estimates at both levels, the flat check reads setup +8 ps and hold +22 ps
-at SS, every partition input within its transition and every partition clock edge within
-60 ps (51 to 54 ps), and fails only on `u_engine1` and `u_engine3` being clocked 41 and
-39 ps before the top's registers, against 30 ps. `make signoff` of this branch therefore builds a design that has no recorded
+on the router's estimates at both levels, the flat check's second pass read setup +8 ps
+and hold +22 ps at SS, every partition input within its transition and every partition
+clock edge within 60 ps (51 to 54 ps), and failed only on `u_engine1` and `u_engine3` being
+clocked 41 and 39 ps before the top's registers, against 30 ps. The third pass, aimed with
+the partition's own mean clock arrival, brought the offsets to 13 to 33 ps, but its repair
+left `rst_core_n` to two partitions with 800 ps edges (-63 ps setup at a clock gate), a
+cause not yet traced. `make signoff` of this branch therefore builds a design that has no recorded
 run, and the figures below are release 1.0's. On release 1.0's layout the extended check
 fails on the clock of `u_engine1` (283 ps at global route), on an offset of 59 ps at
 `u_engine3` and on 146 input edges (run R10).
