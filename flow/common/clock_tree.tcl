@@ -635,3 +635,87 @@ proc drive_partition_clock_pins {clock corner master clock_file} {
       [get_property [get_pins $pin_name] slew_max]]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Partition clock taps at global route
+# ----------------------------------------------------------------------------
+# The taps are aimed on placement estimates, which give each tap's long wire
+# the M5 figures of set_clock_wire_rc. The router takes such wires higher, and
+# in run N1's third top pass the pins came 4 to 15 ps earlier on its
+# estimates than aimed, u_engine1 33 ps before the top's mean against a bar
+# of 30. On the global routes, each tap takes the drive strength of the
+# ladder below that brings its pin closest to the aim; the tap stays where it
+# is, and only the swapped taps' nets are routed again.
+set ::partition_tap_ladder {
+  BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+
+proc trim_partition_taps {clock corner master clock_file} {
+  if {[info commands ::clock_arrival::measure] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  set block [ord::get_db_block]
+  set insertion [partition_clock_mean $clock_file]
+  estimate_parasitics -global_routing
+  lassign [::clock_arrival::measure $clock] name pins means
+  set target [expr {[dict get $means $corner] - $insertion}]
+  utl::info FLW 987 [format "%s clock pins aimed at %.0f ps on global routes" $master [expr {$target * 1e12}]]
+
+  global_route -start_incremental
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_partition_tap_* [$inst getName]]} {
+      continue
+    }
+    set tap $inst
+    set pin_net [[output_iterm $tap] getNet]
+    set pin_buffer ""
+    foreach iterm [$pin_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin_buffer [$iterm getInst]
+      }
+    }
+    if {$pin_buffer eq "" || ![string match clkbuf_partition_* [$pin_buffer getName]]} {
+      utl::error FLW 988 "[$tap getName] drives no partition pin buffer"
+    }
+    set pin_name ""
+    foreach iterm [[[output_iterm $pin_buffer] getNet] getITerms] {
+      if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $master]} {
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {$pin_name eq ""} {
+      utl::error FLW 989 "[$pin_buffer getName] drives no $master clock pin"
+    }
+
+    set first [[$tap getMaster] getName]
+    set best $first
+    set best_error Inf
+    set first_error ""
+    foreach candidate [concat [list $first] $::partition_tap_ladder] {
+      $tap swapMaster [[ord::get_db] findMaster $candidate]
+      estimate_parasitics -global_routing
+      sta::worst_slack_cmd max
+      set error [expr {[pin_clock_arrival $pin_name $clock $corner] - $target}]
+      if {$first_error eq ""} {
+        set first_error $error
+      }
+      if {abs($error) < abs($best_error)} {
+        set best $candidate
+        set best_error $error
+      }
+    }
+    $tap swapMaster [[ord::get_db] findMaster $best]
+    utl::info FLW 990 [format "%s %+.1f ps from the aim with tap %s, %+.1f ps with %s" $pin_name \
+      [expr {$first_error * 1e12}] $first [expr {$best_error * 1e12}] $best]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 991 "no partition clock tap found"
+  }
+  detailed_placement {*}$::env(TOP_LEGALIZE)
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+

@@ -120,6 +120,15 @@ export DETAIL_PLACEMENT_ARGS         = $(TOP_LEGALIZE)
 export POST_DETAIL_PLACE_TCL         = $(TOP_DIR)/place.tcl
 
 export TNS_END_PERCENT   = 100
+
+# Setup repair may not remove buffers. The partitions' views give an input
+# one setup figure over a table of edges that ends well below a long
+# unbuffered wire's, so removing the buffers on rst_core_n looked 73 ps
+# faster to the repair at global route of run N1's third top pass and left
+# 800 ps edges at three partitions and -63 ps at u_engine1's clock gate in
+# the flat check.
+export SKIP_BUFFER_REMOVAL = 1
+
 # A margin of 10 ps left 6 scan-path endpoints 3.5 ps short at FF after
 # routing (run T4).
 export HOLD_SLACK_MARGIN = 15
@@ -141,6 +150,13 @@ export PRE_CTS_TCL            = $(TOP_DIR)/cts_pre.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/cts.tcl
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+# The partition clock taps take their drive strength again on the router's
+# estimates (global_route_post.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_post.tcl
 
 # ------------------------------------------------------------------------------
 # Final report
