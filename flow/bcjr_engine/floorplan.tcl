@@ -29,16 +29,42 @@ scan_swap scan_en
 # Recursion room
 # ----------------------------------------------------------------------------
 # The forward, warm-up and backward recursions hold the one-cycle loop. They
-# get the middle of the core to themselves during global placement, between
-# the branch-metric units to the west and the forward-metric memories to the
-# east.
+# get a room of their own during global placement, between the branch-metric
+# units to the west and the forward-metric memories to the east. Its east
+# edge stays at 56% of the core's width, beside the memories' pins, where
+# the recursions placed themselves in every run.
+#
+# The room is sized from the recursions' cell area, to hold them at the fill
+# that the rest of the core gets. Runs R10 and N1 used a fixed room of 34% of
+# the width, of which the recursions filled only the eastern 27 um; with the
+# western 20 um empty, the placer found the rest of the core too full for its
+# density of 0.62 (GPL-0302, raised to 0.67 and then 0.70), had no room left
+# to inflate congested cells (0.6% in N1), and N1's global routing overflowed
+# in the datapath north of the memories.
+#   fill of the free core = all cells / (core - register files and halos)
+#   room width            = recursion cells / fill / room height
 set core   [[ord::get_db_block] getCoreArea]
 set left   [ord::dbu_to_microns [$core xMin]]
 set bottom [ord::dbu_to_microns [$core yMin]]
 set width  [ord::dbu_to_microns [$core dx]]
 set height [ord::dbu_to_microns [$core dy]]
 
+set macro_area 0
+foreach inst [macro_instances fakeregfile_128x64 *] {
+  set master [$inst getMaster]
+  set macro_area [expr {$macro_area + \
+    ([ord::dbu_to_microns [$master getWidth]] + 2 * 2.16) * \
+    ([ord::dbu_to_microns [$master getHeight]] + 2 * 2.16)}]
+}
+set patterns   {u_fwd/* u_warm/* u_bwd/*}
+set fill       [expr {[cell_area {}] / ($width * $height - $macro_area)}]
+set room_east  [expr {$left + 0.56 * $width}]
+set room_width [expr {[cell_area $patterns] / $fill / (0.84 * $height)}]
+utl::info FLW 934 [format "recursion room %.1f um wide at a fill of %.1f%%" $room_width [expr {100 * $fill}]]
+if {$room_width <= 0 || $room_width > 0.34 * $width} {
+  utl::error FLW 935 [format "recursion room of %.1f um is outside (0, %.1f]" $room_width [expr {0.34 * $width}]]
+}
 set room [list \
-  [expr {$left   + 0.22 * $width}] [expr {$bottom + 0.08 * $height}] \
-  [expr {$left   + 0.56 * $width}] [expr {$bottom + 0.92 * $height}]]
-fence_cells recursions $room {u_fwd/* u_warm/* u_bwd/*}
+  [expr {$room_east - $room_width}] [expr {$bottom + 0.08 * $height}] \
+  $room_east                        [expr {$bottom + 0.92 * $height}]]
+fence_cells recursions $room $patterns

@@ -56,6 +56,29 @@ proc place_macro_facing {inst x y side} {
 # ----------------------------------------------------------------------------
 # Fences
 # ----------------------------------------------------------------------------
+# Area (um2) of the movable standard cells whose names match any of patterns,
+# or of every movable standard cell if patterns is empty.
+proc cell_area {patterns} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set hit [expr {![llength $patterns]}]
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} {
+      set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  return [expr {$area / 1e6}]
+}
+
 # Fences the cells whose names match any of patterns into box {x1 y1 x2 y2}
 # (um). Other cells stay out of it.
 proc fence_cells {name box patterns} {
