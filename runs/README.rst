@@ -238,6 +238,36 @@ Runs that decided something have a record of their own in this folder.
      - n/a
      - partition clocks 13 to 33 ps early (bar 30)
      - ``edge.rst``
+   * - P1
+     - bcjr_engine, recursion room sized to its cells (``4fb5b6b``), 20 % routing reserve
+     - global route; detailed routing stopped after its first iteration (R11 builds the same)
+     - -1.6 (flow, global route)
+     - -2.1
+     - +10.0 (flow, global route)
+     - 0
+     - n/a
+     - 58,942 instances, 56 % with the register files
+     - ``edge.rst``
+   * - P1b
+     - bcjr_engine, as P1 at the platform's 25 % routing reserve
+     - global route; detailed routing on 4 threads as a fall-back
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 396,329 um of global routes
+     - ``edge.rst``
+   * - T1
+     - ilvaite_bcjr, N1's third pass again from its tree, no buffer removal, taps trimmed (``ca7184e``)
+     - global route, flat check on the router's estimates
+     - flat +6 at SS
+     - 0
+     - flat -11.1 at FF before any ECO round (early views' clock paths too long)
+     - 0
+     - n/a
+     - partition clocks 4.5 to 12.9 ps early (bar 30), clock edges 52 to 55 ps (bar 60)
+     - ``edge.rst``
 
 2. CI
 =====

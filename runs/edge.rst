@@ -193,13 +193,94 @@ on the same placement, that net had been split by long-wire buffers. Why the rep
 split it this time has not been traced; the inputs' view limits were the same. These two
 are the open items of this change at global route.
 
-5. Not run
-==========
+5. Runs P1 and P1b: the recursion room sized to its cells
+=========================================================
 
-The partition was not routed, so neither level has a sign-off, a routed flat check or hand-off
-views of this change, and the figures above rest on the router's estimates at the top and,
-for run N1, at the partition too. At FF the second pass read hold -9 ps into
-``u_pass_ctrl/lane_q[16]`` from a partition output, before any of the top's ECO rounds;
-the third pass's FF listing was not read. No run of this change has been made from a clean
-checkout.
+Run N1's placement shows why its global routing was crowded. The recursion room, fixed at
+34 % of the core's width (x = 30.9 to 76.9 um), held the recursions at 39.5 % of its area,
+all in its eastern 27 um; its western 20 um stayed empty (0 to 12 % in a 10 um map of cell
+area). The rest of the core was 66 % full at global placement, the placer could not keep its
+density of 0.62 (``GPL-0302``, raised to 0.67 and then 0.70), and its routability passes had
+no room to inflate cells (0.6 %). Commit ``4fb5b6b`` sizes the room from the recursions'
+cell area at the fill of the free core, with its east edge where it was.
 
+Run P1 is ``make engine-grt`` on the RTL and constraints of N1 with that room, in a clone of
+``ca7184e`` with the room change, on 8 threads. The room came out 32.9 um wide at 55.1 %::
+
+    [INFO FLW-0934] recursion room 32.9 um wide at a fill of 55.1%
+    [INFO FLW-0932] fence recursions: 13521 cells, 1578 um2 of cells in 2862 um2 (55%)
+
+The rest of the core started at 58.0 %, the placer kept 0.62, and its routing congestion
+estimate fell from 1.30 to between 1.22 and 1.28. After the tree, repair found 246 hold
+endpoints and inserted 346 buffers (294 and 383 in N1). Global routing at the 20 % reserve of
+``global_route_pre.tcl`` ended with no overflow and less wire than N1 (394,430 um against
+423,107 um)::
+
+    M2              377843        196307           51.95%             0 /  0 /  0
+    M3              473385        207349           43.80%             0 /  0 /  0
+    M4              360524         97881           27.15%             0 /  0 /  0
+    M5              343454         24410            7.11%             0 /  0 /  0
+
+with setup -1.6 ps, hold +10.0 ps and 58,942 instances in the flow's own report. Run P1b
+routed the same tree database globally at the platform's 25 % reserve, which had overflowed in
+N1: it ended with no overflow too (M2 53.4 %, M3 44.8 %, M4 28.9 %, M5 8.0 %, 396,329 um).
+P1's detailed routing was stopped after its first iteration, once the release candidate run
+R11 (section 7), which builds the same partition from the same files, had reached the same
+stage; P1b's detailed routing ran on 4 threads beside it as a fall-back.
+
+6. Run T1: the top's global routing again, with two fixes
+==========================================================
+
+Run T1 repeats the global-routing step of N1's third top pass on its tree database and on
+the same partition views from N1's global route, with two changes of commit ``ca7184e``.
+Setup repair may no longer remove buffers (``SKIP_BUFFER_REMOVAL`` = 1): the repair met the
+-71 ps at ``u_engine1/rst_core_n`` by two threshold-voltage swaps and two buffers, where in
+N1 it had removed five buffers. After routing, each partition's clock tap takes again the
+drive strength that brings its pin closest to the aim on the router's estimates
+(``trim_partition_taps``)::
+
+    [INFO FLW-0987] bcjr_engine clock pins aimed at 384 ps on global routes
+    [INFO FLW-0990] u_engine1/clk_core -28.2 ps from the aim with tap BUFx8_ASAP7_75t_L, -5.5 ps with BUFx4_ASAP7_75t_L
+    [INFO FLW-0990] u_engine0/clk_core -12.2 ps from the aim with tap BUFx12_ASAP7_75t_L, -7.7 ps with BUFx4_ASAP7_75t_L
+    [INFO FLW-0990] u_engine2/clk_core -7.4 ps from the aim with tap BUFx4_ASAP7_75t_L, -7.4 ps with BUFx4_ASAP7_75t_L
+    [INFO FLW-0990] u_engine3/clk_core -22.7 ps from the aim with tap BUFx8_ASAP7_75t_L, -0.1 ps with BUFx4_ASAP7_75t_L
+
+The flat check on the router's estimates at both levels (``make checks-flat-estimate``, the
+partition's side from N1's global route) passes at SS:
+
+============ ============= ================= =========================== ============
+Partition    Edge at pin   Edge at clock     Offset of mean register     Verdict
+             driver        gate inside       from the top's mean
+============ ============= ================= =========================== ============
+u_engine0    20.7          53.3              -12.5                       ok
+u_engine1    25.5          54.3              -9.9                        ok
+u_engine2    21.1          51.6              -12.9                       ok
+u_engine3    25.6          54.6              -4.5                        ok
+============ ============= ================= =========================== ============
+
+::
+
+    CHECK flat_clock_edge_slow 54.6 60.0 PASS (u_engine3)
+    CHECK flat_clock_offset_slow 12.9 30.0 PASS (u_engine2)
+    CHECK flat_edges_slow -17.1 0.0 PASS (0 of 392 inputs over their transition, worst u_engine1/bnd_alpha_in[6])
+    CHECK flat_timing_slow 0.006 0.000 PASS
+
+``rst_core_n`` reaches the partitions with 68, 19, 39 and 52 ps edges. At FF every edge and
+offset is within its bar, and hold misses by 11.1 ps into ``u_pass_ctrl/lane_q[14]`` from
+``u_engine2/u_llr/ext_q[0][8]``, before any ECO round::
+
+    CHECK flat_timing_fast -0.011 0.000 FAIL
+
+The top's own timing reads +16.6 ps on that path, because the view gives the partition's
+part 214.8 ps where the flat check finds 188.5 ps. These views were written from the
+partition's global route, for which the flow's abstract step estimates parasitics from
+placement, with the platform's clock wire resistance, so their clock-tree paths are long.
+The final views are written from the routed database with its extracted parasitics. A view
+written with a 15 ps clock edge in place of the stated 60 ps moved that arc by 1.5 ps only
+(variant vt15 of N1's partition), so the clock port's stated edge does not account for it.
+
+7. Run R11: release candidate
+=============================
+
+Run R11 is ``make signoff`` in a fresh clone of ``2d4879c`` with an empty ``build/``, on 8
+threads, started at 02:46 UTC. Its record follows when it ends.
