@@ -7,7 +7,7 @@ module bcjr_engine_tb;
 
   import bcjr_pkg::*;
 
-  parameter int STATES = 16;
+  parameter int STATES = 8;  // the design's trellis size, as the model vectors were made
 
   localparam int STEPS      = 4050;
   localparam int MAX_PASSES = 8;
