@@ -644,8 +644,11 @@ the boundary inputs are budgeted at 100 ps. The flat timing check holds every
 partition input to its group's transition, measured at its first cells.
 
 The partition is implemented, and its timing views are written, with these
-transitions at its inputs and 60 ps at ``clk_core``, and with no driving cell, which
-the views would count into every arc. Each input pin of the views carries its
+transitions at its inputs as their slowest edges and 60 ps at ``clk_core``, and with
+no driving cell, which the views would count into every arc. The stated transitions
+bind setup; hold binds at the sharpest edge, that of a strong driver beside the pin,
+so every input also takes a fastest edge of 10 ps. A partition repaired against the
+stated edges alone missed hold at its sign-off by up to 11.7 ps at FF (run R11). Each input pin of the views carries its
 group's transition as a limit, so that the top's repair buffers every partition input
 net to it. Sign-off drives every input of the partition, ``clk_core`` included,
 through a ``BUFx4_ASAP7_75t_R``, because it accepts no other model at an input that

@@ -131,10 +131,20 @@ proc set_port_budgets {period} {
 # ----------------------------------------------------------------------------
 # Input edges
 # ----------------------------------------------------------------------------
+# The stated edge is the slowest that the top delivers, and binds setup.
+# Hold binds at the sharpest: a strong driver beside the pin. Run R11's
+# partition, repaired against the stated edges alone, missed hold at sign-off
+# by up to 11.7 ps at FF on 72 endpoints behind cfg_ and scan_ inputs, where
+# sign-off's BUFx4 gives a 9.6 to 10.1 ps edge at TT. The minimum edge is
+# therefore set to 10 ps on every input.
+set port_min_slew_ps 10
+
 proc set_port_transitions {} {
   dict for {group budget} $::port_budgets {
     if {[dict get $budget direction] eq "in"} {
-      set_input_transition [dict get $budget slew_ps] [get_ports [dict get $budget ports]]
+      set ports [get_ports [dict get $budget ports]]
+      set_input_transition -max [dict get $budget slew_ps] $ports
+      set_input_transition -min $::port_min_slew_ps $ports
     }
   }
 }
