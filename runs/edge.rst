@@ -283,4 +283,41 @@ written with a 15 ps clock edge in place of the stated 60 ps moved that arc by 1
 =============================
 
 Run R11 is ``make signoff`` in a fresh clone of ``2d4879c`` with an empty ``build/``, on 8
-threads, started at 02:46 UTC. Its record follows when it ends.
+threads, started at 02:46 UTC, as a candidate for release 1.1. It builds the partition of
+runs P1 and the top with the fixes of run T1.
+
+============================================= ============= =========
+Partition stage                               Ended (UTC)   Minutes
+============================================= ============= =========
+synthesis                                     02:50         4
+floorplan, placement and tree                 03:13         23
+global routing                                03:20         7
+detailed routing                              04:04         43
+final report, ECO stage, views                04:31         27
+sign-off, beside the top's flow               04:58         27
+============================================= ============= =========
+
+Detailed routing converged where N1's had not: 18,847 violations after the first
+pass, then 2,832, 2,001, 94, 4, 4 and 0, in 40 minutes on 8 threads (release 1.0's
+partition: 18,720, 2,555, 1,952, 52, then 15 to 0). P1b, at the 25 % reserve on 4 threads,
+was down to 5 violations after seven passes when it was stopped. The ECO stage found
+setup -22.2 ps on the extracted parasitics, met it by six threshold-voltage swaps, added
+ten slew buffers and twelve hold buffers, and rerouted 57 nets clean. The flow's final
+report reads setup +9.8 ps and no hold miss; the partition's mean register clock arrival at
+SS is 220.4 ps from its pin.
+
+The partition's sign-off fails on hold alone::
+
+    FAIL  slack        48 of 54 items passed, 645 s
+            fail hold/func/TT: -0.005991 ns (at least 0), scan_in[2] to u_unit_b_bm/gen_branch[8].distance_q[3]$_SDFF_PP1_/SI; 1 of 5486 endpoints miss, by 0.005991 ns in all
+            fail hold/func/FF: -0.011685 ns (at least 0), cfg_isi[8] to isi_q[8]$_SDFF_PN0_/D; 72 of 5486 endpoints miss, by 0.4349 ns in all
+    SIGNOFF FAIL bcjr_engine (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +9.8 ps, 6,635.5 um2 of cells, 309,210 um of wire and 27.5 mW. The misses
+are all at inputs. The flow repaired hold against the stated transitions alone (150 ps for
+``cfg_`` and ``scan_``), which slow each input's first cell, while sign-off drives every
+input through a ``BUFx4`` (a 9.6 to 10.1 ps edge at TT). The pin-to-register paths that
+the -30 ps budget asks the partition to pad were therefore padded for a slow edge only.
+Commit ``6519b9e`` gives every input a fastest edge of 10 ps beside its stated slowest
+edge, so that the flow's hold repair and the views see the sharp edge as well. R11 cannot
+be the release, and its top goes on to show how the top closes on these views.
