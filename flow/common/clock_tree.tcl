@@ -639,16 +639,33 @@ proc drive_partition_clock_pins {clock corner master clock_file} {
 # ----------------------------------------------------------------------------
 # Partition clock taps at global route
 # ----------------------------------------------------------------------------
-# The taps are aimed on placement estimates, which give each tap's long wire
-# the M5 figures of set_clock_wire_rc. The router takes such wires higher, and
-# in run N1's third top pass the pins came 4 to 15 ps earlier on its
-# estimates than aimed, u_engine1 33 ps before the top's mean against a bar
-# of 30. On the global routes, each tap takes the drive strength of the
-# ladder below that brings its pin closest to the aim; the tap stays where it
-# is, and only the swapped taps' nets are routed again.
+# The taps are aimed on placement estimates, which give every clock wire the
+# M5 figures of set_clock_wire_rc, but the router chooses the layers. In run
+# T1 the pins came 4 to 28 ps earlier on the router's estimates than aimed;
+# in run R11 the long wire above u_engine0's tap took 111 ps there against 63
+# ps on placement estimates, and the pin came 64 ps late. On the global
+# routes, a pin that is late by more than half of its tap's stage moves its
+# tap one level up the tree (at most twice, and only where that comes
+# closer), with its nets routed again; then each tap takes the drive
+# strength of the ladder below that brings its pin closest to the aim.
 set ::partition_tap_ladder {
   BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+
+# Pin arrival less the aim, on the router's estimates
+proc partition_pin_error {pin_name clock corner target} {
+  estimate_parasitics -global_routing
+  sta::worst_slack_cmd max
+  return [expr {[pin_clock_arrival $pin_name $clock $corner] - $target}]
+}
+
+# Moves a tap beside another buffer of the tree and routes its nets again
+proc reroute_tap {tap ancestor} {
+  global_route -start_incremental
+  move_tap $tap $ancestor
+  detailed_placement {*}$::env(TOP_LEGALIZE)
+  global_route -end_incremental
 }
 
 proc trim_partition_taps {clock corner master clock_file} {
@@ -662,7 +679,6 @@ proc trim_partition_taps {clock corner master clock_file} {
   set target [expr {[dict get $means $corner] - $insertion}]
   utl::info FLW 987 [format "%s clock pins aimed at %.0f ps on global routes" $master [expr {$target * 1e12}]]
 
-  global_route -start_incremental
   set count 0
   foreach inst [$block getInsts] {
     if {![string match clkbuf_partition_tap_* [$inst getName]]} {
@@ -689,33 +705,59 @@ proc trim_partition_taps {clock corner master clock_file} {
       utl::error FLW 989 "[$pin_buffer getName] drives no $master clock pin"
     }
 
+    # level: up the tree while late by more than half of the tap's stage
     set first [[$tap getMaster] getName]
-    set best $first
-    set best_error Inf
-    set first_error ""
-    foreach candidate [concat [list $first] $::partition_tap_ladder] {
-      $tap swapMaster [[ord::get_db] findMaster $candidate]
-      estimate_parasitics -global_routing
-      sta::worst_slack_cmd max
-      set error [expr {[pin_clock_arrival $pin_name $clock $corner] - $target}]
-      if {$first_error eq ""} {
-        set first_error $error
+    set first_error [partition_pin_error $pin_name $clock $corner $target]
+    set error $first_error
+    set path {}
+    foreach step [clock_path_buffers "[$tap getName]/A"] {
+      lappend path [lindex $step 0]
+    }
+    set index 0
+    while {$index < 2 && $index + 1 < [llength $path]} {
+      set ancestor [lindex $path $index]
+      set stage [expr {[clock_arrival_at [output_pin_name $ancestor] $clock $corner] \
+                       - [clock_arrival_at "[$ancestor getName]/A" $clock $corner]}]
+      if {$error <= $stage / 2} {
+        break
       }
+      reroute_tap $tap [lindex $path [expr {$index + 1}]]
+      set moved [partition_pin_error $pin_name $clock $corner $target]
+      utl::info FLW 992 [format "%s %+.1f ps from the aim beside %s, %+.1f ps beside %s" $pin_name \
+        [expr {$error * 1e12}] [$ancestor getName] [expr {$moved * 1e12}] [[lindex $path [expr {$index + 1}]] getName]]
+      if {abs($moved) >= abs($error)} {
+        reroute_tap $tap $ancestor
+        break
+      }
+      set error $moved
+      incr index
+    }
+
+    # drive strength, then the swapped tap legalized and its nets routed again
+    global_route -start_incremental
+    set start [[$tap getMaster] getName]
+    set best $start
+    set best_error $error
+    foreach candidate $::partition_tap_ladder {
+      if {$candidate eq $start} {
+        continue
+      }
+      $tap swapMaster [[ord::get_db] findMaster $candidate]
+      set error [partition_pin_error $pin_name $clock $corner $target]
       if {abs($error) < abs($best_error)} {
         set best $candidate
         set best_error $error
       }
     }
     $tap swapMaster [[ord::get_db] findMaster $best]
-    utl::info FLW 990 [format "%s %+.1f ps from the aim with tap %s, %+.1f ps with %s" $pin_name \
-      [expr {$first_error * 1e12}] $first [expr {$best_error * 1e12}] $best]
+    detailed_placement {*}$::env(TOP_LEGALIZE)
+    global_route -end_incremental
+    utl::info FLW 990 [format "%s %+.1f ps from the aim with tap %s, %+.1f ps with %s beside %s" $pin_name \
+      [expr {$first_error * 1e12}] $first [expr {$best_error * 1e12}] $best [[lindex $path $index] getName]]
     incr count
   }
   if {$count == 0} {
     utl::error FLW 991 "no partition clock tap found"
   }
-  detailed_placement {*}$::env(TOP_LEGALIZE)
-  global_route -end_incremental
   estimate_parasitics -global_routing
 }
-
