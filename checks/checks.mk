@@ -10,7 +10,7 @@ TOP_LAYOUT      ?= eco2
 TOP_FINAL       ?= $(TOP_WORK)/results/asap7/ilvaite_bcjr/$(TOP_LAYOUT)
 CHECKS_OPENROAD  = openroad -exit -no_init -no_splash -threads 4
 
-.PHONY: checks checks-flat-timing checks-flat-estimate checks-slvt checks-utilization checks-channels \
+.PHONY: checks checks-flat-timing checks-flat-estimate checks-engine-hold-estimate checks-slvt checks-utilization checks-channels \
         scan-flush scan-flush-engine scan-flush-top xstate
 
 checks: checks-flat-timing checks-slvt checks-utilization checks-channels scan-flush xstate
@@ -39,6 +39,14 @@ checks-flat-estimate:
 	  TOP_OUT=$(TOP_ESTIMATE) ENGINE_OUT=$(ENGINE_SIGNOFF) CORNER=$$corner \
 	  REPORT=$(CHECKS_WORK)/flat_estimate_$$corner.txt \
 	  sta -no_init -no_splash -threads 4 -exit checks/flat_timing.tcl || status=1; \
+	done; exit $$status
+
+# Partition hold under each sign-off mode on its global route, with the
+# router's estimates, before detailed routing
+checks-engine-hold-estimate:
+	status=0; for mode in func shift bist; do \
+	  $(ENGINE_ORFS) CORNERS="slow typ fast" REPO_DIR=$(abspath .) MODE=$$mode \
+	    run RUN_SCRIPT=$(abspath checks/engine_hold_estimate.tcl) RUN_LOG_NAME_STEM=5_9_hold_$$mode || status=1; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------

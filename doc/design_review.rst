@@ -202,8 +202,12 @@ test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level 
        (specification, section 6.1), so the partition pads its own hold from the pin.
      - Run N1: the partition's repair padded the new budgets (383 hold buffers after the
        tree, 211 on the release RTL) and met hold in its flow, and the top's hold misses
-       before repair lay in its own units, none at a partition input. The partition's
-       sign-off and the flat check's hold at FF on a routed layout are still to run.
+       before repair lay in its own units, none at a partition input. Run R11: the routed
+       partition met hold in its flow but missed it at sign-off on 72 endpoints behind
+       ``cfg_`` and ``scan_`` inputs (up to 11.7 ps at FF), because the padding was
+       repaired against the stated slow edges while sign-off drives the inputs through a
+       ``BUFx4``. Commit ``6519b9e`` adds a fastest edge of 10 ps at every input for hold;
+       run P2 implements it. The flat check's hold at FF on a routed layout is still to run.
    * - E4
      - The top's views had no driving cell while the partition was implemented with one, and
        no edge limit held the top's wires to what the partition was built for.
