@@ -8,7 +8,10 @@
 # globally routed database with the router's estimates under each sign-off
 # mode and fails on any hold miss, so that a run is judged before detailed
 # routing. Run R11's partition database, which missed hold at sign-off on 72
-# endpoints at FF, fails it (73 at FF, worst -12.8 ps).
+# endpoints at FF, fails it (73 at FF, worst -12.8 ps). Weakness: under
+# shift.sdc it found no miss on that database, where sign-off found the same
+# misses in shift as in func; the cause is not known, so the shift line is
+# not evidence on its own.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # A failure ends the script by utl::error, which the run target reports.

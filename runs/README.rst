@@ -268,6 +268,36 @@ Runs that decided something have a record of their own in this folder.
      - n/a
      - partition clocks 4.5 to 12.9 ps early (bar 30), clock edges 52 to 55 ps (bar 60)
      - ``edge.rst``
+   * - R11
+     - both levels, ``make signoff`` from a fresh clone of ``2d4879c`` (release candidate)
+     - partition signed (FAIL on hold at its inputs); top in detailed routing at this record
+     - partition +9.8
+     - 0
+     - partition -11.7 at FF (72 endpoints, inputs)
+     - 0
+     - 0 (partition)
+     - partition 6,635.5 um2 of cells, 27.5 mW; top pin clocks up to 57 ps late at global route
+     - ``edge.rst``
+   * - T2
+     - ilvaite_bcjr, R11's global routing again with the tap level moves (``7bc33f5``)
+     - global route, flat check on the router's estimates
+     - flat -36 at SS (``rst_core_n`` into ``u_engine1``'s clock gate)
+     - n/a
+     - flat +6 at SS
+     - 0
+     - n/a
+     - partition clocks -19.7 to +3.8 ps from the top's mean (bar 30)
+     - ``edge.rst``
+   * - P2
+     - bcjr_engine, fastest input edge of 10 ps for hold (``6519b9e``)
+     - global route; hold under sign-off's modes on the router's estimates
+     - -1.1 (flow, global route)
+     - -1.8
+     - +9.6 at FF under sign-off's func mode (R11: -12.8)
+     - 0
+     - n/a
+     - 59,046 instances
+     - ``edge.rst``
 
 2. CI
 =====

@@ -321,3 +321,93 @@ the -30 ps budget asks the partition to pad were therefore padded for a slow edg
 Commit ``6519b9e`` gives every input a fastest edge of 10 ps beside its stated slowest
 edge, so that the flow's hold repair and the views see the sharp edge as well. R11 cannot
 be the release, and its top goes on to show how the top closes on these views.
+
+The top's flow ran on these views. Its tree put the four partition pins within 8 ps of
+the aim on placement estimates. At global routing, repair found 877 hold endpoints (302
+in T1, whose early views gave the partitions' clock-tree paths too long) and inserted 328
+hold buffers, with no overflow. The tap trim of ``ca7184e`` then found the pins 19 to 64
+ps off the aim on the router's estimates and could not bring ``u_engine0`` back by
+strength alone::
+
+    [INFO FLW-0990] u_engine2/clk_core +25.2 ps from the aim with tap BUFx12_ASAP7_75t_L, +18.0 ps with BUFx16f_ASAP7_75t_L
+    [INFO FLW-0990] u_engine0/clk_core +64.0 ps from the aim with tap BUFx12_ASAP7_75t_L, +56.6 ps with BUFx6f_ASAP7_75t_L
+    [INFO FLW-0990] u_engine1/clk_core +19.4 ps from the aim with tap BUFx4_ASAP7_75t_L, -3.6 ps with BUFx8_ASAP7_75t_L
+    [INFO FLW-0990] u_engine3/clk_core -19.2 ps from the aim with tap BUFx4_ASAP7_75t_L, -19.2 ps with BUFx4_ASAP7_75t_L
+
+The clock path to ``u_engine0`` shows why. The tree reaches that pin through a repair
+buffer (``wire12361``, at x = 183 um) driving about 150 um of wire to another
+(``wire12360``) beside the pin, where the tap was placed. That stage took 63 ps on
+placement estimates and 111 ps on the router's. Every other stage of the tree also came
+10 to 13 ps slower on the router's estimates, and the top's mean moved from 541.5 to
+580.6 ps. Run R11's top went on to detailed routing with ``u_engine0`` clocked about 57 ps
+late on the router's estimates.
+
+8. Run T2: the tap trim with level moves
+========================================
+
+Commit ``7bc33f5`` lets the trim move a late pin's tap up the tree before it chooses the
+strength. Run T2 repeats R11's global-routing step on its tree database and views, on 4
+threads::
+
+    [INFO FLW-0992] u_engine2/clk_core +25.2 ps from the aim beside clkbuf_1_0_0_clk_core, -42.8 ps beside delaybuf_13_clk_core
+    [INFO FLW-0990] u_engine2/clk_core +25.2 ps from the aim with tap BUFx12_ASAP7_75t_L, -0.1 ps with BUFx8_ASAP7_75t_L beside clkbuf_1_0_0_clk_core
+    [INFO FLW-0992] u_engine0/clk_core +64.0 ps from the aim beside wire12360, -41.5 ps beside wire12361
+    [INFO FLW-0990] u_engine0/clk_core +64.0 ps from the aim with tap BUFx12_ASAP7_75t_L, -15.7 ps with BUFx4_ASAP7_75t_L beside wire12361
+    [INFO FLW-0992] u_engine1/clk_core +17.9 ps from the aim beside wire12361, -31.5 ps beside clkbuf_1_1_0_clk_core
+    [INFO FLW-0990] u_engine1/clk_core +17.9 ps from the aim with tap BUFx4_ASAP7_75t_L, +17.9 ps with BUFx4_ASAP7_75t_L beside wire12361
+    [INFO FLW-0990] u_engine3/clk_core -19.4 ps from the aim with tap BUFx4_ASAP7_75t_L, -19.4 ps with BUFx4_ASAP7_75t_L beside delaybuf_4_clk_core
+
+``u_engine2``'s tap went back to its level, and its route came out 25 ps different after
+the move and return, so the router's estimate of these long clock nets moves by tens of
+ps with their route. The flat check on the router's estimates (the partition's side from
+R11's sign-off extraction) reads at SS:
+
+============ ============= ================= =========================== ============
+Partition    Edge at pin   Edge at clock     Offset of mean register     Verdict
+             driver        gate inside       from the top's mean
+============ ============= ================= =========================== ============
+u_engine0    24.1          51.0              -10.1                       ok
+u_engine1    23.3          50.7              -19.7                       ok
+u_engine2    21.1          49.3              +3.8                        ok
+u_engine3    21.5          49.9              -15.3                       ok
+============ ============= ================= =========================== ============
+
+::
+
+    CHECK flat_clock_edge_slow 51.0 60.0 PASS (u_engine0)
+    CHECK flat_clock_offset_slow 19.7 30.0 PASS (u_engine1)
+    CHECK flat_edges_slow 17.4 0.0 FAIL (2 of 392 inputs over their transition, worst u_engine2/bnd_beta_in[4])
+    CHECK flat_timing_slow -0.036 0.000 FAIL
+
+Two misses remain. ``rst_core_n`` reaches ``u_engine1``'s clock gate 36 ps late at SS (an
+87.6 ps edge), since the trim runs after the flow's repair at global route and moved that
+partition's clock earlier; the top's ECO stage repairs hold only, so nothing would mend it.
+Two boundary inputs reach their first cells with up to 115 ps against 100 ps. The next
+commit repairs setup and hold again after the trim (run T3).
+
+9. Run P2: the partition with a fastest input edge
+==================================================
+
+Run P2 is the partition of commit ``6519b9e`` (a fastest edge of 10 ps at every input) in
+a fresh clone, on 8 threads. After the tree, repair found 259 hold endpoints and inserted
+463 buffers (246 and 346 in R11). Global routing ended with no overflow (M2 52.0 %, M3
+43.9 %, M4 27.2 %, M5 7.1 %, 394,748 um), setup -1.1 ps, hold +10.1 ps and 59,046
+instances. The new own check (``make checks-engine-hold-estimate``, commit ``496c986``)
+reads a partition's global route under each sign-off mode with the router's estimates:
+
+=============== ======== ====================================== ==========================
+Database        Mode     Worst hold at SS / TT / FF (ps)        Endpoints below 0 at FF
+=============== ======== ====================================== ==========================
+R11 partition   func     -5.4 / -6.2 / -12.8                    73 (sign-off: 72, -11.7)
+R11 partition   shift    +93.4 / +51.3 / +24.1                  0 (sign-off: as func)
+P2 partition    func     +30.6 / +17.4 / +9.6                   0
+P2 partition    shift    +92.8 / +50.8 / +23.5                  0
+P2 partition    bist     +30.6 / +17.4 / +9.6                   0
+=============== ======== ====================================== ==========================
+
+On R11's database the check reproduces sign-off's functional misses within 1.1 ps, and on
+P2's it finds none. In shift mode it found no miss on R11 where sign-off found the same
+misses as in func; that line of the check is therefore no evidence on its own, and why it
+differs was not traced. P2's detailed routing waits for R11's top route, since the two do not
+fit in memory together (R11's top route held 28.4 GB).
+
