@@ -13,27 +13,40 @@ decoder on every pass. Each partition has four 128x64 two-port register files, s
 
 ## Status
 
-**The main branch is past release 1.0 and has not been built to GDS.** Commits `00bdf0f`
-to `327ea50` prepare release 1.1, which closes flat timing at its cause: each partition
-registers every `cfg_` bit that it reads and `mbist_mode` at its edge; its ports have
-budgets by group with stated input transitions, which its implementation and every view
-use (specification, section 6.1); the top drives each partition's clock pin from a buffer
-of its own after the tree is built (section 7.4); and the flat check also fails on an input
-edge over its group's transition and on a partition clock edge over 60 ps or an offset
-over 30 ps at SS. The bench passes with the change (17 of 17 runs) and the mutant bars
-hold at both levels. Its first implementation (run N1, `runs/edge.rst`) is not finished:
-the partition's detailed routing stopped on two M4 shorts at the power grid's via stack,
-and the top was taken to global routing on views from the partition's global route. There,
-on the router's estimates at both levels, the flat check's second pass read setup +8 ps
-and hold +22 ps at SS, every partition input within its transition and every partition
-clock edge within 60 ps (51 to 54 ps), and failed only on `u_engine1` and `u_engine3` being
-clocked 41 and 39 ps before the top's registers, against 30 ps. The third pass, aimed with
-the partition's own mean clock arrival, brought the offsets to 13 to 33 ps, but its repair
-left `rst_core_n` to two partitions with 800 ps edges (-63 ps setup at a clock gate), a
-cause not yet traced. `make signoff` of this branch therefore builds a design that has no recorded
-run, and the figures below are release 1.0's. On release 1.0's layout the extended check
-fails on the clock of `u_engine1` (283 ps at global route), on an offset of 59 ps at
-`u_engine3` and on 146 input edges (run R10).
+**The main branch is past release 1.0, and release 1.1 is not yet made.** Commits `00bdf0f`
+to `327ea50` prepare it by closing flat timing at its cause: each partition registers every
+`cfg_` bit that it reads and `mbist_mode` at its edge; its ports have budgets by group with
+stated input transitions, which its implementation and every view use (specification,
+section 6.1); the top drives each partition's clock pin from a buffer of its own after the
+tree is built (section 7.4); and the flat check also fails on an input edge over its
+group's transition and on a partition clock edge over 60 ps or an offset over 30 ps at SS.
+The bench passes with the change (17 of 17 runs) and the mutant bars hold at both levels.
+
+Its implementation (`runs/edge.rst`) has reached these points, none of them from the
+release commit:
+
+- The partition routes clean in 40 minutes since its recursion room is sized to its cells
+  (`4fb5b6b`; run R11, a `make signoff` from a fresh clone of `2d4879c`). Its sign-off
+  passed 28 checks and failed on hold alone, 72 endpoints behind its inputs by up to
+  11.7 ps at FF, because its hold was repaired against the stated slow edges while
+  sign-off drives every input through a `BUFx4`. Every input now also takes a fastest
+  edge of 10 ps (`6519b9e`). On run P2's global route with that change, the new check
+  `make checks-engine-hold-estimate` finds no hold miss under sign-off's functional and
+  BIST modes (+9.6 ps at FF), where it reproduces R11's misses within 1.1 ps. P2 has not
+  been routed or signed off.
+- At the top, setup repair no longer removes buffers (`ca7184e`), which had left
+  `rst_core_n` with 800 ps edges, and after global routing each partition's clock tap is
+  moved up the tree and given the drive strength that brings its pin closest to the aim on
+  the router's estimates (`7bc33f5`). On R11's tree (run T2) the flat check on estimates
+  puts the four partitions within 20 ps of the top's mean and every clock edge within 51
+  ps, and fails on `rst_core_n` 36 ps short at `u_engine1`'s clock gate, since the trim
+  follows the flow's repair, and on two boundary edges of up to 115 ps against 100 ps.
+- R11's top was still being routed when this was written, on the partition views that
+  miss hold. Neither level of the change has a `SIGNOFF PASS`, a routed flat check or
+  hand-off views yet, and the figures below are release 1.0's.
+
+On release 1.0's layout the extended check fails on the clock of `u_engine1` (283 ps at
+global route), on an offset of 59 ps at `u_engine3` and on 146 input edges (run R10).
 
 **Release 1.0** is commit `1218055`. Its figures come from run R3 (`runs/release.rst`,
 section 8): `make signoff` and then `make handoff` in a fresh clone of that commit with an
@@ -111,7 +124,7 @@ written from one set of constraints with the stated input transitions and no dri
 The partition's sign-off constraints keep the `BUFx4`, because signoff accepts no other
 model at an input that meets no pad (its sdc check fails on `set_input_transition` there),
 so the flat check's edge bar stands in for signing the partition at its stated
-transitions.
+transitions. This stands open as a tool row (`sdc_input_transition`) in `signoff/pending`.
 
 On release 1.0, the flat check's listing of the partition inputs (run F1) showed two more
 weaknesses, which the extended check now fails. The clock inputs of `u_engine1` and `u_engine3` are driven from the west
