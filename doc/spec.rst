@@ -781,11 +781,12 @@ only, and the latest alone left every partition 23 to 48 ps early (run N1), so t
 partition's flow writes its mean register arrival at SS beside its views
 (``bcjr_engine_clock_slow.txt``, from the same database). The tap is moved one level
 a round while the pin misses the aim by more than half a level, and an early pin
-takes a weaker tap. The router takes the long tap wires above M5, where the placement
-estimate puts them, and on its estimates the pins came 7 to 28 ps earlier than aimed
-(run T1). After global routing each tap therefore takes again the drive strength, from
-``BUFx4`` to ``BUFx16f``, that brings its pin closest to the aim on the router's
-estimates, and only the swapped taps' nets are routed again. A buffer placed at the pin before the build would be counted as
+takes a weaker tap. The aim is set on placement estimates only. A second aim on the
+global router's estimates was tried (runs T1, R11 and T2) and removed: on run R11's
+routed top, with sign-off's extraction at both levels, the four partitions lay within
+18.2 ps of the top's mean, while the router's estimates had put ``u_engine0`` 57 ps
+late, and ``u_engine1``, whose tap the second aim had strengthened from ``BUFx4`` to
+``BUFx8``, came the earliest. A buffer placed at the pin before the build would be counted as
 a sink with no insertion delay and would clock the partition about 250 ps late. The
 flat timing check holds each partition to an edge of 60 ps at its first clock cells
 and to 30 ps between the mean arrival at its registers and at the top's, at SS.

@@ -152,13 +152,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/cts.tcl
 
 # ------------------------------------------------------------------------------
-# Global routing
-# ------------------------------------------------------------------------------
-# The partition clock taps take their drive strength again on the router's
-# estimates (global_route_post.tcl).
-export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_post.tcl
-
-# ------------------------------------------------------------------------------
 # Final report
 # ------------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report_pre.tcl
