@@ -270,13 +270,13 @@ Runs that decided something have a record of their own in this folder.
      - ``edge.rst``
    * - R11
      - both levels, ``make signoff`` from a fresh clone of ``2d4879c`` (release candidate)
-     - partition signed (FAIL on hold at its inputs); top in detailed routing at this record
-     - partition +9.8
+     - partition signed (FAIL on hold at its inputs); top routed, first ECO round stopped for memory
+     - partition +9.8; top -12.3 (flow, routed)
      - 0
-     - partition -11.7 at FF (72 endpoints, inputs)
+     - partition -11.7 at FF (72 endpoints, inputs); top -47 (flow, routed, before ECO)
      - 0
-     - 0 (partition)
-     - partition 6,635.5 um2 of cells, 27.5 mW; top pin clocks up to 57 ps late at global route
+     - 0 (both levels)
+     - partition 6,635.5 um2 of cells, 27.5 mW; top 53,774 instances, route 68 min at 28.5 GB
      - ``edge.rst``
    * - T2
      - ilvaite_bcjr, R11's global routing again with the tap level moves (``7bc33f5``)

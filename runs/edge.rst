@@ -342,6 +342,19 @@ placement estimates and 111 ps on the router's. Every other stage of the tree al
 580.6 ps. Run R11's top went on to detailed routing with ``u_engine0`` clocked about 57 ps
 late on the router's estimates.
 
+The top's detailed routing converged in 68 minutes (14,718, 2,156, 1,616, 40, 8, 8 and 0
+violations) and held up to 28.5 GB. The flow's final report on the routed top reads setup
+-12.3 ps on one endpoint and 85 hold misses (worst -47 ps at FF), with 53,774 instances.
+The setup miss is ``rst_core_n`` from ``u_rst_core`` to ``u_engine1``'s pin, whose view
+stands for the partition's clock gate: 330 ps of the top's wire from the synchronizer at
+x = 97 um to the east partition, against a clock pin driven through a ``BUFx8`` tap and
+its long wire (73 ps in the pin buffer). The first ECO round found 144 hold endpoints
+below its 12 ps margin and inserted 76 buffers; its reroute, beside run P2's partition
+route, brought the machine within 2 GB of its memory, and it was stopped, as was R11's
+``make signoff`` after it. R11 therefore has no signed top, and the ECO round repairs hold
+only, so the setup miss would have stayed. Sign-off's extraction of the routed top (variant
+base) was then made by ``signoff run --only parasitics`` for the routed flat check.
+
 8. Run T2: the tap trim with level moves
 ========================================
 
@@ -410,4 +423,40 @@ P2's it finds none. In shift mode it found no miss on R11 where sign-off found t
 misses as in func; that line of the check is therefore no evidence on its own, and why it
 differs was not traced. P2's detailed routing waits for R11's top route, since the two do not
 fit in memory together (R11's top route held 28.4 GB).
+
+10. Run R11: the flat check on the routed top
+=============================================
+
+With sign-off's extraction of R11's routed top (variant base, before any ECO round) and
+of its partition, the flat check reads at SS:
+
+============ ============= ================= =========================== ============
+Partition    Edge at pin   Edge at clock     Offset of mean register     Verdict
+             driver        gate inside       from the top's mean
+============ ============= ================= =========================== ============
+u_engine0    19.2          45.8              +5.9                        ok
+u_engine1    23.6          49.2              -18.2                       ok
+u_engine2    20.0          46.4              -3.2                        ok
+u_engine3    21.6          47.9              -5.2                        ok
+============ ============= ================= =========================== ============
+
+::
+
+    CHECK flat_clock_edge_slow 49.2 60.0 PASS (u_engine1)
+    CHECK flat_clock_offset_slow 18.2 30.0 PASS (u_engine1)
+    CHECK flat_edges_slow 14.9 0.0 FAIL (3 of 392 inputs over their transition, worst u_engine2/bnd_beta_in[4])
+    CHECK flat_timing_slow -0.012 0.000 FAIL
+
+Every partition clock is sharp and on time, so E1 holds on a routed layout. The router's
+estimates had put ``u_engine0`` 57 ps late; routed, it lies 5.9 ps late, so for these long
+clock nets the router's estimates are off by up to 50 ps, and the second aim that acted on
+them was removed (commit ``2df5adc``). ``u_engine1``, whose tap that aim strengthened from
+``BUFx4`` to ``BUFx8``, is the earliest partition, and its clock gate misses setup by 12 ps
+on ``rst_core_n`` (an 87 ps edge after about 330 ps of the top's wire), as the top's own
+report read. Three inputs are over their transitions: ``bnd_beta_in[4]`` of ``u_engine0``
+and ``u_engine2`` at 113 and 115 ps against 100 ps, and ``scan_in[2]`` of ``u_engine1`` at
+163 ps against 150 ps. The first two are driven by a ``BUFx5`` in the channel 5 um from the
+pin; the edge grows inside the partition, whose input buffer for that pin (``input994``)
+placement left 55 um from it (x = 82.6 um against the pin at 137.5 um). Hold at SS is
++6 ps, before the top's ECO rounds.
 

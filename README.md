@@ -35,15 +35,19 @@ release commit:
   BIST modes (+9.6 ps at FF), where it reproduces R11's misses within 1.1 ps. P2 has not
   been routed or signed off.
 - At the top, setup repair no longer removes buffers (`ca7184e`), which had left
-  `rst_core_n` with 800 ps edges, and after global routing each partition's clock tap is
-  moved up the tree and given the drive strength that brings its pin closest to the aim on
-  the router's estimates (`7bc33f5`). On R11's tree (run T2) the flat check on estimates
-  puts the four partitions within 20 ps of the top's mean and every clock edge within 51
-  ps, and fails on `rst_core_n` 36 ps short at `u_engine1`'s clock gate, since the trim
-  follows the flow's repair, and on two boundary edges of up to 115 ps against 100 ps.
-- R11's top was still being routed when this was written, on the partition views that
-  miss hold. Neither level of the change has a `SIGNOFF PASS`, a routed flat check or
-  hand-off views yet, and the figures below are release 1.0's.
+  `rst_core_n` with 800 ps edges. R11's top routed clean in 68 minutes. On it, before any
+  ECO round, the flat check with sign-off's extraction at both levels puts every partition
+  clock within 49.2 ps at its first cells and within 18.2 ps of the top's mean (bars 60
+  and 30), and fails on two things: `rst_core_n` 12 ps short of setup at `u_engine1`'s
+  clock gate, and three partition inputs over their transitions (113 to 163 ps against
+  100 and 150). Two of those edges grow inside the partition, whose input buffer for that
+  pin placement left 55 um from it. A second aim of the clock taps on the
+  global router's estimates (`ca7184e`, `7bc33f5`) is removed again (`2df5adc`), since
+  those estimates were up to 50 ps off the routed result, and `u_engine1`, whose tap it
+  strengthened, came the earliest. R11's first ECO round was stopped for memory
+  beside P2's partition route, so its top has no sign-off.
+- Neither level of the change has a `SIGNOFF PASS`, a signed-off flat check or hand-off
+  views yet, and the figures below are release 1.0's.
 
 On release 1.0's layout the extended check fails on the clock of `u_engine1` (283 ps at
 global route), on an offset of 59 ps at `u_engine3` and on 146 input edges (run R10).
