@@ -298,6 +298,16 @@ Runs that decided something have a record of their own in this folder.
      - n/a
      - 59,046 instances
      - ``edge.rst``
+   * - P3
+     - bcjr_engine, port buffers beside their pins (``c7f2660``)
+     - placement
+     - +47.9 (ideal clocks)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - port buffers 2.1 um from their pins on average, at most 3.4 (P2: 12.6, 148.1)
+     - ``edge.rst``
 
 2. CI
 =====

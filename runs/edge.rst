@@ -460,3 +460,20 @@ pin; the edge grows inside the partition, whose input buffer for that pin (``inp
 placement left 55 um from it (x = 82.6 um against the pin at 137.5 um). Hold at SS is
 +6 ps, before the top's ECO rounds.
 
+11. Run P3: the partition's port buffers beside their pins
+==========================================================
+
+ORFS inserts the partition's port buffers before global placement, which pulls each toward
+its loads. Commit ``c7f2660`` moves each to its pin before the placement repair. Run P3 is
+the partition to placement with that change, on 8 threads, beside P2's route:
+
+=============== ================================== ================ ===================
+Run             Port buffer to pin, mean / most    Over 10 um       Setup at placement
+=============== ================================== ================ ===================
+P2              12.6 / 148.1 um (``scan_out[3]``)   47 of 129        +47.9 ps
+P3              2.1 / 3.4 um                       0 of 129         +47.9 ps
+=============== ================================== ================ ===================
+
+R11's routed partition had the same spread (11.9 um mean, 41 over 10 um). P3 was not
+taken further, so the input edges that this fixes are not yet measured on a routed layout.
+

@@ -41,7 +41,8 @@ release commit:
   and 30), and fails on two things: `rst_core_n` 12 ps short of setup at `u_engine1`'s
   clock gate, and three partition inputs over their transitions (113 to 163 ps against
   100 and 150). Two of those edges grow inside the partition, whose input buffer for that
-  pin placement left 55 um from it. A second aim of the clock taps on the
+  pin placement left 55 um from it; port buffers now go beside their pins (`c7f2660`,
+  at most 3.4 um in run P3's placement, not yet routed). A second aim of the clock taps on the
   global router's estimates (`ca7184e`, `7bc33f5`) is removed again (`2df5adc`), since
   those estimates were up to 50 ps off the routed result, and `u_engine1`, whose tap it
   strengthened, came the earliest. R11's first ECO round was stopped for memory
