@@ -180,7 +180,10 @@ test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level 
        partition's first clock cells or an offset beyond 30 ps from the top's mean at SS.
        On release 1.0's top at global route (run R10, ``runs/edge.rst``) it failed with a
        283 ps edge at ``u_engine1`` and ``u_engine3`` 59 ps early. Run N1 judged the new tree
-       with it at global route; no routed layout of the change has been checked yet.
+       with it at global route. On run R11's routed top, with sign-off's extraction at both
+       levels and before any ECO round, it passes: edges of 45.8 to 49.2 ps at the
+       partitions' first clock cells and offsets of -18.2 to +5.9 ps. That layout is not a
+       release.
    * - E2
      - A registered ``mbist_mode`` behind the clock gate, alone in its enable, is cleared by
        the core reset under which the BIST is entered, so the gate closes at the release and
