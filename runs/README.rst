@@ -290,13 +290,13 @@ Runs that decided something have a record of their own in this folder.
      - ``edge.rst``
    * - P2
      - bcjr_engine, fastest input edge of 10 ps for hold (``6519b9e``)
-     - global route; hold under sign-off's modes on the router's estimates
-     - -1.1 (flow, global route)
-     - -1.8
-     - +9.6 at FF under sign-off's func mode (R11: -12.8)
+     - GDS, views, ``--release`` signoff run: SIGNOFF PASS (29 checks)
+     - +13.0
      - 0
-     - n/a
-     - 59,046 instances
+     - +10.1 (R11: -11.7)
+     - 0
+     - 0
+     - 6,642.6 um2 of cells, 27.5 mW
      - ``edge.rst``
    * - P3
      - bcjr_engine, port buffers beside their pins (``c7f2660``)

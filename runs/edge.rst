@@ -421,8 +421,20 @@ P2 partition    bist     +30.6 / +17.4 / +9.6                   0
 On R11's database the check reproduces sign-off's functional misses within 1.1 ps, and on
 P2's it finds none. In shift mode it found no miss on R11 where sign-off found the same
 misses as in func; that line of the check is therefore no evidence on its own, and why it
-differs was not traced. P2's detailed routing waits for R11's top route, since the two do not
+differs was not traced. P2's detailed routing waited for R11's top route, since the two do not
 fit in memory together (R11's top route held 28.4 GB).
+
+P2's partition then routed clean (18,586 violations after the first pass, then 2,598,
+2,070, 78, 16, 16 and 0), went through the ECO stage and its views (mean register clock
+arrival 218.7 ps at SS), and its ``signoff run --release`` (07:59 to 08:32 UTC) gave::
+
+    PASS  slack        54 of 54 items passed, 718 s
+    SIGNOFF PASS bcjr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +13.0 ps, hold +10.1 ps, 6,642.6 um2 of cells, 309,570 um of wire and
+27.5 mW. P2 carries the room of ``4fb5b6b`` and the fastest edge of ``6519b9e``, but not
+the port-buffer placement of ``c7f2660`` (run P3), and it was not built from a release
+commit.
 
 10. Run R11: the flat check on the routed top
 =============================================

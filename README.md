@@ -32,8 +32,10 @@ release commit:
   sign-off drives every input through a `BUFx4`. Every input now also takes a fastest
   edge of 10 ps (`6519b9e`). On run P2's global route with that change, the new check
   `make checks-engine-hold-estimate` finds no hold miss under sign-off's functional and
-  BIST modes (+9.6 ps at FF), where it reproduces R11's misses within 1.1 ps. P2 has not
-  been routed or signed off.
+  BIST modes (+9.6 ps at FF), where it reproduces R11's misses within 1.1 ps. Routed,
+  P2's partition gives **SIGNOFF PASS** with `--release` (29 checks, setup +13.0 ps, hold
+  +10.1 ps), from a clone of `6519b9e`, not from a release commit and without the
+  port-buffer placement below.
 - At the top, setup repair no longer removes buffers (`ca7184e`), which had left
   `rst_core_n` with 800 ps edges. R11's top routed clean in 68 minutes. On it, before any
   ECO round, the flat check with sign-off's extraction at both levels puts every partition
@@ -47,7 +49,7 @@ release commit:
   those estimates were up to 50 ps off the routed result, and `u_engine1`, whose tap it
   strengthened, came the earliest. R11's first ECO round was stopped for memory
   beside P2's partition route, so its top has no sign-off.
-- Neither level of the change has a `SIGNOFF PASS`, a signed-off flat check or hand-off
+- The top of the change has no `SIGNOFF PASS`, no signed-off flat check and no hand-off
   views yet, and the figures below are release 1.0's.
 
 On release 1.0's layout the extended check fails on the clock of `u_engine1` (283 ps at
