@@ -89,7 +89,8 @@ test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level 
      - medium
      - IR analysis feeds each bump over its pad footprint on the M9 straps, and the bump map
        states the pad size.
-     - The top's IR run with the bump map as sources (power-grid stage, not yet run).
+     - The top's IR run of release 1.0 (run R1), fed over each pad footprint: 1.17 % of VDD
+       and 1.16 % of VSS at the workload, against the top's share of 1.6 %.
    * - R8
      - With one address order in both windows, a forward-metric word was read one cycle before
        the next window overwrote it.
@@ -227,8 +228,8 @@ test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level 
        cycle of ``ctl_start``, so a register that read them at the pass start would take
        stale settings.
      - medium
-     - No register reads them at the pass start: the branch-metric table and the boundary
-       selects are first used about 120 ticks later. The rule is stated in the specification,
+     - No value taken at the pass start is used: the branch-metric table and the boundary
+       selects are first used more than 120 ticks later. The rule is stated in the specification,
        section 2.2, and the interface document, section 6.3.
      - ``+test=commit`` (frame 2 on set B, which changes ``bnd_enable`` and every ISI tap; all
        12,150 extrinsics equal the model's) and ``+test=core_copy`` (the first frames after a

@@ -382,7 +382,8 @@ is run as follows.
 2. Release ``rst_core_n`` with clk_core running at 1.176 ns. The test starts when the
    core reset ends.
 3. Wait for ``mbist_done``, which rises within 3,000 clk_core cycles of the release. The
-   testbench's BIST run reads 2,555 cycles.
+   testbench's BIST run reads 2,555 cycles, counted from the last of the three reset
+   releases, which comes up to nine clk_core cycles after the core's.
 4. Read ``mbist_fail``, which is 1 when any read of any of the 20 macros mismatched. It
    does not tell which macro failed.
 
@@ -421,9 +422,10 @@ corner, so the SPEF of each level is the same extraction at every corner. The to
 gives its M8 straps as supply pins beside the M9 straps, and ``make handoff`` checks that
 the top's GDS holds the four partitions with their layout.
 
-The Liberty views give each input a single setup and hold figure, taken at a sharp edge.
-An integrator must deliver the top's inputs with edges as sharp as a ``BUFx4`` beside the
-pin, or allow for the extra delay of a slower edge.
+The top's Liberty views give each input a single setup and hold figure, taken at a sharp
+edge. An integrator must deliver the top's inputs with edges as sharp as a ``BUFx4``
+beside the pin, or allow for the extra delay of a slower edge. The partition's views are
+taken at the input transitions of the Ilvaite-BCJR Specification, section 6.1.
 
 The SRAMs are the kit's abstracts, with typical-only Liberty views and no layout, and
 the GDS holds an empty cell for each. The figures that rest on them are estimates. These

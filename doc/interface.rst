@@ -329,9 +329,9 @@ The core takes a copy of the whole committed set as it was at one instant, at mo
 20 clk_reg cycles after a commit's ``reg_ack`` rises. At the clk_core edge after the
 transfer of a frame's first beat, the core latches its copy for that frame's FIR and
 for all of that frame's passes. Each detector partition registers the settings again
-at its edge at the start of every pass, from values that the core holds from before
-the pass starts until its last step, so every pass of a frame runs on that frame's
-settings.
+at its edge, at every edge of its gated clock from the pass start on, from values that
+the core holds from before the pass starts until its last step, so every pass of a
+frame runs on that frame's settings.
 
 STATUS and PASSES are read from one snapshot of the core's status that is at most
 20 clk_reg cycles old. A read returns the whole snapshot, so its fields are
@@ -365,7 +365,7 @@ rst_core_n  Both banks (free, bank A fills next), frame and  The register file, 
             beat counts, passes, skids, the engines, the     pass-through. The boundary registers of the
             STATUS and PASSES counts, the BIST and the       engines have no reset, and every pass refills
             valid flag of the settings copy.                 them before it uses them.
-rst_reg_n   The register file and the committed set (to     Frames in progress and their latched settings,
+rst_reg_n   The register file and the committed set (to      Frames in progress and their latched settings,
             their reset values), the register port and the   and everything else in clk_core.
             clk_reg side of both transfers. In clk_core, the
             valid flag of the settings copy, while the

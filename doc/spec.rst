@@ -40,9 +40,12 @@ The RTL is frozen at commit ``2d0d706``. A later change to the RTL is made only 
 reason from a report, a review or a failing test, and its commit message names that
 reason. The changes since the freeze are the settings commit (2.2), the synchronous
 assertion of every reset and the register port's reset seen by the settings copy
-(7.1, 7.2), each for a case of the second review (design review record, S3 to S5), and
+(7.1, 7.2), each for a case of the second review (design review record, S3 to S5),
 a flag that holds the RTL's own assertions until the first reset has acted, for the
-gate-level runs from random starts that failed on them at the first edges.
+gate-level runs from random starts that failed on them at the first edges, and a
+register at the partition's edge for every ``cfg_`` bit that it reads and for
+``mbist_mode`` (2.2, 6), for flat timing across the hierarchy (design review record, E2
+and D1).
 
 2 Frame and pass operation
 ==========================
@@ -73,10 +76,10 @@ frame that has started. A value of 0 for passes per frame is treated as 1.
 The pass control drives the partitions' ``cfg_`` inputs from these registers, which
 load when the engines take the bank, at least one cycle before ``ctl_start`` rises,
 and hold until the bank is released after the frame's last pass. Each partition
-registers every ``cfg_`` bit that it reads at its edge, on its gated clock, so the
-copies load at the edge that ends the ``ctl_start`` cycle, the pass start. The first
-branch metric of a pass reads them about 120 cycles later, and nothing reads them at
-the pass start itself. The ``cfg_`` inputs must therefore be stable from the cycle
+registers every ``cfg_`` bit that it reads at its edge, on its gated clock. The
+copies load at every edge of that clock, first at the edge that ends the ``ctl_start``
+cycle, the pass start. The first branch metric of a pass uses them more than 120 ticks
+later, and no value taken at the pass start is used. The ``cfg_`` inputs must therefore be stable from the cycle
 before ``ctl_start`` rises until the pass's last ``ctl_step``.
 
 2.3 Passes
@@ -574,7 +577,7 @@ mbist_done, mbist_fail             out   1       BIST result of the four registe
 
 All functional outputs are registers. Every functional input other than a tie-off
 is driven by a register of the top, or by the output register of the neighbouring
-partition. At
+partition, except ``rst_core_n``, which is the AND of two of the top's registers (7.2). At
 the top, ``u_engine0.bnd_alpha_out`` drives ``u_engine1.bnd_alpha_in`` and
 ``u_engine1.bnd_beta_out`` drives ``u_engine0.bnd_beta_in``, and likewise for
 ``u_engine2`` and ``u_engine3``. Unused boundary inputs are tied to 0.
@@ -592,7 +595,8 @@ mode's period.
 =============== ======================================= ================================ ====== ======= ==========
 Group           Ports                                   First stage                      Setup  Hold    Transition
 =============== ======================================= ================================ ====== ======= ==========
-settings        ``cfg_*``                               one register                     70 %   -30 ps  150 ps
+settings        ``cfg_*``                               one register (``cfg_isi[39:32]`` 70 %   -30 ps  150 ps
+                                                        is not read at 8 states)
 bist            ``mbist_mode``                          one register                     70 %   -30 ps  150 ps
 samples         ``smp_data``, ``pri_llr``               lane registers behind two cells  70 %   -30 ps  150 ps
 control         ``rst_core_n``, ``ctl_start``,          clock gate, sequencer and the    40 %   -30 ps  150 ps
@@ -687,7 +691,8 @@ and nothing crosses into or out of clk_pt.
 
 Clock gates are the ICG cell behind the ``clock_gate`` wrapper. Every enable is
 ORed with the inverted synchronized reset of its domain, so a synchronous reset
-reaches gated registers, and SRAM and BIST clocks also with ``mbist_mode``. The
+reaches gated registers, and SRAM and BIST clocks also with ``mbist_mode`` (in a
+partition, with its registered copy of the pin). The
 test enable is ``scan_en``.
 
 7.2 Resets
