@@ -8,10 +8,7 @@
 # globally routed database with the router's estimates under each sign-off
 # mode and fails on any hold miss, so that a run is judged before detailed
 # routing. Run R11's partition database, which missed hold at sign-off on 72
-# endpoints at FF, fails it (73 at FF, worst -12.8 ps). Weakness: under
-# shift.sdc it found no miss on that database, where sign-off found the same
-# misses in shift as in func; the cause is not known, so the shift line is
-# not evidence on its own.
+# endpoints at FF, fails it (73 at FF, worst -12.8 ps) in every mode.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # A failure ends the script by utl::error, which the run target reports.
@@ -23,6 +20,25 @@ proc give_up {message} {
 
 if {[llength $::env(CORNERS)] != 3} {
   give_up "three corners wanted, not $::env(CORNERS)"
+}
+# With scan_en held at 1 the kit's clock gates pass no rising edge (see
+# kit_libraries.tcl), and shift would time no register. Each corner's
+# libraries are read from copies without the gate's arc condition.
+source $::env(REPO_DIR)/flow/common/kit_libraries.tcl
+foreach corner $::env(CORNERS) {
+  set key [string toupper $corner]_LIB_FILES
+  set mended_dir $::env(OBJECTS_DIR)/hold_liberty_$corner
+  set libraries {}
+  foreach library $::env($key) {
+    if {[file extension $library] eq ".lib"} {
+      set library [mend_library $library $mended_dir]
+    }
+    lappend libraries $library
+  }
+  if {![string match *$mended_dir* $libraries]} {
+    give_up "no clock gate arc to mend in the $corner libraries"
+  }
+  set ::env($key) $libraries
 }
 if {[catch {source $::env(SCRIPTS_DIR)/read_liberty.tcl} message]} {
   give_up "libraries: $message"

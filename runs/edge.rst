@@ -413,15 +413,23 @@ Database        Mode     Worst hold at SS / TT / FF (ps)        Endpoints below 
 =============== ======== ====================================== ==========================
 R11 partition   func     -5.4 / -6.2 / -12.8                    73 (sign-off: 72, -11.7)
 R11 partition   shift    +93.4 / +51.3 / +24.1                  0 (sign-off: as func)
+R11 partition   shift    -5.4 / -6.2 / -12.8                    73 (mended libraries)
+R11 partition   bist     -5.4 / -6.2 / -12.8                    73 (mended libraries)
 P2 partition    func     +30.6 / +17.4 / +9.6                   0
 P2 partition    shift    +92.8 / +50.8 / +23.5                  0
+P2 partition    shift    +30.6 / +17.4 / +9.6                   0 (mended libraries)
 P2 partition    bist     +30.6 / +17.4 / +9.6                   0
 =============== ======== ====================================== ==========================
 
 On R11's database the check reproduces sign-off's functional misses within 1.1 ps, and on
-P2's it finds none. In shift mode it found no miss on R11 where sign-off found the same
-misses as in func; that line of the check is therefore no evidence on its own, and why it
-differs was not traced. P2's detailed routing waited for R11's top route, since the two do not
+P2's it finds none. In shift mode it first found no miss on R11 where sign-off found the
+same misses as in func. The cause is the kit's clock gate: its falling CLK to GCLK arc
+carries the condition ``(ENA) + (!ENA * SE)``, which is true with ``scan_en`` held at 1,
+and the timer then disables the default arc, so no rising edge passed the gate and no
+register was timed in shift. The flat check and the hand-off timing already read copies
+of the libraries without that condition. The hold check reads them too since the commit
+after this record's, and its shift line then equals its functional line on both databases
+(rows marked mended libraries; run on 4 threads in this session). P2's detailed routing waited for R11's top route, since the two do not
 fit in memory together (R11's top route held 28.4 GB).
 
 P2's partition then routed clean (18,586 violations after the first pass, then 2,598,

@@ -9,6 +9,22 @@
 # ENA and SE, which disables the default arc, so a gated clock would carry
 # no rising edge. The timer reads copies without that condition, written
 # into mended_dir.
+proc mend_library {library mended_dir} {
+  set channel [open $library]
+  set text [read $channel]
+  close $channel
+  set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  if {![regsub -all $pattern $text {\1} text]} {
+    return $library
+  }
+  file mkdir $mended_dir
+  set library [file join $mended_dir [file tail $library]]
+  set channel [open $library w]
+  puts -nonewline $channel $text
+  close $channel
+  return $library
+}
+
 proc kit_libraries {kit_corner mended_dir} {
   set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set libraries {}
@@ -26,19 +42,8 @@ proc kit_libraries {kit_corner mended_dir} {
     if {![file readable $library]} {
       error "no library $library"
     }
-    if {[file extension $library] ne ".lib"} {
-      lappend read_list $library
-      continue
-    }
-    set channel [open $library]
-    set text [read $channel]
-    close $channel
-    set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
-    if {[regsub -all $pattern $text {\1} text]} {
-      set library [file join $mended_dir [file tail $library]]
-      set channel [open $library w]
-      puts -nonewline $channel $text
-      close $channel
+    if {[file extension $library] eq ".lib"} {
+      set library [mend_library $library $mended_dir]
     }
     lappend read_list $library
   }
