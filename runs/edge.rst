@@ -429,7 +429,7 @@ and the timer then disables the default arc, so no rising edge passed the gate a
 register was timed in shift. The flat check and the hand-off timing already read copies
 of the libraries without that condition. The hold check reads them too since the commit
 after this record's, and its shift line then equals its functional line on both databases
-(rows marked mended libraries; run on 4 threads in this session). P2's detailed routing waited for R11's top route, since the two do not
+(rows marked mended libraries, on 4 threads). P2's detailed routing waited for R11's top route, since the two do not
 fit in memory together (R11's top route held 28.4 GB).
 
 P2's partition then routed clean (18,586 violations after the first pass, then 2,598,
