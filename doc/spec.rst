@@ -724,19 +724,9 @@ bist    as in table 7.1                         mbist_mode = 1
 Full scan is inserted by the flow with chains inside one clock domain. Chains
 4e + i (e = 0 .. 3, i = 0 .. 3) run through chain i of ``u_engine<e>``, and chains
 16 .. 23 are the top's own. The scan flop has only a QN output, so the parity
-of a chain depends on the links that the stitch chose. The chains of the final netlists (runs E5 and T3, ``checks/scan_flush.py``) are given
-in the following table.
-
-================ ========= ======= ==========
-Chains           Clock     Length  Parity
-================ ========= ======= ==========
-4e + 0 .. 4e + 2 clk_core  637     inverted
-4e + 3           clk_core  636     true
-16 .. 20         clk_core  558     true
-21               clk_core  556     true
-22               clk_reg   581     inverted
-23               clk_pt    1,026   true
-================ ========= ======= ==========
+of a chain depends on the links that the stitch chose. The chains of the released
+netlists, with their lengths and parity, are given in the Ilvaite-BCJR Integration
+Notes, section 6.2.
 
 The memory BIST runs March C- (w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down,
 r0 up) with all-0 and all-1 backgrounds. ``mbist_1p`` tests the four frame-buffer
