@@ -37,8 +37,8 @@ The top die is 393.984 x 246.240 um (1.6:1, 97,015 um2) and the partition die
 137.592 x 105.840 um (1.3:1, 14,563 um2). At both levels the core lies 1.08 um inside
 the die edge. The partitions stand in a 2 x 2 cluster on the east side, rail I in the
 north row and rail Q in the south row, and each rail's frame-buffer pair stands west of
-its partition row. The placement of runs R1 and R12 is given in the following table, as
-the lower-left corner of each instance.
+its partition row. The placement of run R1 is given in the following table, as the
+lower-left corner of each instance.
 
 ================== ================== ========== ========== ===========
 Instance           Master             x (um)     y (um)     Orientation
@@ -53,41 +53,41 @@ u_fb_qa/u_ram      fakeram7_256x256   7.584      20.640     MY
 u_fb_qb/u_ram      fakeram7_256x256   57.072     20.640     R0
 ================== ================== ========== ========== ===========
 
-In runs R1 and R12 the channels between the partitions are 10.824 um (vertical) and
-10.8 um (horizontal). The core leaves a north strip of 12.936 um, a south strip of
-8.664 um and an east strip of 6.48 um. On the west side lie a 6.504 um strip for the
-pass-through input stage, the SRAM pairs with a 16.238 um channel between their pin
-edges, and a 10.094 um strip for the word registers.
+In run R1 the channels between the partitions are 10.824 um (vertical) and 10.8 um
+(horizontal). The core leaves a north strip of 12.936 um, a south strip of 8.664 um and
+an east strip of 6.48 um. On the west side lie a 6.504 um strip for the pass-through
+input stage, the SRAM pairs with a 16.238 um channel between their pin edges, and a
+10.094 um strip for the word registers.
 
 2.2 Top pins
 ------------
 
 Every signal pin of the top is a 24 x 84 nm rectangle on the die edge, on M4 for the
 pass-through on the west and east edges and on M5 for all others on the north and south
-edges. The pins of run R12 are given by group in the following table, as x on the north
+edges. The pins of run R1 are given by group in the following table, as x on the north
 and south edges and as y on the west and east edges. Some groups are interleaved.
 
 ================================================= ====== ===== =========================
 Pins                                              Edge   Layer Position (um)
 ================================================= ====== ===== =========================
-smp_data_q[7:0]                                   north  M5    44.460 to 59.724
-smp_data_i[7:0]                                   north  M5    114.540 to 127.500
-smp_valid, smp_ready                              north  M5    255.084, 256.908
-reg_req, reg_write, reg_addr, reg_wdata           north  M5    83.532 to 150.156
-reg_ack, reg_rdata                                north  M5    108.972 to 145.548
-clk_core, clk_reg, clk_pt                         north  M5    277.932, 219.468, 391.020
-rst_core_n, rst_reg_n, rst_pt_n                   north  M5    97.164, 194.220, 241.164
-pri_valid, pri_ready, pri_llr[23:0]               south  M5    266.220 to 286.860
-ext_valid, ext_ready, ext_llr[23:0]               south  M5    241.260 to 246.444
-scan_in[23:0]                                     south  M5    2.124 to 277.164
-scan_out[23:0]                                    south  M5    46.380 to 392.268
-scan_en, scan_mode                                south  M5    2.316, 97.356
-mbist_mode, mbist_done, mbist_fail                south  M5    243.660, 115.980, 106.284
+smp_data_q[7:0]                                   north  M5    48.396 to 58.860
+smp_data_i[7:0]                                   north  M5    114.156 to 127.884
+smp_valid, smp_ready                              north  M5    254.988, 256.428
+reg_req, reg_write, reg_addr, reg_wdata           north  M5    82.668 to 150.732
+reg_ack, reg_rdata                                north  M5    108.204 to 146.892
+clk_core, clk_reg, clk_pt                         north  M5    277.932, 220.332, 391.020
+rst_core_n, rst_reg_n, rst_pt_n                   north  M5    97.452, 192.300, 242.508
+pri_valid, pri_ready, pri_llr[23:0]               south  M5    265.548 to 286.860
+ext_valid, ext_ready, ext_llr[23:0]               south  M5    241.932 to 246.348
+scan_in[23:0]                                     south  M5    2.124 to 273.612
+scan_out[23:0]                                    south  M5    46.956 to 392.364
+scan_en, scan_mode                                south  M5    2.316, 97.644
+mbist_mode, mbist_done, mbist_fail                south  M5    244.524, 98.796, 115.980
 pt_in_valid, pt_in_data[511:0]                    west   M4    10.380 to 231.564
 pt_out_valid, pt_out_data[511:0]                  east   M4    10.380 to 231.564
 ================================================= ====== ===== =========================
 
-Each pass-through bit leaves at the height at which it enters. In runs R1 and R12
+Each pass-through bit leaves at the height at which it enters. In run R1
 ``pt_in_data[k]`` and ``pt_out_data[k]`` sit at y = 10.812 + 0.432 k um, nine M4 tracks
 a bit, and both valid pins at y = 10.380 um, each beside its stage flop.
 
@@ -95,20 +95,18 @@ a bit, and both valid pins at y = 10.380 um, each beside its stage flop.
 ------------------
 
 The partition's signal pins are of the same size, on M4 on the west and east edges and on
-M5 on the south edge. The north edge has no pins. The pins of run R12's partition abstract
+M5 on the south edge. The north edge has no pins. The pins of run R1's partition abstract
 are given in the following table, as y on the west and east edges and x on the south.
 
 ================================================= ====== ===== =========================
 Pins                                              Edge   Layer Position (um)
 ================================================= ====== ===== =========================
 smp_data[7:0]                                     west   M4    46.848 to 47.520
-bnd_alpha_in and its valid pin                    west   M4    53.280 to 54.432
-bnd_beta_out and its valid pin                    west   M4    62.304 to 63.456
+bnd_alpha_in, bnd_beta_out and their valid pins   west   M4    57.024 to 59.712
 clk_core (63.552), ctl_*, rst_core_n              west   M4    63.552 to 64.032
 cfg_*                                             west   M4    75.168 to 79.584
 mbist_*, scan_*                                   west   M4    93.792 to 94.944
-bnd_alpha_out and its valid pin                   east   M4    52.992 to 54.144
-bnd_beta_in and its valid pin                     east   M4    62.016 to 63.168
+bnd_alpha_out, bnd_beta_in and their valid pins   east   M4    56.736 to 59.424
 pri_llr[5:0]                                      south  M5    13.824 to 14.304
 ext_llr[5:0], ext_valid                           south  M5    122.880 to 123.456
 ================================================= ====== ===== =========================
@@ -131,18 +129,17 @@ abstract obstructs M1 to M5 over its outline.
 
 The top's M6 straps leave free tracks for the pass-through bus over the partitions, where
 M1 to M5 belong to the partition. A VSS and a VDD strap of 0.288 um, 0.384 um apart
-centre to centre, repeat every 2.7 um. In runs R1 and R12 this gives 39 pairs over each
-partition with a band of 2.028 um between pairs, which holds 28 or 29 horizontal M6 tracks
-(64 nm pitch) clear of the straps at the 72 nm spacing of a wide wire. Over the height of
-a partition 1,136 of the 1,654 M6 tracks are free in the north row and 1,128 in the south
-row.
+centre to centre, repeat every 2.7 um. In run R1 this gives 39 pairs over each partition
+with a band of 2.028 um between pairs, which holds 29 horizontal M6 tracks (64 nm pitch)
+clear of the straps at the 72 nm spacing of a wide wire. Over the height of a partition
+1,136 of the 1,654 M6 tracks are free.
 
 In the routed top of run R1 the bus uses these tracks little. Repair inserted 2,804
-buffers on the 512 data bits in run R1, and 2,890 up to global routing in run R12. The
-partitions have no rows for them, so they stand in the channels and strips, and most bits
-go around the partitions from one buffer to the next. Of the 250 mm of wire of the data
-bits, 8.9 mm lies on M6 over the partitions, and 451 bits have less than 50 um there. In
-this form the bus meets its timing and slew limits at sign-off.
+buffers on the 512 data bits. The partitions have no rows for them, so they stand in the
+channels and strips, and most bits go around the partitions from one buffer to the next.
+Of the 250 mm of wire of the data bits, 8.9 mm lies on M6 over the partitions, and 451
+bits have less than 50 um there. In this form the bus meets its timing and slew limits
+at sign-off.
 
 3 Power
 =======
@@ -167,9 +164,9 @@ M8     horizontal 2.0 / 6.25                    power only, supply pins
 M9     vertical   2.0 / 6.25                    power only, supply pins, bumps
 ====== ========== ============== ============== =====================================
 
-In runs R1 and R12 the top has 62 VDD straps on M9 at x = 6.205 + 6.25 k um and 63 VSS
-straps at x = 3.080 + 6.25 k um, each from y = 1.071 to 245.169 um, and 39 straps of each
-net on M8. The partition has 25 VDD and 26 VSS straps on M5, at x = 1.512 + 5.4 k um and
+In run R1 the top has 62 VDD straps on M9 at x = 6.205 + 6.25 k um and 63 VSS straps at
+x = 3.080 + 6.25 k um, each from y = 1.071 to 245.169 um, and 39 straps of each net on
+M8. The partition has 25 VDD and 26 VSS straps on M5, at x = 1.512 + 5.4 k um and
 x = 1.320 + 5.4 k um, each across all rows.
 
 3.2 Bump map
@@ -350,23 +347,23 @@ Scan is full scan, inserted by the flow, with each chain inside one clock domain
 lockup latch is needed. The top has 24 chains on ``scan_in[23:0]`` and
 ``scan_out[23:0]``. Chain 4e + i runs through chain i of ``u_engine<e>`` (e and i from 0
 to 3), which the RTL wires, and chains 16 to 23 hold the top's own flops. Each partition
-has four chains on its own ``scan_in[3:0]`` and ``scan_out[3:0]``. The chains of run R12
-are given in the following table, with the lengths of the flow's stitch reports. The
-parity is that which ``checks/scan_flush.py`` traced on the final netlists of run R1. An
-inverted chain gives at ``scan_out`` the complement of the bit shifted in.
+has four chains on its own ``scan_in[3:0]`` and ``scan_out[3:0]``. The chains of run R1
+are given in the following table, with the lengths of the flow's stitch reports and the
+parity that ``checks/scan_flush.py`` traced on the final netlists. An inverted chain
+gives at ``scan_out`` the complement of the bit shifted in.
 
 ================================ ============ ========== ========= ==========
 Top chains                       Flops of     Clock      Length    Parity
 ================================ ============ ========== ========= ==========
-4e, 4e + 1, 4e + 2               u_engine<e>  clk_core   646       inverted
-4e + 3                           u_engine<e>  clk_core   645       true
+4e, 4e + 1, 4e + 2               u_engine<e>  clk_core   637       inverted
+4e + 3                           u_engine<e>  clk_core   636       true
 16 to 20                         top          clk_core   559       inverted
 21                               top          clk_core   556       true
 22                               top          clk_reg    800       true
 23                               top          clk_pt     1,028     true
 ================================ ============ ========== ========= ==========
 
-The 16 chains through the partitions hold 10,332 flops and the top's own chains 5,179.
+The 16 chains through the partitions hold 10,188 flops and the top's own chains 5,179.
 The longest chain sets a load at 1,028 shift cycles, 10.28 us at 10 ns. Within a chain
 the flops are stitched by location, and the stitch report of each level
 (``build/flow/<level>/reports/asap7/<level>/base/scan_chains.txt``) lists them in shift
@@ -425,10 +422,9 @@ corner, so the SPEF of each level is the same extraction at every corner. The to
 gives its M8 straps as supply pins beside the M9 straps, and ``make handoff`` checks that
 the top's GDS holds the four partitions with their layout.
 
-The top's Liberty views give each input a single setup and hold figure, taken at a sharp
+The Liberty views give each input a single setup and hold figure, taken at a sharp
 edge. An integrator must deliver the top's inputs with edges as sharp as a ``BUFx4``
-beside the pin, or allow for the extra delay of a slower edge. The partition's views are
-taken at the input transitions of the Ilvaite-BCJR Specification, section 6.1.
+beside the pin, or allow for the extra delay of a slower edge.
 
 The SRAMs are the kit's abstracts, with typical-only Liberty views and no layout, and
 the GDS holds an empty cell for each. The figures that rest on them are estimates. These
