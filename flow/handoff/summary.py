@@ -19,6 +19,14 @@ FLAT_HEADER = ["mode", "corner", "check", "paths", "slack_ns", "endpoint"]
 FLAT_ROW = re.compile(r"^(func|shift|bist)\s+(slow|fast)\s+(setup|hold)\s+(all|boundary)\s+"
                       r"(-?\d+\.\d+)\s+(\S+)$")
 FLAT_VERDICT = re.compile(r"^CHECK flat_timing_(slow|fast) (-?\d+\.\d+) 0\.000 (PASS|FAIL)$")
+FLAT_BAR = re.compile(r"^CHECK flat_(clock_edge|clock_offset|edges)_(slow|fast) (-?\d+\.\d+) (\S+) "
+                      r"(PASS|FAIL)(?: \((.*)\))?$")
+INPUT_HEADER = ["input", "slew_ps", "setup_ps", "hold_ps", "group", "limit_ps", "verdict", "top_net"]
+CLOCK_HEADER = ["partition", "driver_ps", "first_ps", "arrival_ps", "registers", "mean_ps",
+                "offset_ps", "insert_ps", "files_ps", "file_pins", "verdict", "driver,", "first", "cell"]
+CLOCK_ROW = re.compile(r"^(u_engine\d)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(\d+)\s+"
+                       r"(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(\d+)\s+(\S+)\s+(.+)$")
+CLOCK_TOP = re.compile(r"^top\s+-\s+-\s+-\s+(\d+)\s+(-?\d+\.\d+)\s+-\s+-\s+-\s+-\s+-\s+-$")
 
 
 class SummaryError(Exception):
@@ -99,18 +107,58 @@ def read_flat(flat_dir, corner):
         raise SummaryError(f"{path}: header is not {' '.join(FLAT_HEADER)}")
     rows = []
     verdict = None
+    section = "paths"
+    inputs = 0
+    clocks = {"top": None, "partitions": []}
+    bars = {}
     for number, line in enumerate(lines[1:], start=2):
-        match = FLAT_ROW.match(line)
-        if match and verdict is None:
+        if not line.strip():
+            section = None
+            continue
+        if section is None and line.split() == INPUT_HEADER:
+            section = "inputs"
+            continue
+        if section is None and line.split() == CLOCK_HEADER:
+            section = "clocks"
+            continue
+        if section == "paths":
+            match = FLAT_ROW.match(line)
+            if not match:
+                raise SummaryError(f"{path}:{number}: unparsed line '{line}'")
             mode, row_corner, check, paths, slack, endpoint = match.groups()
             if row_corner != corner:
                 raise SummaryError(f"{path}:{number}: corner {row_corner} in the {corner} report")
             rows.append({"mode": mode, "check": check, "paths": paths,
                          "slack": float(slack), "endpoint": endpoint})
             continue
+        if section == "inputs":
+            fields = line.split()
+            if len(fields) != len(INPUT_HEADER):
+                raise SummaryError(f"{path}:{number}: unparsed input line '{line}'")
+            inputs += 1
+            continue
+        if section == "clocks":
+            match = CLOCK_TOP.match(line)
+            if match and clocks["top"] is None:
+                clocks["top"] = {"registers": int(match.group(1)), "mean": float(match.group(2))}
+                continue
+            match = CLOCK_ROW.match(line)
+            if not match:
+                raise SummaryError(f"{path}:{number}: unparsed clock line '{line}'")
+            values = match.groups()
+            clocks["partitions"].append({
+                "partition": values[0], "driver": float(values[1]), "first": float(values[2]),
+                "mean": float(values[5]), "offset": float(values[6]), "insert": float(values[7]),
+                "verdict": values[10]})
+            continue
+        match = FLAT_BAR.match(line)
+        if match and match.group(2) == corner and match.group(1) not in bars:
+            bars[match.group(1)] = (match.group(3), match.group(4), match.group(5), match.group(6) or "")
+            continue
         match = FLAT_VERDICT.match(line)
         if match and verdict is None and match.group(1) == corner:
             verdict = (float(match.group(2)), match.group(3))
+            section = "end"
             continue
         raise SummaryError(f"{path}:{number}: unparsed line '{line}'")
     if verdict is None:
@@ -120,7 +168,13 @@ def read_flat(flat_dir, corner):
     keys = [(row["mode"], row["check"], row["paths"]) for row in rows]
     if sorted(keys) != sorted(expected):
         raise SummaryError(f"{path}: rows are not one per mode, check and path set")
-    return rows, verdict
+    if not inputs:
+        raise SummaryError(f"{path}: no input listing")
+    if clocks["top"] is None or len(clocks["partitions"]) != 4:
+        raise SummaryError(f"{path}: the clock listing has not the top and four partitions")
+    if sorted(bars) != ["clock_edge", "clock_offset", "edges"]:
+        raise SummaryError(f"{path}: the clock edge, clock offset and input edge lines are not all there")
+    return rows, verdict, clocks, bars
 
 
 # ----------------------------------------------------------------------------
@@ -163,13 +217,23 @@ def document(run, commit, sessions, flat):
                                          literal(row["setup_end"]), literal(row["hold_end"])])
     flat_rows = []
     for corner in FLAT_CORNERS:
-        rows, verdict = flat[corner]
+        rows, verdict, clocks, bars = flat[corner]
         for row in rows:
             flat_rows.append([row["mode"], corner, row["check"], row["paths"],
                               picoseconds(row["slack"], 0), literal(row["endpoint"])])
     verdicts = [f"{'passes' if verdict[1] == 'PASS' else 'fails'} at the {corner} corner with a "
                 f"worst slack of {picoseconds(verdict[0], 0)} ps"
-                for corner, (rows, verdict) in flat.items()]
+                for corner, (rows, verdict, clocks, bars) in flat.items()]
+    clock_rows = []
+    bar_rows = []
+    for corner in FLAT_CORNERS:
+        rows, verdict, clocks, bars = flat[corner]
+        for row in clocks["partitions"]:
+            clock_rows.append([row["partition"], corner, f"{row['driver']:.1f}", f"{row['first']:.1f}",
+                               f"{row['mean']:.1f}", f"{row['offset']:+.1f}", f"{row['insert']:.1f}"])
+        for name in ("clock_edge", "clock_offset", "edges"):
+            value, bar, result, note = bars[name]
+            bar_rows.append([name.replace("_", " "), corner, value, bar, result, note])
 
     lines = [".. This file is generated by flow/handoff/summary.py from the hand-off timing",
              "   reports and the flat timing check. Edit the scripts, not this file.", ""]
@@ -192,6 +256,19 @@ def document(run, commit, sessions, flat):
                        "following table gives the worst path of all (all) and the worst path "
                        "through a partition's pins (boundary), to the check's resolution of 1 ps.")
     lines += simple_table(["Mode", "Corner", "Check", "Paths", "Slack", "Endpoint"], flat_rows)
+    lines += [""]
+    lines += heading("3. Partition clocks and inputs in the flat check", "=")
+    lines += paragraph("The following table gives, for each partition, the clock edge at its pin "
+                       "buffer's output and at its first clock cell, the mean clock arrival at its "
+                       "registers, that mean's offset from the mean of the top's own registers, "
+                       "and the insertion delay inside the partition. Times are in ps.")
+    lines += simple_table(["Partition", "Corner", "Edge at pin", "Edge at first cell", "Mean",
+                           "Offset", "Insertion"], clock_rows)
+    lines += [""]
+    lines += paragraph("The following table gives the check's lines on the largest partition clock "
+                       "edge, the largest offset and the input edges, with their bars. The bars "
+                       "on the clocks apply at SS, and at FF the lines are listed only.")
+    lines += simple_table(["Line", "Corner", "Figure", "Bar", "Result", "Note"], bar_rows)
     return "\n".join(lines) + "\n"
 
 
