@@ -179,12 +179,15 @@ test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level 
        the top's mean (``drive_partition_clock_pins``, section 7.4 of the specification).
      - The flat timing check's clock listing, which fails on an edge above 60 ps at a
        partition's first clock cells or an offset beyond 30 ps from the top's mean at SS.
-       On release 1.0's top at global route (run R10, ``runs/edge.rst``) it failed with a
-       283 ps edge at ``u_engine1`` and ``u_engine3`` 59 ps early. Run N1 judged the new tree
-       with it at global route. On run R11's routed top, with sign-off's extraction at both
-       levels and before any ECO round, it passes: edges of 45.8 to 49.2 ps at the
-       partitions' first clock cells and offsets of -18.2 to +5.9 ps. That layout is not a
-       release.
+       On release 1.0's top at global route (run R10) it failed with a 283 ps edge at
+       ``u_engine1`` and ``u_engine3`` 59 ps early. On run R11's routed top, whose taps were
+       aimed a second time on the global router's estimates, it passed with edges of 45.8 to
+       49.2 ps and offsets of -18.2 to +5.9 ps. On run R12, the release 1.1 candidate,
+       whose taps are aimed on placement estimates only, the edges pass (at most 50.3 ps)
+       and the offsets fail: ``u_engine1`` +159.6 ps and ``u_engine3`` +61.1 ps, since their tap wires are
+       routed over 280 and 205 um. The top's sign-off fails on the same wires, with edges of
+       418 and 333 ps at their pin buffers against 320 (open, in the sign-off pending
+       list).
    * - E2
      - A registered ``mbist_mode`` behind the clock gate, alone in its enable, is cleared by
        the core reset under which the BIST is entered, so the gate closes at the release and
@@ -210,8 +213,10 @@ test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level 
        partition met hold in its flow but missed it at sign-off on 72 endpoints behind
        ``cfg_`` and ``scan_`` inputs (up to 11.7 ps at FF), because the padding was
        repaired against the stated slow edges while sign-off drives the inputs through a
-       ``BUFx4``. Commit ``6519b9e`` adds a fastest edge of 10 ps at every input for hold;
-       run P2 implements it. The flat check's hold at FF on a routed layout is still to run.
+       ``BUFx4``. Commit ``6519b9e`` adds a fastest edge of 10 ps at every input for hold.
+       Run R12: the partition's sign-off reads +9.3 ps at FF. The flat check at
+       FF misses by 5 ps into ``u_engine1`` from ``u_engine0``'s boundary outputs,
+       because ``u_engine1`` is clocked late (E1).
    * - E4
      - The top's views had no driving cell while the partition was implemented with one, and
        no edge limit held the top's wires to what the partition was built for.
@@ -221,8 +226,9 @@ test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level 
        pins carry the stated transitions as limits. Sign-off's mode constraints keep a
        ``BUFx4`` driving cell, the only model that signoff accepts at a partition input.
      - The flat timing check's input listing, which fails on an edge above its group's
-       transition at the first cells. On run N1's top at global route every input from the
-       top met its transition (``runs/edge.rst``); release 1.0 had 146 of 392 over.
+       transition at the first cells. Release 1.0 had 146 of 392 inputs over, and run R11's
+       routed top three. On run R12 every input meets its transition, with
+       50.3MARGIN ps to spare at the closest.
    * - D1
      - The settings copies hold the previous frame's values, or the reset values, in the
        cycle of ``ctl_start``, so a register that read them at the pass start would take
@@ -258,8 +264,9 @@ test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level 
      - The control group keeps 60 % of the period inside the partition (specification,
        section 6.1).
      - The flat timing check's input listing, which names ``rst_core_n``'s edge and slacks
-       at every partition, and the partition's sign-off (gating and setup at SS), still to
-       run on a routed layout of the change.
+       at every partition, and the partition's sign-off (gating and setup at SS). On run
+       R12 the partition passes sign-off and ``rst_core_n`` reaches the four
+       partitions with edges of 19.0 to 89.0 ps and setup slacks of 36.1 to 292.8 ps at SS.
    * - D5
      - The hold budget at the new flops had no value or derivation.
      - low

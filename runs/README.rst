@@ -308,6 +308,16 @@ Runs that decided something have a record of their own in this folder.
      - n/a
      - port buffers 2.1 um from their pins on average, at most 3.4 (P2: 12.6, 148.1)
      - ``edge.rst``
+   * - R12
+     - both levels, ``make signoff`` and ``make handoff`` from a fresh clone of ``a5b3bd8`` (release 1.1 candidate)
+     - GDS, ECO rounds, sign-off: partition SIGNOFF PASS, top SIGNOFF FAIL (clocks, electrical, record); own checks (flat FAIL); hand-off
+     - partition +11.4; top +26.3; flat +11
+     - 0
+     - partition +9.3; top +8.0; flat -5 at FF (into ``u_engine1``)
+     - 0
+     - 0 (both levels)
+     - partition clocks +29.1, +159.6, -15.3 and +61.1 ps from the top's mean (bar 30); 0 of 392 input edges over; the flat check on its global route read +176.5 at ``u_engine1``
+     - ``release11.rst``
 
 2. CI
 =====

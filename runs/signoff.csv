@@ -3,32 +3,32 @@ bcjr_engine,bench_pass_cycles,4259
 bcjr_engine,bench_pass_end_ns,20451.2
 bcjr_engine,bench_pass_start_ns,15443.8
 bcjr_engine,bench_pt_latency_cycles,2
-bcjr_engine,cell_area_um2,6616.77
+bcjr_engine,cell_area_um2,6643.38
 bcjr_engine,core_area_um2,14041.6
 bcjr_engine,die_area_um2,14562.7
 bcjr_engine,excepted_endpoints,0
 bcjr_engine,exceptions,6
-bcjr_engine,hold_slack_ns,0.006968
+bcjr_engine,hold_slack_ns,0.009285
 bcjr_engine,period_ns,1.176
-bcjr_engine,power_mw,27.6399
-bcjr_engine,setup_slack_ns,0.012718
-bcjr_engine,synth_cells,62270
-bcjr_engine,timed_endpoints,18804
-bcjr_engine,wire_length_um,313003
+bcjr_engine,power_mw,27.5119
+bcjr_engine,setup_slack_ns,0.011422
+bcjr_engine,synth_cells,62595
+bcjr_engine,timed_endpoints,19163
+bcjr_engine,wire_length_um,309633
 ilvaite_bcjr,bench_pass_cycles,4259
 ilvaite_bcjr,bench_pass_end_ns,20451.2
 ilvaite_bcjr,bench_pass_start_ns,15443.8
 ilvaite_bcjr,bench_pt_latency_cycles,2
-ilvaite_bcjr,cell_area_um2,5537.67
+ilvaite_bcjr,cell_area_um2,5822.32
 ilvaite_bcjr,core_area_um2,95636.4
 ilvaite_bcjr,die_area_um2,97014.6
 ilvaite_bcjr,excepted_endpoints,4429
 ilvaite_bcjr,exceptions,14
-ilvaite_bcjr,hold_slack_ns,0.006326
+ilvaite_bcjr,hold_slack_ns,0.007995
 ilvaite_bcjr,max_delays_ns,12.176
 ilvaite_bcjr,period_ns,1.176
-ilvaite_bcjr,power_mw,174.342
-ilvaite_bcjr,setup_slack_ns,0.003221
+ilvaite_bcjr,power_mw,174.767
+ilvaite_bcjr,setup_slack_ns,0.026323
 ilvaite_bcjr,synth_cells,29761
 ilvaite_bcjr,timed_endpoints,36954
-ilvaite_bcjr,wire_length_um,517188
+ilvaite_bcjr,wire_length_um,538226

@@ -13,146 +13,106 @@ decoder on every pass. Each partition has four 128x64 two-port register files, s
 
 ## Status
 
-**The main branch is past release 1.0, and release 1.1 is not yet made.** Commits `00bdf0f`
-to `327ea50` prepare it by closing flat timing at its cause: each partition registers every
-`cfg_` bit that it reads and `mbist_mode` at its edge; its ports have budgets by group with
-stated input transitions, which its implementation and every view use (specification,
-section 6.1); the top drives each partition's clock pin from a buffer of its own after the
-tree is built (section 7.4); and the flat check also fails on an input edge over its
-group's transition and on a partition clock edge over 60 ps or an offset over 30 ps at SS.
-The bench passes with the change (17 of 17 runs) and the mutant bars hold at both levels.
+**Release 1.0** (commit `1218055`, run R3) is the latest release, and **release 1.1 is not
+made**. The design is **not signed off**.
 
-Its implementation (`runs/edge.rst`) has reached these points, none of them from the
-release commit:
+Release 1.0 gives **SIGNOFF PASS** with `--release` at both levels, and its flat timing
+check misses setup at SS by 74 ps, on slow edges that long top-level wires bring to the
+partitions' inputs (`runs/release.rst`, section 8). The main branch changes it at that
+cause: each partition registers every `cfg_` bit that it reads and `mbist_mode` at its edge,
+its ports have budgets with stated input transitions, the top drives each partition's clock
+pin from a buffer of its own, and the flat check also fails on slow input edges and on
+partition clocks away from the top's mean. The bench passes with the change (17 of 17 runs)
+and the mutant bars hold at both levels.
 
-- The partition routes clean in 40 minutes since its recursion room is sized to its cells
-  (`4fb5b6b`; run R11, a `make signoff` from a fresh clone of `2d4879c`). Its sign-off
-  passed 28 checks and failed on hold alone, 72 endpoints behind its inputs by up to
-  11.7 ps at FF, because its hold was repaired against the stated slow edges while
-  sign-off drives every input through a `BUFx4`. Every input now also takes a fastest
-  edge of 10 ps (`6519b9e`). On run P2's global route with that change, the new check
-  `make checks-engine-hold-estimate` finds no hold miss under sign-off's functional and
-  BIST modes (+9.6 ps at FF), where it reproduces R11's misses within 1.1 ps. Routed,
-  P2's partition gives **SIGNOFF PASS** with `--release` (29 checks, setup +13.0 ps, hold
-  +10.1 ps), from a clone of `6519b9e`, not from a release commit and without the
-  port-buffer placement below.
-- At the top, setup repair no longer removes buffers (`ca7184e`), which had left
-  `rst_core_n` with 800 ps edges. R11's top routed clean in 68 minutes. On it, before any
-  ECO round, the flat check with sign-off's extraction at both levels puts every partition
-  clock within 49.2 ps at its first cells and within 18.2 ps of the top's mean (bars 60
-  and 30), and fails on two things: `rst_core_n` 12 ps short of setup at `u_engine1`'s
-  clock gate, and three partition inputs over their transitions (113 to 163 ps against
-  100 and 150). Two of those edges grow inside the partition, whose input buffer for that
-  pin placement left 55 um from it; port buffers now go beside their pins (`c7f2660`,
-  at most 3.4 um in run P3's placement, not yet routed). A second aim of the clock taps on the
-  global router's estimates (`ca7184e`, `7bc33f5`) is removed again (`2df5adc`), since
-  those estimates were up to 50 ps off the routed result, and `u_engine1`, whose tap it
-  strengthened, came the earliest. R11's first ECO round was stopped for memory
-  beside P2's partition route, so its top has no sign-off.
-- The top of the change has no `SIGNOFF PASS`, no signed-off flat check and no hand-off
-  views yet, and the figures below are release 1.0's.
+Run R12 (`runs/release11.rst`) is `make signoff` and then `make handoff` from a fresh clone of
+commit `a5b3bd8` with an empty `build/`, the candidate for release 1.1. Its partition gives
+**SIGNOFF PASS** with `--release` (29 checks, setup +11.4 ps, hold +9.3 ps). Every partition
+input edge now meets its stated transition (release 1.0: 146 of 392 over), and flat setup at
+SS has +11 ps. Its top fails sign-off on two checks at the top's clock wiring, and so does
+its flat check. The top's `record` check failed too, since `runs/signoff.csv` held release
+1.0's figures, and it now holds run R12's.
 
-On release 1.0's layout the extended check fails on the clock of `u_engine1` (283 ps at
-global route), on an offset of 59 ps at `u_engine3` and on 146 input edges (run R10).
+- `electrical`: the clock edge at the input of `u_engine1`'s and `u_engine3`'s pin
+  buffers is 418 and 333 ps at SS, against the Liberty limit of 320 ps.
+- The flat check: `u_engine1` is clocked 159.6 ps and `u_engine3` 61.1 ps after the top's
+  mean at SS, against a bar of 30 ps, and hold at FF misses by 5 ps into
+  `u_engine1` from `u_engine0`'s boundary outputs.
+- `clocks`: six port registers of `u_fir_i` (`smp_data_i`) are clocked 94 ps after the
+  mean at SS, against 58.8 ps, behind a leaf wire of the tree that repair split with a
+  buffer (96 and 113 ps in the two stages).
 
-**Release 1.0** is commit `1218055`. Its figures come from run R3 (`runs/release.rst`,
-section 8): `make signoff` and then `make handoff` in a fresh clone of that commit with an
-empty `build/`, which rebuilt both levels, both hold rounds of the top (variants eco and
-eco2) and the hand-off views, and signed both levels off with `--release`. It repeated the
-partition's netlist and views of the earlier release run R1, and the top's databases up to
-its signed layout, byte for byte.
+Both east partitions' clock taps stand beside the tree's trunk on the west side of the
+partitions, and the wire from each to its pin buffer is routed round the west partitions,
+whose abstracts obstruct M1 to M5, over 280 and 205 um, mostly on M4, where the taps were
+aimed on placement estimates with the two ends 151 um apart. Run afterwards on a copy of
+R12's global route, the flat check (`make checks-flat-estimate`) reads `u_engine1` 176.5 ps
+late, so the miss shows before detailed routing. Run R11, whose taps were aimed a second time on the
+global router's estimates, put every partition within 18.2 ps of the mean; that aim was
+removed (`2df5adc`) because those estimates had been 50 ps off on `u_engine0`. The next step
+is to bring the east partitions' clock over the west partitions on M6 and M7, or to split
+each long tap wire with repeaters, before the aim, so that its delay no longer rests on the
+route's length, and to judge the top with the flat check at global route before detailed
+routing.
 
-The design is **not signed off**, because the project's flat timing check fails. Both
-levels give **SIGNOFF PASS** with `--release`: the partition with 29 checks, and the top,
-after its second hold round (variant eco2), with 30. On that layout the flat check misses
-setup at SS by 74 ps into a partition. Every other own check passes.
+The targets are given below for release 1.0 and for run R12.
 
-After the release, the top's third ECO round (`make top-eco3`, variant eco3, commit
-`c0105bd`; run F1, `runs/flat_eco.rst`) applies listed edits to the four partition inputs
-that flat timing showed to miss. On its layout the top gives **SIGNOFF PASS** with
-`--release` too, and the flat check misses by 3.8 ps, on one input. The release keeps the
-second round's layout as its signed layout (`TOP_LAYOUT` = eco2), since the third round
-has neither been rebuilt from a clean checkout nor handed off, and does not close flat
-timing either.
+| Target | Requirement | Release 1.0 (run R3) | Run R12 (commit `a5b3bd8`) |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +12.7 ps; top +3.2 ps; flat -74 ps (open) | partition +11.4 ps; top +26.3 ps; flat +11 ps |
+| Hold at SS and FF | no negative slack | partition +7.0 ps; top +6.3 ps; flat +6 ps at FF | partition +9.3 ps; top +8.0 ps; flat -5 ps at FF (open) |
+| ACS loop (review R6) | one cycle | met inside the partition's +12.7 ps | met inside the partition's +11.4 ps |
+| Port registers' clock arrival | within 5% of the period of the mean arrival | partition 11.8 ps; top 34.4 ps (clk_core) | partition 10.8 ps; top 94.2 ps (clk_core, open), 42.1 ps (clk_pt, of 50.0), 17.2 ps (clk_reg) |
+| Partition clocks against the top's mean (flat check) | within 30 ps at SS | not measured | +29.1, +159.6, -15.3 and +61.1 ps (open) |
+| Partition input edges (flat check) | within each group's transition | 146 of 392 over (run R10) | 0 of 392 over |
+| Clock slew at TT | at most 60 ps | partition 18.2 ps; top 20.2 ps | partition 21.1 ps; top 25.8 ps |
+| Slew against Liberty limits | none over | none over | 2 clock pins over (open) |
+| Pass latency | at most 4,300 cycles | 4,259 | 4,259 |
+| Pass-through latency | exactly 2 cycles | 2 | 2 |
+| SLVT share | at most 32% of cells | whole block 2.5% | partition 0.1%, top 14.4%, whole block 2.5% |
+| Partition utilization | 54% | 54.8% of the rows | 55.0% of the rows |
+| Outline aspect and die area | top 1.6:1, partition 1.3:1; 97,015 and 14,563 um2 | met | met (same floorplan) |
+| Channels between partitions | at most 12 um | 10.824 um | 10.824 um |
+| Static IR drop at 1.25 times the heaviest workload | at most 3% | VDD 1.78%, VSS 1.69% | VDD 2.11%, VSS 1.57% |
+| Power at the workload | estimate about 200 mW | 174.3 mW | 174.8 mW |
+| Instance count | about 117,000 with 20 SRAMs (estimate) | 243,046 (open) | 244,570 (open) |
+| Scan | full scan, chains in one domain | 4 + 24 chains, flushed | 4 + 24 chains, flushed (partition chains of 646, 646, 646 and 645) |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels; flat check fails | partition PASS; top FAIL (clocks, electrical); flat check fails |
 
-| Target | Requirement | Measured (run R3, whose figures equal run R1's) |
-|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +12.7 ps; top +3.2 ps; flat -74 ps into `u_engine3` (open, below, own check); after the third ECO round (run F1) top +12.5 ps, flat -3.8 ps |
-| Hold at SS and FF | no negative slack | partition +7.0 ps; top +6.3 ps at FF; flat +6 ps at FF, +30 ps at SS (own check) |
-| ACS loop (review R6) | one cycle | met inside the partition's +12.7 ps |
-| Port registers' clock arrival | within 5% of the period of the mean arrival | partition 11.8 ps; top 34.4 ps (clk_core, of 58.8), 46.2 ps (clk_pt, of 50.0), 8.0 ps (clk_reg, of 500) |
-| Clock slew at TT | at most 60 ps | partition 18.2 ps; top 20.2 ps |
-| Pass latency | at most 4,300 cycles | 4,259 (bench `+test=workload`) |
-| Pass-through latency | exactly 2 cycles | 2 (bench `+test=workload`) |
-| SLVT share | at most 32% of cells | partition 0.2%, top 15.3%, whole block 2.5% |
-| Partition utilization | 54% | 54.8% of the rows (55.5% by signoff, macros included) |
-| Outline aspect and die area | top 1.6:1, partition 1.3:1; die-area goals 97,015 and 14,563 um2 | 393.984 x 246.240 um (1.600:1, 97,015 um2), 137.592 x 105.840 um (1.300:1, 14,563 um2) |
-| Channels between partitions | at most 12 um | 10.824 um |
-| Static IR drop at 1.25 times the heaviest workload | at most 3% | added over both levels at 1.25 times: VDD 1.78%, VSS 1.69% (partition 0.25% and 0.19%, top 1.17% and 1.16% at the workload, against shares of 0.8% and 1.6%) |
-| Power at the workload | estimate about 200 mW | partition 27.6 mW each; whole block 174.3 mW (SRAM power estimated) |
-| Instance count | about 117,000 with 20 SRAMs (estimate) | 243,046 cells over both levels by signoff's count |
-| Scan | full scan, chains in one domain | partition 4 chains (637, 637, 637, 636), top 24 chains (16 through the partitions), all flushed on the final netlists |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels with `--release` (runs R1 and R3); not signed off, since the flat check fails |
-
-Closed: function against the reference model (bench, equivalence, coverage of 100% of lines
-and branches and the mutant bars at both levels, and gate-level simulation of every test from
-every start, the memory BIST included, on both netlists of both levels); the second review's
-cases 2 to 5 (`doc/design_review.rst`, S2 to S5); both levels' sign-off with `--release`; utilization, outlines and die
-area; channels; clock arrival at the port registers and clock slew; pass and pass-through
-latency; power and IR drop at both levels; scan flush and four-state checks; the hand-off
-views, reports, tables and maps (`make handoff`, `doc/integration.rst`).
+Closed on release 1.0: function against the reference model (bench, equivalence, coverage
+of 100% of lines and branches and the mutant bars at both levels, and gate-level simulation
+of every test from every start, the memory BIST included, on both netlists of both levels);
+the second review's cases 2 to 5 (`doc/design_review.rst`, S2 to S5); both levels' sign-off
+with `--release`; utilization, outlines and die area; channels; clock arrival at the port
+registers and clock slew; pass and pass-through latency; power and IR drop at both levels;
+scan flush and four-state checks; the hand-off views, reports, tables and maps
+(`make handoff`, `doc/integration.rst`, which describes release 1.0).
 
 Open, listed in `signoff/pending` with their figures:
 
-- Flat timing across the hierarchy: setup -74 ps at SS into
-  `u_engine3/u_bm_table/y_table[141]` from `u_pass_ctrl/eng_isi_q[16]` on the released
-  layout (runs R1 and R3), and -3.8 ps into a register file of `u_engine3` from `bist_mode`
-  after the third ECO round (run F1). Long top-level wires bring slow edges to the partitions'
-  inputs, and the partition's timing views give each input one setup and hold figure at a
-  sharp edge, so neither the top's repairs nor its sign-off see the delay that a slow edge
-  adds inside the partition. Four attempts missed it: a slew repair in the top's ECO stage on
-  extracted parasitics (-97 ps on a reset path), the same on placement estimates (2,168 hold
-  buffers), a 100 ps limit at the partition inputs in the top's flow (836 hold endpoints and
-  congestion at global routing; `runs/release.rst`, sections 2 and 3), and listed edits on
-  the four failing inputs (`runs/flat_eco.rst`), which took three of them to +22 ps and more.
-  The last miss is on `u_engine3/mbist_mode`: the register file behind it is clocked 137 ps
-  before the top's `bist_mode` register, and the top's part of the path runs over about
-  320 um of wire. Moving that register's clock up the tree would gain about 64 ps, but its
-  scan output has only 37.8 ps of hold at FF, so that move needs a hold repair with it.
-- The instance estimate: 243,046 cells over both levels against the plan's estimate of about
-  117,000 (a partition at 8 trellis states places about 2.3 times its planned 25,000
-  instances; 16 states would exceed the locked size limit).
-
-In release 1.0 the partition's timing views that the top's flow and sign-off read are
-written from constraints that drive every data input through a `BUFx4`, which the timing
-model counts into the input's arcs: hold at the partition's inputs reads 2 to 6 ps better
-at FF than in views without it. From `9e3b0f4` on, the flows' and the hand-off's views are
-written from one set of constraints with the stated input transitions and no driving cell.
-The partition's sign-off constraints keep the `BUFx4`, because signoff accepts no other
-model at an input that meets no pad (its sdc check fails on `set_input_transition` there),
-so the flat check's edge bar stands in for signing the partition at its stated
-transitions. This stands open as a tool row (`sdc_input_transition`) in `signoff/pending`.
-
-On release 1.0, the flat check's listing of the partition inputs (run F1) showed two more
-weaknesses, which the extended check now fails. The clock inputs of `u_engine1` and `u_engine3` are driven from the west
-edge of the partition rows over about 150 um, and reach their first clock cells with edges
-of 230 and 130 ps at SS, against 47 and 59 ps at the other two partitions; the partitions'
-views assume a sharp clock edge, and the flat check, which sees the slow edges, passes.
-And 34 data inputs still see edges above 300 ps (807 ps at most, `u_engine1/smp_data[1]`),
-each with more than 59 ps of flat setup slack.
+- Flat timing across the hierarchy, on release 1.0 and on run R12, as above.
+- The top's `clocks` and `electrical` checks on run R12, as above.
+- The instance estimate: 244,570 cells over both levels in run R12 (243,046 in release 1.0)
+  against the plan's estimate of about 117,000. A partition at 8 trellis states places
+  about 2.3 times its planned 25,000 instances, and 16 states would exceed the locked size
+  limit.
+- signoff's sdc check fails `set_input_transition` at a partition input that meets no pad,
+  so the partition's sign-off modes keep a `BUFx4` driving cell, while its flows and every
+  view since `9e3b0f4` use the stated transitions (a tool row, `sdc_input_transition`). The
+  flat check's bar on each input's edge stands in for signing the partition at those
+  transitions.
 
 The RTL is frozen at commit `2d0d706`. Since then it changed only for reasons named in the
 commit messages: the settings commit register, the synchronous assertion of every reset and
 the register port's reset seen by the settings copy (second review, cases 3 to 5, commit
-`3b3ae0e`), and a flag that holds the RTL's assertions until the first reset (commit
+`3b3ae0e`), a flag that holds the RTL's assertions until the first reset (commit
 `00956a9`), and after release 1.0 the registered partition edge (commit `00bdf0f`), for
-flat timing. Earlier signed layouts (runs E5 and T6, `runs/top_signoff.rst`) were synthesized
-before that flag.
+flat timing.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools below.
-Release 1.0 was built with the versions given.
+Release 1.0 and run R12 were built with the versions given.
 
 | Tool | Version |
 |---|---|
@@ -223,6 +183,7 @@ are in `runs/release.rst`.
 | `make engine-place`, `engine-final`, `engine-eco`, `engine-abstract` | partition flow to placement, to GDS, the ECO on the routed database, and its views for the top |
 | `make top-place`, `top-final`, `top-eco`, `top-eco2`, `top-eco3`, `top-bumps` | the same for the top, its second hold round on sign-off's parasitics, its third round with the listed edits of `flow/ilvaite_bcjr/eco3_edits.txt` (not part of release 1.0; `TOP_LAYOUT=eco3` signs it), and the bump map |
 | `make checks` | the own sign-off scripts on the latest sign-off runs |
+| `make checks-flat-estimate`, `checks-engine-hold-estimate` | the flat check on the top's global route, and partition hold under each sign-off mode on its global route, to judge a run before detailed routing |
 | `make signoff` | everything above from a clean checkout, and both sign-off runs |
 | `make handoff` | the hand-off views of both levels, timing reports of every mode and corner, the summary tables and the power, drop and layout pictures in `build/handoff` (`doc/integration.rst`, section 7) |
 | `make pictures` | the pictures of `doc/img` from the latest sign-off runs and layouts |
