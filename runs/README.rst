@@ -331,4 +331,6 @@ Commit      Time       Result                  Conditions
 ``327ea50`` 23.4 min   8 passed, 0 failed      beside run N1's top flow on 8 threads, so not
                                                the machine's time alone
 ``704b43b`` 22.1 min   8 passed, 0 failed      alone on the machine, 2.1 minutes over the aim
+``b77aded`` 14 min     8 passed, 0 failed      alone on the machine, timed to the minute
+                                               (15:20 to 15:34 UTC)
 =========== ========== ======================= ==================================================
