@@ -768,23 +768,33 @@ The tree builder leaves each partition pin at the end of a leaf wire that can ru
 150 um, and in release 1.0 two partitions saw 230 ps and 130 ps edges at their first
 clock cells at SS. After the build and the port-register balancing below, each
 partition pin is therefore driven by a ``BUFx16f`` placed beside it, which a
-``BUFx12`` tap beside a buffer of the tree feeds through the long wire. The tap's
-level is the one at which the pin's arrival plus the partition's mean register clock
-arrival meets the mean arrival at the top's registers at SS on estimated parasitics.
-The timing views give the clock-tree paths to the earliest and the latest register
-only, and the latest alone left every partition 23 to 48 ps early (run N1), so the
+``BUFx12`` tap beside a buffer of the tree feeds. The partitions' abstracts obstruct
+M1 to M5 and the SRAMs' M1 to M4, so the wire from the tap to the pin buffer runs
+through the channels: it follows the shortest path on a 2 um grid over the core with
+every macro and its row halo blocked, with a ``BUFx12`` repeater at least every
+40 um along it, so that each piece is short, runs where the path runs and is
+estimated as it will be routed. In run R12 the tap wire of ``u_engine1``, estimated
+straight across ``u_engine0`` at 151 um, was routed round it over 280 um and clocked the
+partition 160 ps late with a 409 ps edge at its pin buffer.
+
+The tap's level is the one at which the pin's arrival plus the partition's mean
+register clock arrival meets the mean arrival at the top's registers at SS on
+placement estimates, with each repeater counted as one level for the first guess. The
+timing views give the clock-tree paths to the earliest and the latest register only,
+and the latest alone left every partition 23 to 48 ps early (run N1), so the
 partition's flow writes its mean register arrival at SS beside its views
-(``bcjr_engine_clock_slow.txt``, from the same database). The tap is moved one level
-a round while the pin misses the aim by more than half a level, and an early pin
-takes a weaker tap. The aim is set on placement estimates only. A second aim on the
-global router's estimates was tried (runs T1, R11 and T2) and removed: on run R11's
-routed top, with sign-off's extraction at both levels, the four partitions lay within
-18.2 ps of the top's mean, while the router's estimates had put ``u_engine0`` 57 ps
-late, and ``u_engine1``, whose tap the second aim had strengthened from ``BUFx4`` to
-``BUFx8``, came the earliest. A buffer placed at the pin before the build would be counted as
-a sink with no insertion delay and would clock the partition about 250 ps late. The
-flat timing check holds each partition to an edge of 60 ps at its first clock cells
-and to 30 ps between the mean arrival at its registers and at the top's, at SS.
+(``bcjr_engine_clock_slow.txt``, from the same database), with the 18 ps clock edge
+that the top's pin buffer gives: measured with the flow's 60 ps edge it was 14 ps
+longer and put every partition that much early. The tap is moved one level a round
+while the pin misses the aim by more than half a level; then a pin more than 10 ps
+late moves one level up and an early pin takes extra repeaters, each a stage of delay,
+until it comes within 10 ps; an early pin then takes a weaker tap. The aim is set on
+placement estimates only: on run S11b's routed layout the offsets came 3 to 11 ps later
+than on its global routes, and within 23 ps of the top's mean. A buffer placed at the
+pin before the build would be counted as a sink with no insertion delay and would
+clock the partition about 250 ps late. The flat timing check holds each partition to
+an edge of 60 ps at its first clock cells and to 30 ps between the mean arrival at its
+registers and at the top's, at SS.
 
 At the top, the registers on ``clk_core`` port paths must be clocked within 59 ps
 (5 % of the period) of the mean arrival of all the clock's registers. The tree

@@ -23,6 +23,13 @@ if {[llength $::env(CORNERS)] != 1} {
 }
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+# The flow closes the partition with a 60 ps clock edge at its pin, the bar
+# of the flat check. The top drives each pin from a BUFx16f beside it,
+# whose edge is 18 ps at SS (the flat check on run S11b's global route),
+# and the pin's first cells are then about 14 ps faster than at 60 ps:
+# run R12's taps, aimed at the 60 ps figure, put every partition that
+# much early.
+set_input_transition 18 [get_ports clk_core]
 set_clock_latency -source 0 [all_clocks]
 source /opt/signoff/sdc.tcl
 set mean [mean_clock_arrival clk_core]

@@ -18,6 +18,8 @@ proc set_clock_wire_rc {} {
 
 set ::macro_clock_buffer BUFx8_ASAP7_75t_L
 
+source $::env(FLOW_COMMON)/clock_channels.tcl
+
 # ----------------------------------------------------------------------------
 # Detach
 # ----------------------------------------------------------------------------
@@ -425,7 +427,11 @@ proc balance_port_registers {clock corner margin rounds static} {
 # clocked. The builder leaves the pin at the end of a long leaf wire (up to
 # 230 ps edges at SS in release 1.0). Each pin then gets a clock buffer of
 # its own beside it, fed by a tap beside the ancestor at which the pin
-# keeps the partition's registers on the mean of the top's.
+# keeps the partition's registers on the mean of the top's. The wire from
+# the tap to the pin buffer follows the channels round the other macros
+# with a repeater at least every 40 um: run R12 aimed its taps on straight
+# estimates across the west partitions, and u_engine1's wire was routed
+# round them over 280 um and clocked it 160 ps late.
 
 # Mean register clock arrival behind a partition's clock pin, at SS, as
 # the partition's flow writes it beside its views
@@ -464,11 +470,20 @@ proc pin_clock_arrival {pin_name clock corner} {
   return $arrival
 }
 
-proc move_tap {tap ancestor} {
+# Puts a pin's tap beside an ancestor and drives the pin buffer from it
+# over repeaters along the channel path (clock_channels.tcl), so that no
+# piece of the wire is longer than ::partition_clock_piece um; extra
+# repeaters beyond those add delay
+set ::partition_clock_piece 40.0
+proc drive_from_ancestor {tap pin_buffer pin_location ancestor {extra 0}} {
+  set output [$tap findITerm Y]
+  remove_clock_repeaters $output clkbuf_partition_rep
   set input [$tap findITerm A]
   $input disconnect
   $input connect [[output_iterm $ancestor] getNet]
   $tap setLocation {*}[$ancestor getLocation]
+  return [llength [insert_clock_repeaters $output [list [$pin_buffer findITerm A]] $pin_location \
+    $::partition_clock_piece [$tap getMaster] clkbuf_partition_rep $extra]]
 }
 
 proc drive_partition_clock_pins {clock corner master clock_file} {
@@ -483,6 +498,7 @@ proc drive_partition_clock_pins {clock corner master clock_file} {
   foreach net [sta::find_all_clk_nets] {
     dict set clock_nets [$net getName] 1
   }
+  channel_grid $::env(CLOCK_CHANNEL_HALO)
 
   estimate_parasitics -placement
   lassign [::clock_arrival::measure $clock] name pins means
@@ -490,7 +506,7 @@ proc drive_partition_clock_pins {clock corner master clock_file} {
   utl::info FLW 975 [format "%s clock pins aimed at %.0f ps: top registers' mean %.0f ps, partition's %.0f ps" \
     $master [expr {$target * 1e12}] [expr {[dict get $means $corner] * 1e12}] [expr {$insertion * 1e12}]]
 
-  # one tap and one pin buffer a partition
+  # one tap, its repeaters and one pin buffer a partition
   set count 0
   set taps {}
   foreach inst [$block getInsts] {
@@ -521,10 +537,22 @@ proc drive_partition_clock_pins {clock corner master clock_file} {
     set driver [lindex $path 0]
     set level [expr {[clock_arrival_at [output_pin_name $driver] $clock $corner] \
                      - [clock_arrival_at "[$driver getName]/A" $clock $corner]}]
+
+    # The first guess counts each repeater that the channel path from an
+    # ancestor needs as one level.
+    set box [$iterm getBBox]
+    set pin_location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set field [channel_field $pin_location]
     set chosen 0
     set expected Inf
     for {set index 0} {$index < [llength $path]} {incr index} {
-      set arrival [expr {[clock_arrival_at [output_pin_name [lindex $path $index]] $clock $corner] + 2 * $level}]
+      set ancestor [lindex $path $index]
+      set length [channel_length $field [$ancestor getLocation]]
+      if {$length < 0} {
+        continue
+      }
+      set repeaters [expr {max(0, int(ceil($length / $::partition_clock_piece)) - 1)}]
+      set arrival [expr {[clock_arrival_at [output_pin_name $ancestor] $clock $corner] + (2 + $repeaters) * $level}]
       if {abs($arrival - $target) < abs($expected - $target)} {
         set expected $arrival
         set chosen $index
@@ -534,13 +562,12 @@ proc drive_partition_clock_pins {clock corner master clock_file} {
 
     lassign [place_clock_buffer $tap_master "clkbuf_partition_tap_$count" "clknet_partition_tap_$count" \
       [$ancestor getLocation] [[output_iterm $ancestor] getNet]] tap tap_net
-    set box [$iterm getBBox]
-    set pin_location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     lassign [place_clock_buffer $driver_master "clkbuf_partition_$count" "clknet_partition_$count" \
       $pin_location $tap_net] pin_buffer pin_net
     set old_net [$iterm getNet]
     $iterm disconnect
     $iterm connect $pin_net
+    set repeaters [drive_from_ancestor $tap $pin_buffer $pin_location $ancestor]
 
     # a leaf buffer that drove only this pin
     set lowest 0
@@ -549,29 +576,27 @@ proc drive_partition_clock_pins {clock corner master clock_file} {
       odb::dbNet_destroy $old_net
       set lowest 1
     }
-    lappend taps [list $pin_name $tap $path $chosen $lowest $level]
-    utl::info FLW 978 [format "%s tapped from %s: %.0f ps before, %.0f ps expected" \
-      $pin_name [$ancestor getName] [expr {$before * 1e12}] [expr {$expected * 1e12}]]
+    lappend taps [list $pin_name $tap $path $chosen $lowest $level $pin_buffer $pin_location]
+    utl::info FLW 978 [format "%s tapped from %s over %d repeaters: %.0f ps before, %.0f ps expected" \
+      $pin_name [$ancestor getName] $repeaters [expr {$before * 1e12}] [expr {$expected * 1e12}]]
     incr count
   }
   if {$count == 0} {
     utl::error FLW 979 "no instance of $master"
   }
 
-  # The tap's long wire is not in the estimate: move a tap one level a round
-  # while its pin misses the aim by more than half a level, and end on the
-  # best level seen. An early pin then takes a weaker tap, which drives the
-  # long wire more slowly, where that comes closer.
+  # Move a tap one level a round while its pin misses the aim by more than
+  # half a level, and end on the best level seen.
   set best_level {}
   set best_error {}
   set visited {}
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set moved 0
     set updated {}
     foreach entry $taps {
-      lassign $entry pin_name tap path chosen lowest level
+      lassign $entry pin_name tap path chosen lowest level pin_buffer pin_location
       set error [expr {[pin_clock_arrival $pin_name $clock $corner] - $target}]
       if {![dict exists $best_error $pin_name] || abs($error) < abs([dict get $best_error $pin_name])} {
         dict set best_level $pin_name $chosen
@@ -584,17 +609,70 @@ proc drive_partition_clock_pins {clock corner master clock_file} {
       } elseif {$error < -$level / 2 && $chosen - 1 >= $lowest} {
         set next [expr {$chosen - 1}]
       }
-      if {$round == 4 || [dict exists $visited $pin_name,$next]} {
+      if {$round == 6 || [dict exists $visited $pin_name,$next]} {
         set next [dict get $best_level $pin_name]
       }
       if {$next != $chosen} {
-        move_tap $tap [lindex $path $next]
-        utl::info FLW 981 [format "%s %+.0f ps from the aim, tap moved to %s" $pin_name \
-          [expr {$error * 1e12}] [[lindex $path $next] getName]]
+        set repeaters [drive_from_ancestor $tap $pin_buffer $pin_location [lindex $path $next]]
+        utl::info FLW 981 [format "%s %+.0f ps from the aim, tap moved to %s, %d repeaters" $pin_name \
+          [expr {$error * 1e12}] [[lindex $path $next] getName] $repeaters]
         set chosen $next
         incr moved
       }
-      lappend updated [list $pin_name $tap $path $chosen $lowest $level]
+      lappend updated [list $pin_name $tap $path $chosen $lowest $level $pin_buffer $pin_location]
+    }
+    set taps $updated
+    if {$moved == 0} {
+      break
+    }
+  }
+
+  # Trim within a level: a pin more than 10 ps late moves one level up,
+  # and an early one takes extra repeaters, each a stage of delay, until it
+  # comes within 10 ps or repeats a setting; it ends on the best seen. An
+  # early pin then takes a weaker tap, which drives its first piece more
+  # slowly, where that comes closer.
+  set extras {}
+  set best {}
+  set visited {}
+  foreach entry $taps {
+    dict set extras [lindex $entry 0] 0
+  }
+  for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set moved 0
+    set updated {}
+    foreach entry $taps {
+      lassign $entry pin_name tap path chosen lowest level pin_buffer pin_location
+      set extra [dict get $extras $pin_name]
+      set error [expr {[pin_clock_arrival $pin_name $clock $corner] - $target}]
+      dict set visited $pin_name,$chosen,$extra 1
+      if {![dict exists $best $pin_name] || abs($error) < abs([lindex [dict get $best $pin_name] 2])} {
+        dict set best $pin_name [list $chosen $extra $error]
+      }
+      set next [list $chosen $extra]
+      if {$error > 10e-12} {
+        if {$extra > 0} {
+          set next [list $chosen [expr {$extra - 1}]]
+        } elseif {$chosen + 1 < [llength $path]} {
+          set next [list [expr {$chosen + 1}] 0]
+        }
+      } elseif {$error < -10e-12 && $extra < 6} {
+        set next [list $chosen [expr {$extra + 1}]]
+      }
+      if {$round == 8 || [dict exists $visited $pin_name,[join $next ,]]} {
+        set next [lrange [dict get $best $pin_name] 0 1]
+      }
+      if {$next ne [list $chosen $extra]} {
+        lassign $next chosen extra
+        set repeaters [drive_from_ancestor $tap $pin_buffer $pin_location [lindex $path $chosen] $extra]
+        utl::info FLW 987 [format "%s %+.0f ps from the aim, tap at %s, %d repeaters" $pin_name \
+          [expr {$error * 1e12}] [[lindex $path $chosen] getName] $repeaters]
+        dict set extras $pin_name $extra
+        incr moved
+      }
+      lappend updated [list $pin_name $tap $path $chosen $lowest $level $pin_buffer $pin_location]
     }
     set taps $updated
     if {$moved == 0} {

@@ -147,6 +147,18 @@ export CAP_MARGIN  = 20
 # leaf afterwards (cts_pre.tcl, cts.tcl). The partitions stay on the net,
 # and their views' clock-tree paths set how early each is clocked.
 export PRE_CTS_TCL            = $(TOP_DIR)/cts_pre.tcl
+
+# After the build, the wires above clk_core's port registers are split
+# along the channels into pieces of at most CLOCK_WIRE_SPLIT um
+# (flow/common/clock_channels.tcl), on a grid with each macro and its row
+# halo blocked; the partitions' clock taps reach their pin buffers in
+# pieces of at most 40 um (flow/common/clock_tree.tcl). Port registers are
+# then brought within PORT_CLOCK_MARGIN ps after the mean at SS, against the
+# sign-off bar of 58.8 ps: in run R12 they drifted 67 ps later from the
+# placement estimate to the routed layout.
+export CLOCK_WIRE_SPLIT   = 60
+export CLOCK_CHANNEL_HALO = $(MACRO_ROWS_HALO_X)
+export PORT_CLOCK_MARGIN  = 20
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/cts.tcl

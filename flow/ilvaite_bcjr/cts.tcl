@@ -8,12 +8,31 @@ source $::env(FLOW_COMMON)/clock_tree.tcl
 attach_macro_clocks
 set_clock_wire_rc
 
+# Long wires on the clock paths of clk_core's port registers split along
+# the channels (clock_channels.tcl), before the aims below read the tree:
+# the builder estimates every wire straight across the macros, and the
+# router took the 84 um wire above six port registers of u_fir_i round
+# over 205 um, 94 ps after the mean in run R12. CLOCK_WIRE_SPLIT is the
+# longest piece in um; 0 leaves the tree as built. The rest of the tree
+# stays as built: split throughout (run S11b), clk_pt's port registers
+# spread from -55 to +55 ps of their mean on the global route, against 50.
+set ::clock_tree_built 1
+set port_statics {rst_core_n rst_reg_n rst_pt_n scan_mode scan_en mbist_mode}
+if {$::env(CLOCK_WIRE_SPLIT) > 0} {
+  channel_grid $::env(CLOCK_CHANNEL_HALO)
+  estimate_parasitics -placement
+  set split [split_long_clock_wires clk_core $::env(CLOCK_WIRE_SPLIT) [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] \
+    [clock_path_nets [port_register_clock_pins $port_statics]]]
+  utl::info FLW 944 "$split clock wires above clk_core's port registers split into pieces of at most $::env(CLOCK_WIRE_SPLIT) um"
+  estimate_parasitics -placement
+  report_clock_skew
+}
+
 # Port registers within 30 ps of the mean, against the sign-off limit of
 # 59 ps (5% of the core period), before the SDC takes its references from
 # this tree. In run T3 the pass control's port registers in the south strip
 # were clocked up to 98 ps after the mean.
-set ::clock_tree_built 1
-balance_port_registers clk_core slow 30 6 {rst_core_n rst_reg_n rst_pt_n scan_mode scan_en mbist_mode}
+balance_port_registers clk_core slow $::env(PORT_CLOCK_MARGIN) 6 $port_statics
 
 # Partition clock pins, sharp and on time against the balanced tree's mean
 drive_partition_clock_pins clk_core slow bcjr_engine $::env(ENGINE_CLOCK_MEAN)
