@@ -186,8 +186,11 @@ test or run that covers it. Runs named ``+test=NAME`` are runs of the top-level 
        whose taps are aimed on placement estimates only, the edges pass (at most 50.3 ps)
        and the offsets fail: ``u_engine1`` +159.6 ps and ``u_engine3`` +61.1 ps, since their tap wires are
        routed over 280 and 205 um. The top's sign-off fails on the same wires, with edges of
-       418 and 333 ps at their pin buffers against 320 (open, in the sign-off pending
-       list).
+       418 and 333 ps at their pin buffers against 320. Each tap now drives its pin buffer
+       through repeaters at most 40 um apart along the channels round the macros
+       (``runs/clock_wires.rst``): on run S11b's routed layout, read with sign-off's
+       extraction, the listing passes with offsets of -11.0 to +22.9 ps and edges of 39.3 to
+       40.1 ps. S11b is not a release candidate; release 1.1 is not made.
    * - E2
      - A registered ``mbist_mode`` behind the clock gate, alone in its enable, is cleared by
        the core reset under which the BIST is entered, so the gate closes at the release and

@@ -96,6 +96,8 @@ define signoff_eco_round
 	mkdir -p $(TOP_VARIANTS)/$(2)/source
 	cp $(TOP_VARIANTS)/$(1)/6_final.odb $(TOP_VARIANTS)/$(1)/6_final.sdc $(TOP_VARIANTS)/$(2)/source/
 	cp $(3)/parasitics/$(4).spef $(TOP_VARIANTS)/$(2)/source/6_final.spef
+	cp $(3)/parasitics/SS.spef $(TOP_VARIANTS)/$(2)/source/6_final_slow.spef
+	cp $(3)/parasitics/FF.spef $(TOP_VARIANTS)/$(2)/source/6_final_fast.spef
 	cp $(TOP_VARIANTS)/$(1)/5_route.sdc $(TOP_VARIANTS)/$(2)/5_route.sdc
 	rm -f $(TOP_VARIANTS)/$(2)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=$(2) ECO_SOURCE=$(abspath $(TOP_VARIANTS)/$(2)/source) ECO_SETUP_MARGIN=10 ECO_PADDING=1 \
@@ -111,6 +113,12 @@ endef
 # inputs of run R1 late enough to miss hold at FF by 2.5 ps where the first
 # round read more than its 12 ps margin. This round reads sign-off's
 # extraction of the first round's layout.
+#
+# The same round upsizes the clock buffers that feed only port registers
+# later than TOP_ECO_PORT_CLOCKS ps after their clock's mean at SS, on
+# sign-off's SS extraction (eco.tcl, upsize_late_port_clocks): run S11d's
+# routed layout put eight of u_fir_i's 60 to 70 ps late against 58.8.
+TOP_ECO_PORT_CLOCKS ?= 40
 TOP_ECO2        = $(TOP_WORK)/results/asap7/ilvaite_bcjr/eco2
 TOP_ECO2_SPEF   = build/signoff/ilvaite_bcjr-eco-parasitics
 
@@ -118,7 +126,7 @@ top-eco2: top-eco
 	$(MAKE) --no-print-directory $(TOP_ECO2)/6_final.gds
 
 $(TOP_ECO2)/6_final.gds: $(TOP_ECO)/6_final.gds
-	$(call signoff_eco_round,eco,eco2,$(TOP_ECO2_SPEF),FF,ECO_REPAIR=hold)
+	$(call signoff_eco_round,eco,eco2,$(TOP_ECO2_SPEF),FF,ECO_REPAIR=hold ECO_PORT_CLOCKS=$(TOP_ECO_PORT_CLOCKS))
 
 # Listed edits on the paths into partition inputs that flat timing
 # missed, as the variant eco3

@@ -130,6 +130,81 @@ proc move_registers_to_leaves {} {
 }
 
 # ----------------------------------------------------------------------------
+# Late port registers: their own clock buffers upsized
+# ----------------------------------------------------------------------------
+# The top's port registers must be clocked within 5% of the period of the
+# mean arrival at the clock's registers. The tree stage balances them on
+# placement estimates, and the wires in the top's channels come out longer:
+# run S11d's routed layout put eight port registers of u_fir_i 60 to 70 ps
+# after the mean at SS, against 58.8, behind clock buffers that drive 13 to
+# 22 fF of long wire with 31 to 46 ps edges. On the extracted parasitics,
+# every clock buffer below the highest point of the tree under which all
+# port registers are later than margin ps after the mean takes the
+# strongest clock buffer, BUFx16f, so that only branches that feed late
+# port registers and no other port register speed up. Returns the number of
+# buffers resized.
+proc upsize_late_port_clocks {clock corner margin static master} {
+  if {[info commands ::clock_arrival::measure] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  source $::env(FLOW_COMMON)/clock_tree.tcl
+  set ::clock_tree_built 1
+  set margin [expr {$margin * 1e-12}]
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    utl::error FLW 924 "no mean clock arrival of $clock at $corner"
+  }
+  set mean [dict get $means $corner]
+  set offsets {}
+  set paths {}
+  set below {}
+  foreach pin_name [port_register_clock_pins $static] {
+    set arrival [clock_arrival_at $pin_name $clock $corner]
+    if {$arrival eq ""} {
+      continue
+    }
+    set offset [expr {$arrival - $mean}]
+    dict set offsets $pin_name $offset
+    set path [clock_path_buffers $pin_name]
+    dict set paths $pin_name $path
+    foreach step $path {
+      set key [[lindex $step 0] getName]
+      if {[dict exists $below $key]} {
+        dict set below $key [expr {min([dict get $below $key], $offset)}]
+      } else {
+        dict set below $key $offset
+      }
+    }
+  }
+  if {[dict size $offsets] == 0} {
+    utl::error FLW 925 "no port register of $clock"
+  }
+  set resized {}
+  dict for {pin_name offset} $offsets {
+    if {$offset <= $margin} {
+      continue
+    }
+    foreach step [dict get $paths $pin_name] {
+      set inst [lindex $step 0]
+      if {[dict get $below [$inst getName]] <= $margin} {
+        break
+      }
+      # a buffer of that size already, in any Vt, stays as it is
+      set size [lindex [split $master _] 0]
+      if {![dict exists $resized [$inst getName]] && ![string match ${size}_* [[$inst getMaster] getName]]} {
+        dict set resized [$inst getName] [[$inst getMaster] getName]
+      }
+    }
+    utl::info FLW 926 [format "%s %+.1f ps after the mean of %.1f ps" $pin_name [expr {$offset * 1e12}] [expr {$mean * 1e12}]]
+  }
+  dict for {name previous} $resized {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    utl::info FLW 927 "$name $previous -> $master"
+  }
+  return [dict size $resized]
+}
+
+# ----------------------------------------------------------------------------
 # Listed edits on the top's paths into partition inputs
 # ----------------------------------------------------------------------------
 # The partitions' timing views give each input one setup figure, taken at
@@ -423,7 +498,8 @@ proc apply_edits {edit_file} {
         lassign [outside_macros {*}$point] x y
         set inst [odb::dbInst_create $block $master $name]
         set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType SIGNAL
+        # a clock retap stays a clock net, routed as the tree's
+        $net setSigType [$source_net getSigType]
         foreach iterm [$inst getITerms] {
           if {[$iterm isInputSignal]} {
             $iterm connect $source_net
@@ -463,8 +539,14 @@ load_design 6_final.odb 6_final.sdc
 set ::env(RESULTS_DIR) $eco_dir
 
 set_propagated_clock [all_clocks]
+# A corner's own extraction where the source folder has one
+# (6_final_CORNER.spef, from sign-off), else the flow's one for both
 foreach corner {slow fast} {
-  read_spef -corner $corner $source_dir/6_final.spef
+  if {[file exists $source_dir/6_final_$corner.spef]} {
+    read_spef -corner $corner $source_dir/6_final_$corner.spef
+  } else {
+    read_spef -corner $corner $source_dir/6_final.spef
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -498,6 +580,13 @@ set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
 if {$repair eq "edits"} {
   apply_edits $::env(ECO_EDITS)
 } elseif {$repair in {hold slew_hold}} {
+  # ECO_PORT_CLOCKS (ps) upsizes the clock buffers of late port registers
+  # first, in the same round as the hold repair
+  if {[info exists ::env(ECO_PORT_CLOCKS)] && $::env(ECO_PORT_CLOCKS) ne ""} {
+    set count [upsize_late_port_clocks clk_core slow $::env(ECO_PORT_CLOCKS) \
+      {rst_core_n rst_reg_n rst_pt_n scan_mode scan_en mbist_mode} BUFx16f_ASAP7_75t_L]
+    utl::info FLW 928 "$count clock buffers of late port registers upsized"
+  }
   if {$repair eq "slew_hold"} {
     repair_design -slew_margin 0 -cap_margin 0 -verbose
   }
