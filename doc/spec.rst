@@ -799,11 +799,17 @@ registers and at the top's, at SS.
 At the top, the registers on ``clk_core`` port paths must be clocked within 59 ps
 (5 % of the period) of the mean arrival of all the clock's registers. The tree
 builder reaches the south strip behind the partitions through long wires, which
-left the pass control's port registers up to 98 ps late. After the build, each
-branch above late port registers is driven from an earlier level of the tree by a
-buffer of its own, and each early port register gets delay buffers in front of its
-clock pin, until every port register lies within 30 ps of the mean at the slow
-corner on estimated parasitics.
+left the pass control's port registers up to 98 ps late. After the build, the wires
+longer than 60 um on the clock paths of the port registers are split along the
+channels as the partitions' tap wires are, except the nets between the builder's
+delay buffers; then each branch above late port registers is driven from an earlier
+level of the tree by a buffer of its own, and each early port register gets delay
+buffers in front of its clock pin, until every port register lies within 20 ps of the
+mean at the slow corner on placement estimates. The channel wires come out longer
+than those estimates: on run S11d's routed layout the port registers of ``u_fir_i`` in
+the north strip were 60 to 70 ps late. The second ECO round therefore reads sign-off's
+SS extraction and gives every clock buffer that feeds only port registers more than
+40 ps late the strongest clock buffer, ``BUFx16f``, before it repairs hold.
 
 8 Floorplan
 ===========

@@ -113,6 +113,32 @@ The path to ``u_fir_i/port_q[0]`` has 18 stages; the nets of two balance taps
 their drivers with 15 to 23 fF on the router's estimates, against 8 to 11 fF on the
 placement estimates that the balance reads.
 
+Routed clean in 44 minutes (29.4 GB, 8 threads); the flow's final report reads setup
++24.7 ps. On sign-off's extraction of the routed layout, before any ECO round:
+
+- Flat check: PASS at SS and FF. At SS the partitions lie at -4.6, -7.9, -12.2 and
+  +21.4 ps from the top's mean of 564.4 ps, with edges of 39.3 to 39.9 ps at their first
+  clock cells and 17.4 to 17.8 ps at their pin buffers; setup +11 ps; every partition input
+  within its transition (23.7 ps to spare). At FF the offsets are -13.4 to +11.3 ps and
+  hold +1 ps.
+- signoff ``electrical`` (``--only``): PASS; the pending row for the pin buffers' edges has
+  nothing left under it.
+- signoff ``clocks``: FAIL. ``clk_core``'s port skew is 69.9 ps at SS against 58.8 (8 of 190
+  port registers over: ``u_fir_i/port_q[0..7]``, +59.7 to +69.9 ps; run R12: 94.2), 60.5 ps
+  at TT (3 over); ``clk_pt`` 33.7 and ``clk_reg`` 22.9 pass. The clock edge at
+  ``u_pass_ctrl/eng_isi_q[17]`` is 73.2 ps at TT against 60: the register hangs on a
+  level-5 net of the tree, which the first ECO round moves to a leaf.
+
+The path to ``u_fir_i/port_q[0]`` takes the clock back and forth along the horizontal
+channel between the partition rows (``clkbuf_port_18`` at x = 159 um, ``clkbuf_2_3_0`` at
+101, ``clkbuf_port_21`` at 101, ``clkbuf_5_30__f`` at 152, ``clkrep_0`` at 97 um), then up
+the west channel and along the north strip, and five of its buffers drive 16 to 21 fF
+with 36 to 46 ps edges. The second ECO round now upsizes the clock buffers that feed
+only port registers more than 40 ps late (``upsize_late_port_clocks`` in
+``flow/common/eco.tcl``): on this layout's extraction, 31 buffers, after which
+``u_fir_i/port_q[0]`` reads +16.7 ps and the latest of ``u_pass_ctrl`` +23.0 ps on the
+unchanged wires.
+
 6. Run S11e: the balance taps' wires split as well
 ==================================================
 

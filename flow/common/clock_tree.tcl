@@ -254,6 +254,36 @@ proc output_pin_name {inst} {
   return "[$inst getName]/[[[output_iterm $inst] getMTerm] getName]"
 }
 
+# Each port register's clock offset from the mean at a corner, its clock
+# path (clock_path_buffers), and for every buffer on those paths the range
+# {earliest latest} of the offsets of the port registers below it, as
+# {offsets paths below}
+proc port_register_offsets {ports clock corner mean} {
+  set offsets {}
+  set paths {}
+  set below {}
+  foreach pin_name $ports {
+    set arrival [clock_arrival_at $pin_name $clock $corner]
+    if {$arrival eq ""} {
+      continue
+    }
+    set offset [expr {$arrival - $mean}]
+    dict set offsets $pin_name $offset
+    set path [clock_path_buffers $pin_name]
+    dict set paths $pin_name $path
+    foreach step $path {
+      set key [[lindex $step 0] getName]
+      if {[dict exists $below $key]} {
+        lassign [dict get $below $key] low high
+        dict set below $key [list [expr {min($low, $offset)}] [expr {max($high, $offset)}]]
+      } else {
+        dict set below $key [list $offset $offset]
+      }
+    }
+  }
+  return [list $offsets $paths $below]
+}
+
 # Moves late branches up the tree until every port register is within
 # margin of the mean at the given corner, or rounds run out. A branch is the
 # highest buffer above a late port register under which every port register
@@ -278,28 +308,7 @@ proc balance_port_registers {clock corner margin rounds static} {
     set mean [dict get $means $corner]
 
     # offsets from the mean, and their range under every buffer
-    set offsets {}
-    set paths {}
-    set below {}
-    foreach pin_name $ports {
-      set arrival [clock_arrival_at $pin_name $clock $corner]
-      if {$arrival eq ""} {
-        continue
-      }
-      set offset [expr {$arrival - $mean}]
-      dict set offsets $pin_name $offset
-      set path [clock_path_buffers $pin_name]
-      dict set paths $pin_name $path
-      foreach step $path {
-        set key [[lindex $step 0] getName]
-        if {[dict exists $below $key]} {
-          lassign [dict get $below $key] low high
-          dict set below $key [list [expr {min($low, $offset)}] [expr {max($high, $offset)}]]
-        } else {
-          dict set below $key [list $offset $offset]
-        }
-      }
-    }
+    lassign [port_register_offsets $ports $clock $corner $mean] offsets paths below
 
     set branches {}
     set late 0

@@ -155,27 +155,7 @@ proc upsize_late_port_clocks {clock corner margin static master} {
     utl::error FLW 924 "no mean clock arrival of $clock at $corner"
   }
   set mean [dict get $means $corner]
-  set offsets {}
-  set paths {}
-  set below {}
-  foreach pin_name [port_register_clock_pins $static] {
-    set arrival [clock_arrival_at $pin_name $clock $corner]
-    if {$arrival eq ""} {
-      continue
-    }
-    set offset [expr {$arrival - $mean}]
-    dict set offsets $pin_name $offset
-    set path [clock_path_buffers $pin_name]
-    dict set paths $pin_name $path
-    foreach step $path {
-      set key [[lindex $step 0] getName]
-      if {[dict exists $below $key]} {
-        dict set below $key [expr {min([dict get $below $key], $offset)}]
-      } else {
-        dict set below $key $offset
-      }
-    }
-  }
+  lassign [port_register_offsets [port_register_clock_pins $static] $clock $corner $mean] offsets paths below
   if {[dict size $offsets] == 0} {
     utl::error FLW 925 "no port register of $clock"
   }
@@ -186,7 +166,7 @@ proc upsize_late_port_clocks {clock corner margin static master} {
     }
     foreach step [dict get $paths $pin_name] {
       set inst [lindex $step 0]
-      if {[dict get $below [$inst getName]] <= $margin} {
+      if {[lindex [dict get $below [$inst getName]] 0] <= $margin} {
         break
       }
       # a buffer of that size already, in any Vt, stays as it is
