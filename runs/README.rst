@@ -319,6 +319,67 @@ Runs that decided something have a record of their own in this folder.
      - partition clocks +29.1, +159.6, -15.3 and +61.1 ps from the top's mean (bar 30); 0 of 392 input edges over; the flat check on its global route read +176.5 at ``u_engine1``
      - ``release11.rst``
 
+   * - S11a
+     - ilvaite_bcjr on R12's placement, partition tap wires through channel repeaters (``8039bb8`` without the port-path split)
+     - global route
+     - n/a
+     - n/a
+     - repair stuck at -101 on a scan input
+     - 0
+     - n/a
+     - partition pins within -9 to +14 ps of the aim at the tree stage
+     - ``clock_wires.rst``
+   * - S11b
+     - ilvaite_bcjr on R12's placement, every tree's long wires split as well
+     - detailed route; signoff ``clocks``, ``electrical`` and the flat check on sign-off's extraction
+     - flat +11 at SS
+     - 0
+     - n/a
+     - 0
+     - 0
+     - partition clocks -11.0, +22.9, -12.8 and +3.2 ps from the top's mean; port skew clk_core 72.6 ps, clk_pt 70.9 ps (bars 58.8 and 50)
+     - ``clock_wires.rst``
+   * - S11c
+     - as S11b, clk_core only, delay nets included
+     - tree stage, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - four port registers behind gates 73 ps late
+     - ``clock_wires.rst``
+   * - S11d
+     - ilvaite_bcjr on R12's placement with the tree stage of ``8039bb8``
+     - detailed route; signoff ``clocks``, ``electrical`` and the flat check on sign-off's extraction, before any ECO round
+     - flat +11 at SS; flow +24.7
+     - 0
+     - flat +1 at FF
+     - 0
+     - 0
+     - partition clocks -4.6, -7.9, -12.2 and +21.4 ps from the top's mean; flat check PASS; electrical PASS; port skew clk_core 69.9 ps (bar 58.8)
+     - ``clock_wires.rst``
+   * - S11e
+     - as S11d, the balance taps' wires split too
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - flat check on the router's estimates: offsets -37.0 to -8.1 ps (FAIL); port skew +72.5 ps
+     - ``clock_wires.rst``
+   * - S11f
+     - as S11d, the port-register balance again on the global routes
+     - global route, stopped by GRT-0116 in the incremental routing
+     - n/a
+     - n/a
+     - n/a
+     - overflow
+     - n/a
+     - the second round moved level-2 subtrees and the mean by 18 ps
+     - ``clock_wires.rst``
+
 2. CI
 =====
 

@@ -582,10 +582,14 @@ if {$repair eq "edits"} {
 # every new or resized cell keep them apart.
 set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 0}]
 if {$padding > 0} {
+  # The timer's objects, not the names: a list of names quotes the escaped
+  # hierarchy divider in a clock buffer's name (clkbuf_0_u_reader\/gclk_1)
+  # once more, and the command then finds no such instance (STA-0127, run
+  # S11d's second round).
   set new_cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isCore] && [changed $before $inst]} {
-      lappend new_cells [$inst getName]
+      lappend new_cells [get_cells [$inst getName]]
     }
   }
   utl::info FLW 952 "padding $padding sites beside [llength $new_cells] new or resized cells"
@@ -655,7 +659,7 @@ proc clear_pin {snapshot pin} {
   if {[llength $movers] > 0} {
     set names {}
     foreach cell $movers {
-      lappend names [$cell getName]
+      lappend names [get_cells [$cell getName]]
     }
     set_placement_padding -instances $names -left 3 -right 3
     foreach cell [[ord::get_db_block] getInsts] {
