@@ -394,4 +394,6 @@ Commit      Time       Result                  Conditions
 ``704b43b`` 22.1 min   8 passed, 0 failed      alone on the machine, 2.1 minutes over the aim
 ``b77aded`` 14 min     8 passed, 0 failed      alone on the machine, timed to the minute
                                                (15:20 to 15:34 UTC)
+``24a7723`` 14.2 min   8 passed, 0 failed      beside run S11d's first ECO round and its
+                                               final report (8 threads)
 =========== ========== ======================= ==================================================

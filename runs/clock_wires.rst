@@ -139,6 +139,28 @@ only port registers more than 40 ps late (``upsize_late_port_clocks`` in
 ``u_fir_i/port_q[0]`` reads +16.7 ps and the latest of ``u_pass_ctrl`` +23.0 ps on the
 unchanged wires.
 
+Both ECO rounds then ran as ``make signoff`` runs them (``TOP_LAYOUT`` = eco2), the second
+with the upsizing. The first round's script, read by OpenROAD while this session edited
+``eco.tcl``, stopped with an error after it had written its database; its final report
+and views were made from that database by hand. The second round first stopped on
+``STA-0127`` at the cell padding, on a clock buffer whose name holds an escaped divider
+(fixed in ``16f7b3c``), and ran again:
+
+- First round: 3 registers moved to leaves, 84 hold buffers.
+- Second round, on sign-off's extraction of the first: 31 clock buffers upsized to
+  ``BUFx16f``, 1 hold buffer, 38 nets rerouted.
+- signoff ``clocks`` and ``electrical`` on the second round (``--only``): every item passes;
+  ``clk_core``'s port skew is 41.2 ps at SS (``u_reader/word_1[139]``), ``clk_pt``'s 33.8 and
+  ``clk_reg``'s 17.4. Both pending rows then fail as having nothing under them, and are
+  removed from ``signoff/pending``.
+- signoff ``slack``: FAIL. Setup -3.1 ps at SS on five paths from ``ext_ready`` into
+  ``u_pass_ctrl/ext_mem``, whose port registers the upsizing moved from +53 ps to about
+  +23 ps; hold -7.2 ps at FF on thirteen scan paths inside ``u_fir_i``
+  (``coeff[0][20]`` to ``history[0][25]``), 48 ps in all.
+
+The layout pictures of the second round are ``img/s11d_ilvaite_bcjr_routing.png`` and
+``img/s11d_ilvaite_bcjr_clocks.png``.
+
 6. Run S11e: the balance taps' wires split as well
 ==================================================
 

@@ -42,18 +42,27 @@ its flat check. The top's `record` check failed too, since `runs/signoff.csv` he
   mean at SS, against 58.8 ps, behind a leaf wire of the tree that repair split with a
   buffer (96 and 113 ps in the two stages).
 
-Both east partitions' clock taps stand beside the tree's trunk on the west side of the
-partitions, and the wire from each to its pin buffer is routed round the west partitions,
-whose abstracts obstruct M1 to M5, over 280 and 205 um, mostly on M4, where the taps were
-aimed on placement estimates with the two ends 151 um apart. Run afterwards on a copy of
-R12's global route, the flat check (`make checks-flat-estimate`) reads `u_engine1` 176.5 ps
-late, so the miss shows before detailed routing. Run R11, whose taps were aimed a second time on the
-global router's estimates, put every partition within 18.2 ps of the mean; that aim was
-removed (`2df5adc`) because those estimates had been 50 ps off on `u_engine0`. The next step
-is to bring the east partitions' clock over the west partitions on M6 and M7, or to split
-each long tap wire with repeaters, before the aim, so that its delay no longer rests on the
-route's length, and to judge the top with the flat check at global route before detailed
-routing.
+Both east partitions' clock taps stood beside the tree's trunk, and the wire from each to
+its pin buffer was routed round the west partitions, whose abstracts obstruct M1 to M5,
+over 280 and 205 um, where the taps were aimed on straight estimates 151 um long. Since
+then (commits `8039bb8` to the last), each tap drives its pin buffer through repeaters at
+most 40 um apart along the channels round the macros, the long wires above `clk_core`'s
+port registers are split the same way, and the second ECO round upsizes the clock
+buffers that feed only port registers more than 40 ps late on sign-off's extraction.
+Run S11d (`runs/clock_wires.rst`) built this tree stage on run R12's placement and
+partition, routed it and went through both ECO rounds. It is not a release run: it did
+not start from a clean checkout, and its tree and global routing ran on 6 threads.
+
+- Routed, before any ECO round, the flat check passes at SS and FF: the partitions lie
+  -4.6, -7.9, -12.2 and +21.4 ps from the top's mean at SS, with 39.9 ps edges at their
+  first clock cells, and signoff's `electrical` check passes.
+- After the second ECO round, signoff's `clocks` and `electrical` checks pass
+  (`clk_core`'s port skew 41.2 ps against 58.8), and its `slack` check fails: setup
+  -3.1 ps at SS on five input paths from `ext_ready` into `u_pass_ctrl`, and hold -7.2 ps
+  at FF on thirteen scan paths inside `u_fir_i`, whose clocks the upsizing moved.
+
+The next step is a release run of the main branch, once the top's ECO rounds close the
+timing that the port-register upsizing moves.
 
 The targets are given below for release 1.0 and for run R12.
 
@@ -88,10 +97,12 @@ registers and clock slew; pass and pass-through latency; power and IR drop at bo
 scan flush and four-state checks; the hand-off views, reports, tables and maps
 (`make handoff`, `doc/integration.rst`, which describes release 1.0).
 
-Open, listed in `signoff/pending` with their figures:
+Open, listed in `signoff/pending` with their figures (run R12's rows for the top's
+`clocks` and `electrical` checks are removed, since run S11d passes both and signoff fails
+a pending row under which nothing fails):
 
-- Flat timing across the hierarchy, on release 1.0 and on run R12, as above.
-- The top's `clocks` and `electrical` checks on run R12, as above.
+- Flat timing across the hierarchy, on release 1.0 and on run R12, as above; run S11d
+  passes it, but is not a release.
 - The instance estimate: 244,570 cells over both levels in run R12 (243,046 in release 1.0)
   against the plan's estimate of about 117,000. A partition at 8 trellis states places
   about 2.3 times its planned 25,000 instances, and 16 states would exceed the locked size
