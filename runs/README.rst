@@ -351,13 +351,13 @@ Runs that decided something have a record of their own in this folder.
      - ``clock_wires.rst``
    * - S11d
      - ilvaite_bcjr on R12's placement with the tree stage of ``8039bb8``
-     - detailed route; signoff ``clocks``, ``electrical`` and the flat check on sign-off's extraction, before any ECO round
-     - flat +11 at SS; flow +24.7
+     - GDS, both ECO rounds (the second with the port-clock upsizing), top sign-off ``--release``: SIGNOFF FAIL (slack; clocks and electrical on their pending rows only; levels and record outside ``make signoff``)
+     - routed before ECO: flat +11 at SS; after the second round: top -3.1 (``ext_ready`` into ``u_pass_ctrl``), flat -3
+     - -8.7 (5 endpoints)
+     - routed before ECO: flat +1 at FF; after the second round: top -7.2 at FF (13 scan paths in ``u_fir_i``)
      - 0
-     - flat +1 at FF
-     - 0
-     - 0
-     - partition clocks -4.6, -7.9, -12.2 and +21.4 ps from the top's mean; flat check PASS; electrical PASS; port skew clk_core 69.9 ps (bar 58.8)
+     - 0 (drc PASS)
+     - partition clocks -4.6, -7.9, -12.2 and +21.4 ps before ECO, -2.4 to +24.3 after (flat check clocks PASS); port skew clk_core 69.9 ps before ECO, 41.2 after (bar 58.8); electrical PASS
      - ``clock_wires.rst``
    * - S11e
      - as S11d, the balance taps' wires split too

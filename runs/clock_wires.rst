@@ -158,6 +158,24 @@ and views were made from that database by hand. The second round first stopped o
   +23 ps; hold -7.2 ps at FF on thirteen scan paths inside ``u_fir_i``
   (``coeff[0][20]`` to ``history[0][25]``), 48 ps in all.
 
+The flat check on sign-off's extraction of the second round's layout (the top's, with run
+R12's partition sign-off): the partition clocks pass at SS (offsets -2.4, -4.7, -8.8 and
++24.3 ps, edges 39.9 ps) and every input edge passes; timing fails by -3 ps at SS and -7 ps
+at FF, on the same paths as the top's own sign-off.
+
+The whole top sign-off with ``--release`` on the second round's layout (signoff 1.6d,
+-j 8, 35 minutes, with the pending rows as they stood before this record): 25 checks pass,
+drc, lvs, routing, ir, power, gatesim, bench, equiv, mutants and sdc among them. It fails
+slack (as above), clocks and electrical (only on the two pending rows), levels (the
+partition's GDS was not judged by a partition run in the same output folder) and record
+(``runs/signoff.csv`` holds run R12's figures). The partitions' power and currents are not
+in its power and IR figures (65.2 mW, 0.81 %), for the same reason.
+
+A third round on sign-off's extraction of the second (``ECO_REPAIR`` = 1: setup to 10 ps
+and hold to 12 ps) found no setup miss and 169 hold endpoints, inserted 225 hold buffers
+and rerouted 805 nets; its detailed routing was still running (7,616 violations after the
+first pass) when this record was written, and its outcome is not recorded.
+
 The layout pictures of the second round are ``img/s11d_ilvaite_bcjr_routing.png`` and
 ``img/s11d_ilvaite_bcjr_clocks.png``.
 

@@ -61,8 +61,12 @@ not start from a clean checkout, and its tree and global routing ran on 6 thread
   -3.1 ps at SS on five input paths from `ext_ready` into `u_pass_ctrl`, and hold -7.2 ps
   at FF on thirteen scan paths inside `u_fir_i`, whose clocks the upsizing moved.
 
-The next step is a release run of the main branch, once the top's ECO rounds close the
-timing that the port-register upsizing moves.
+The whole top sign-off of that layout passes 25 checks, drc, lvs, ir and gatesim among
+them, and fails slack as above, levels and record only because it ran outside a full
+`make signoff`. A third ECO round on sign-off's extraction of the second (setup and hold,
+225 hold buffers) was started on S11d and had not finished when this record was written;
+its outcome is not known. The next step is to close that slack in the ECO rounds, then a
+release run of the main branch.
 
 The targets are given below for release 1.0 and for run R12.
 
@@ -148,7 +152,8 @@ both levels, and ends with a line `ci: N passed, N failed`.
 ## Sign-off
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, the ECO stages included
-(`TOP_LAYOUT=eco2`: the top's two hold rounds), runs `signoff run --release`
+(`TOP_LAYOUT=eco2`: the top's two hold rounds, the second of which also upsizes the clock
+buffers of port registers more than 40 ps late), runs `signoff run --release`
 (`SIGNOFF_FLAGS`) on the partition, beside the top's flow, and then on the top, and then the project's own checks in `checks/`: flat timing across the hierarchy in
 `sta` from both sign-off runs' netlists and parasitics (every mode and both corners, the worst
 path of all and the worst through a partition's pins, with the port budgets counted from the
