@@ -45,7 +45,7 @@ Every run below starts from run R12's placed top (``3_place.odb``, commit ``a5b3
 and uses run R12's routed partition and its views, in folders of their own under
 ``/var/cache``; the flat check on the global route (``make checks-flat-estimate``) and
 the port-register listing read sign-off's partition output of run R12. The port-register
-listing is a script of this session that was not committed: it lists each clock's port
+listing is a script that was not committed: it lists each clock's port
 registers against their mean on the router's estimates at SS, as signoff's ``clocks``
 check does on the routed layout. The tree, global routing and repair ran on 6 or 7
 threads, detailed routing on 8.
@@ -140,9 +140,9 @@ only port registers more than 40 ps late (``upsize_late_port_clocks`` in
 unchanged wires.
 
 Both ECO rounds then ran as ``make signoff`` runs them (``TOP_LAYOUT`` = eco2), the second
-with the upsizing. The first round's script, read by OpenROAD while this session edited
-``eco.tcl``, stopped with an error after it had written its database; its final report
-and views were made from that database by hand. The second round first stopped on
+with the upsizing. The first round's script (``eco.tcl``), changed on disk while OpenROAD
+was still reading it, stopped with an error after it had written its database; its final
+report and views were made from that database as a step of their own. The second round first stopped on
 ``STA-0127`` at the cell padding, on a clock buffer whose name holds an escaped divider
 (fixed in ``16f7b3c``), and ran again:
 
