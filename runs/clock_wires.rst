@@ -172,9 +172,13 @@ partition's GDS was not judged by a partition run in the same output folder) and
 in its power and IR figures (65.2 mW, 0.81 %), for the same reason.
 
 A third round on sign-off's extraction of the second (``ECO_REPAIR`` = 1: setup to 10 ps
-and hold to 12 ps) found no setup miss and 169 hold endpoints, inserted 225 hold buffers
-and rerouted 805 nets; its detailed routing was still running (7,616 violations after the
-first pass) when this record was written, and its outcome is not recorded.
+and hold to 12 ps, not part of ``make signoff``) found no setup miss and 169 hold
+endpoints, inserted 225 hold buffers, rerouted 805 nets and routed clean. signoff
+``slack``, ``clocks`` and ``electrical`` on it (``--only``): hold passes (+12.8 ps) and clocks
+passes (port skew 40.9 ps), setup misses by 8.7 ps at SS on eight paths from ``ext_ready``
+into ``u_pass_ctrl/ext_mem`` (47.5 ps in all), which the round's own timing did not see,
+and the edge at ``u_engine3/pri_llr[2]`` reaches its 150 ps bar. Why the round's timing
+misses the ``ext_ready`` paths was not traced.
 
 The layout pictures of the second round are ``img/s11d_ilvaite_bcjr_routing.png`` and
 ``img/s11d_ilvaite_bcjr_clocks.png``.

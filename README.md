@@ -64,9 +64,10 @@ not start from a clean checkout, and its tree and global routing ran on 6 thread
 The whole top sign-off of that layout passes 25 checks, drc, lvs, ir and gatesim among
 them, and fails slack as above, levels and record only because it ran outside a full
 `make signoff`. A third ECO round on sign-off's extraction of the second (setup and hold,
-225 hold buffers) was started on S11d and had not finished when this record was written;
-its outcome is not known. The next step is to close that slack in the ECO rounds, then a
-release run of the main branch.
+225 hold buffers; not part of `make signoff`) closes hold (+12.8 ps) and keeps the clocks,
+and setup then misses by 8.7 ps on eight `ext_ready` input paths into `u_pass_ctrl`, which
+that round's own timing did not see. The next step is to find why, close that setup in
+the ECO rounds, then a release run of the main branch.
 
 The targets are given below for release 1.0 and for run R12.
 
