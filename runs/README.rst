@@ -409,6 +409,26 @@ Runs that decided something have a record of their own in this folder.
      - 8,777 after the first pass
      - M6 18.5% at global routing
      - ``ir_grid.rst``
+   * - G4
+     - bcjr_engine, run G2's layout at ``2169f9b``
+     - signoff run, record written, then with the release bars
+     - +12.7
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks with ``--release``; 48.0 mW over the busy window; IR 0.22%
+     - ``ir_grid.rst``
+   * - G5
+     - ilvaite_bcjr, ``make signoff`` at ``2169f9b`` on run G2's partition
+     - detailed routing, stopped in its first pass
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - global routing: setup +3.7 ps, hold -5.0 ps before the ECO stage; M6 18.6%
+     - ``ir_grid.rst``
 
 2. CI
 =====

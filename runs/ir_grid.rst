@@ -115,3 +115,67 @@ Its timing means nothing.
 Global routing had no overflow, with M6 at 18.5% (``GRT-0096``). Detailed routing on 6
 threads left 8,777 violations after its first pass (run R12's top: 13,716) and was still
 iterating when the session's time ran out, so it was stopped and nothing was signed.
+
+6. Run G4: the partition's record and sign-off on run G2's layout
+=================================================================
+
+Run G4 is ``signoff run signoff/bcjr_engine.toml -j 4 --record`` at commit ``2169f9b`` on
+run G2's partition layout, in a checkout whose ``build/`` held run G2's results. The flow's
+stages were not run again: since run G2, no file that the partition's flow reads has
+changed but for comments in ``flow/bcjr_engine/pdn.tcl``. signoff refuses ``--record``
+together with ``--release`` ("CI and releases compare figures with the record; write it in a
+run of your own"), so the record was written in a run of its own and the release bars are
+applied in a second run, which compares with it.
+
+The record run gave **SIGNOFF PASS** (28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record) and wrote the partition's rows of ``runs/signoff.csv``. Its figures
+equal run G2's::
+
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+            drop/VSS 0.21714 % (at most 0.8), 1.52 mV at u_alpha_ram1/u_macro
+            drop/VDD 0.22329 % (at most 0.8), 1.56 mV at u_alpha_ram1/u_macro
+    figures: bench_busy_start_ns=10433 bench_busy_end_ns=30473 bench_window_pass_cycles=4260.2
+             bench_window_steps_per_cycle=3.803 cell_area_um2=6655.8 wire_length_um=3.2129e+05
+             power_mw=47.997 setup_slack_ns=0.012685 hold_slack_ns=0.007107
+
+The top's rows of ``runs/signoff.csv`` still hold run R12's figures, since the top has not
+been signed off on the new grid.
+
+The release run that follows it, ``signoff run signoff/bcjr_engine.toml -j 4 --release`` at
+the same commit on the same layout, gave **SIGNOFF PASS** (29 passed, ``record`` 22 of 22
+within 2% of the rows just written; not applicable: frozen, antenna, rebuilt, levels,
+faults). It took 37 minutes beside the top's flow (run G5).
+
+7. Run G5: the top on run G2's partition
+========================================
+
+Run G5 is ``make signoff SIGNOFF_FLAGS='--release --record'`` at commit ``2169f9b``, with
+run G2's partition in ``build/`` and the top's results removed, so that the top ran from
+synthesis with the grid of section 3, the settings crossing of commit ``71c91fc`` and the
+ECO changes of commit ``f237e0b``, on 8 threads. The partition's sign-off inside it stopped
+at once, since signoff takes ``--record`` only without ``--release``; runs G4 took its
+place.
+
+The top's stages to global routing took 65 minutes (synthesis 2, floorplan 1, placement 8,
+clock tree 7, global routing with its repair 34). Global routing ended with no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              770310        284109           36.88%             0 /  0 /  0
+    M3              964084        240615           24.96%             0 /  0 /  0
+    M4              739977        197084           26.63%             0 /  0 /  0
+    M5              828084        110085           13.29%             0 /  0 /  0
+    M6              497993         92602           18.60%             0 /  0 /  0
+    M7             1012359         47250            4.67%             0 /  0 /  0
+    Total          4812807        971745           20.19%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 633748 um
+
+Its repair inserted 701 buffers for slew and capacitance and 143 hold buffers, and left the
+flow's estimates at setup +3.74 ps (``clk_core`` period_min 1172.26 ps against 1176) and
+hold -5.01 ps, on the scan path from ``u_reader/eng_smp[2]`` into
+``u_reader/word_1[185]/SI``, which the ECO stage's hold margin of 12 ps is there to repair.
+
+Detailed routing started at once and had reached 70% of its first pass (7,695 violations)
+when the session's time for runs ended. The run was stopped there: the global-routed
+database ``5_1_grt.odb`` is the stage from which the next run goes on. The top has not been
+signed off on the new grid, and its power and IR over the busy window are not measured.

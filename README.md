@@ -80,9 +80,10 @@ Since then the main branch has these changes, none of them yet in a full `make s
   run every cycle. Run R12's figures below were averaged over a run in which the engines
   ran about half the time.
 - The grid: the partition's M5 straps are 0.216 um wide and the top's M6 straps repeat every
-  1.35 um (`runs/ir_grid.rst`). Run G2 rebuilt the partition with them: its sign-off passes
-  every check but `record`, which still holds run R12's figures, with 48.0 mW over the
-  window and 0.22% drop. A floorplan estimate (run G1) puts the top at about 1.2% on VDD and
+  1.35 um (`runs/ir_grid.rst`). Run G2 rebuilt the partition with them, and run G4 signed
+  that layout off at commit `2169f9b` with `--release`: **SIGNOFF PASS** (29 checks), with
+  48.0 mW over the window and 0.22% drop, after writing the partition's rows of
+  `runs/signoff.csv` in a run of its own. A floorplan estimate (run G1) puts the top at about 1.2% on VDD and
   1.0% on VSS with that power, and at about 2.5% on run R12's grid, against 1.6%. The top's
   sign-off on the new grid has not run.
 - The top's ECO rounds read the SDC after their parasitics, so that the port budgets count
@@ -90,8 +91,12 @@ Since then the main branch has these changes, none of them yet in a full `make s
   port-clock round repairs the setup that its upsizing costs. Neither is yet shown on a
   routed top.
 
-The next step is a release run of the main branch from a clean checkout, started at a
-session's start.
+Run G5 is `make signoff` of commit `2169f9b` on run G2's partition, the top implemented
+again with the new grid and the crossing fix (`runs/ir_grid.rst`, section 7). Its global
+routing had no overflow, setup +3.7 ps and hold -5.0 ps before the ECO stage; it was
+stopped in detailed routing's first pass. The top is not yet signed off on the new grid,
+and its power and IR over the busy window are not measured. The next step is to go on
+from its global-routed database, through both ECO rounds, to the top's sign-off.
 
 The targets are given below for release 1.0 and for run R12.
 
