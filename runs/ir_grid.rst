@@ -154,7 +154,7 @@ Run G5 is ``make signoff SIGNOFF_FLAGS='--release --record'`` at commit ``2169f9
 run G2's partition in ``build/`` and the top's results removed, so that the top ran from
 synthesis with the grid of section 3, the settings crossing of commit ``71c91fc`` and the
 ECO changes of commit ``f237e0b``, on 8 threads. The partition's sign-off inside it stopped
-at once, since signoff takes ``--record`` only without ``--release``; runs G4 took its
+at once, since signoff takes ``--record`` only without ``--release``; run G4 took its
 place.
 
 The top's stages to global routing took 65 minutes (synthesis 2, floorplan 1, placement 8,
