@@ -215,4 +215,8 @@ signoff 1.6d's ``sdc`` check was run (``--only sdc``) on run R12's partition wit
 functional SDC's driving cell on the data inputs replaced by the stated transitions of the
 specification, section 6.1. Its ``driver`` item failed on all 87 data inputs with "no
 set_driving_cell for both edges, min and max", and again with the boundary inputs at
-150 ps. The pending row ``sdc_input_transition`` stays.
+150 ps. The same ``--only sdc`` run on run G2's partition layout (the signoff version
+unchanged, 1.6d), with ``set_input_transition -max`` at each group's stated transition and
+``-min`` at 10 ps in place of the functional SDC's driving cell on the data inputs, failed the
+same item on the same 87 inputs ("no set_driving_cell for both edges, min and max", 28 of 29
+items passed). The pending row ``sdc_input_transition`` stays.

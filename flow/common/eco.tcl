@@ -633,13 +633,40 @@ check_placement -verbose
 # Reroute
 # ----------------------------------------------------------------------------
 set touched [lsort -unique [concat [touched_nets $before] $clock_nets $::edit_nets]]
+# The incremental router routes the touched nets against the wires that
+# stay, and on run G6's top it ended with congestion (GRT-0116) round the
+# 86 nets of its first round, where the full global route of the same
+# placement had none. Detailed routing, not the global router's estimate,
+# decides whether they fit: the stage goes on with the congestion written
+# to eco_congestion.rpt and counted in the log, and the router's result
+# is judged by its own violation count and by sign-off's routing and drc
+# checks. Where the global router meets no congestion this changes nothing.
+proc end_incremental_route {} {
+  set report $::env(REPORTS_DIR)/eco_congestion.rpt
+  file delete -force $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  set count 0
+  set lines 0
+  if {[file exists $report]} {
+    set f [open $report]
+    foreach line [split [read $f] \n] {
+      incr lines
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
+    }
+    close $f
+  }
+  utl::info FLW 957 "incremental global route: $count congestion markers ($lines lines) in $report"
+}
+
 utl::info FLW 951 "rerouting [llength $touched] nets"
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+end_incremental_route
 
 # The router can stop on a pin that a new cell beside it left without an
 # access point (DRT-1231, runs T3 and T5 at the top). Then every new or
@@ -704,7 +731,7 @@ proc clear_pin {snapshot pin} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  end_incremental_route
 }
 
 for {set attempt 1} {1} {incr attempt} {
