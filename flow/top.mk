@@ -137,7 +137,15 @@ endef
 # later than TOP_ECO_PORT_CLOCKS ps after their clock's mean at SS, on
 # sign-off's SS extraction (eco.tcl, upsize_late_port_clocks): run S11d's
 # routed layout put eight of u_fir_i's 60 to 70 ps late against 58.8.
+#
+# It repairs slew and load to the Liberty limits first (slew_hold), on
+# sign-off's extraction. On run G6's routed top, global routing had taken a
+# few long nets from the strip west of the partitions round by the north
+# strip (one of 420 um between pins 158 um apart): sign-off read up to
+# 872 ps of slew against 320 ps on eight pins, and -16.5 ps of setup on a
+# pass-through path through one of them. No round before repaired slew.
 TOP_ECO_PORT_CLOCKS ?= 40
+TOP_ECO2_REPAIR     ?= slew_hold
 TOP_ECO2        = $(TOP_WORK)/results/asap7/ilvaite_bcjr/eco2
 TOP_ECO2_SPEF   = build/signoff/ilvaite_bcjr-eco-parasitics
 
@@ -145,7 +153,7 @@ top-eco2: top-eco
 	$(MAKE) --no-print-directory $(TOP_ECO2)/6_final.gds
 
 $(TOP_ECO2)/6_final.gds: $(TOP_ECO)/6_final.gds
-	$(call signoff_eco_round,eco,eco2,$(TOP_ECO2_SPEF),FF,ECO_REPAIR=hold ECO_PORT_CLOCKS=$(TOP_ECO_PORT_CLOCKS))
+	$(call signoff_eco_round,eco,eco2,$(TOP_ECO2_SPEF),FF,ECO_REPAIR=$(TOP_ECO2_REPAIR) ECO_PORT_CLOCKS=$(TOP_ECO_PORT_CLOCKS))
 
 # Listed edits on the paths into partition inputs that flat timing
 # missed, as the variant eco3

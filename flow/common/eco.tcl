@@ -578,11 +578,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 # repairs hold alone, to ECO_HOLD_MARGIN: a clean rebuild of the top (run
 # C2) read +4.1 ps of hold here, on this database's own parasitics, where
 # sign-off at FF read -2.4 ps on three scan inputs. ECO_REPAIR = slew_hold
-# repairs slew and load to the Liberty limits first, with no margin.
+# repairs slew and load to the Liberty limits first, with no margin, so
+# that the setup and hold repairs after it see the new buffers.
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
 if {$repair eq "edits"} {
   apply_edits $::env(ECO_EDITS)
 } elseif {$repair in {hold slew_hold}} {
+  if {$repair eq "slew_hold"} {
+    repair_design -slew_margin 0 -cap_margin 0 -verbose
+  }
   # ECO_PORT_CLOCKS (ps) upsizes the clock buffers of late port registers
   # first, in the same round as the hold repair
   if {[info exists ::env(ECO_PORT_CLOCKS)] && $::env(ECO_PORT_CLOCKS) ne ""} {
@@ -594,9 +598,6 @@ if {$repair eq "edits"} {
     # second round upsized 31 buffers and sign-off then read -3.1 ps on
     # ext_ready's paths into the pass control.
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-  }
-  if {$repair eq "slew_hold"} {
-    repair_design -slew_margin 0 -cap_margin 0 -verbose
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 } elseif {$repair} {
@@ -637,27 +638,29 @@ set touched [lsort -unique [concat [touched_nets $before] $clock_nets $::edit_ne
 # stay, and on run G6's top it ended with congestion (GRT-0116) round the
 # 86 nets of its first round, where the full global route of the same
 # placement had none. Detailed routing, not the global router's estimate,
-# decides whether they fit: the stage goes on with the congestion written
-# to eco_congestion.rpt and counted in the log, and the router's result
+# decides whether they fit: the stage goes on, with any congestion report
+# counted in the log, and the router's result
 # is judged by its own violation count and by sign-off's routing and drc
 # checks. Where the global router meets no congestion this changes nothing.
 proc end_incremental_route {} {
   set report $::env(REPORTS_DIR)/eco_congestion.rpt
   file delete -force $report
   global_route -end_incremental -allow_congestion -congestion_report_file $report
-  set count 0
-  set lines 0
-  if {[file exists $report]} {
-    set f [open $report]
-    foreach line [split [read $f] \n] {
-      incr lines
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr count
-      }
-    }
-    close $f
+  # Run G6's first round found that the incremental router writes no
+  # report, congested or not; the log then says so rather than a count.
+  if {![file exists $report]} {
+    utl::warn FLW 958 "incremental global route: no congestion report was written ($report); congestion is not known here"
+    return
   }
-  utl::info FLW 957 "incremental global route: $count congestion markers ($lines lines) in $report"
+  set count 0
+  set f [open $report]
+  foreach line [split [read $f] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $f
+  utl::info FLW 957 "incremental global route: $count congestion markers in $report"
 }
 
 utl::info FLW 951 "rerouting [llength $touched] nets"
