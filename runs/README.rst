@@ -429,6 +429,16 @@ Runs that decided something have a record of their own in this folder.
      - n/a
      - global routing: setup +3.7 ps, hold -5.0 ps before the ECO stage; M6 18.6%
      - ``ir_grid.rst``
+   * - G6
+     - ilvaite_bcjr, run G5's global route, ``make top-eco2`` at ``e4c885d`` to ``3878da1``
+     - detailed routing and the first ECO round; sign-off before the ECO rounds (power, ir, electrical, slack)
+     - -16.5
+     - -16.5
+     - +3.0 (FF)
+     - 0
+     - 0
+     - routed clean in 115 min; 260.1 mW and IR 1.49% (VDD), 1.19% (VSS) over the busy window; 8 pins over their slew limits
+     - ``ir_grid.rst``
 
 2. CI
 =====

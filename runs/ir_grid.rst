@@ -179,3 +179,65 @@ Detailed routing started at once and had reached 70% of its first pass (7,695 vi
 when the session's time for runs ended. The run was stopped there: the global-routed
 database ``5_1_grt.odb`` is the stage from which the next run goes on. The top has not been
 signed off on the new grid, and its power and IR over the busy window are not measured.
+
+8. Run G6: the top routed on the new grid, and its sign-off at each stage
+=========================================================================
+
+Run G6 goes on from run G5's global-routed top (``5_1_grt.odb``, commit ``2169f9b``) with
+``make top-eco2`` on 8 threads, in a checkout at commit ``e4c885d``, whose flow files equal
+``2169f9b``'s; the partition is run G2's. Its first start ran detailed routing and the
+final report and then stopped in the first ECO round (below); the second start went on from
+the routed database after commit ``e884739``.
+
+Detailed routing took 115 minutes on 8 threads (run R12's top: 67), with 14,487, 1,926,
+1,263, 51, 9, 9 and 0 violations after its passes, a peak of 30.0 GB, and 554,073 um of
+wire (M2 151,871, M3 142,466, M4 125,385, M5 60,248, M6 51,500, M7 24,824).
+
+The first ECO round stopped after rerouting its 86 nets, since the incremental global
+route ended with congestion (``GRT-0116``) on a layout whose full global route had none.
+Commit ``e884739`` lets that route go on with ``-allow_congestion``, so that detailed
+routing and sign-off judge the result. The incremental router then wrote no congestion
+report, and commit ``3878da1`` makes the stage say so in place of a count of zero.
+
+Sign-off of the routed database before any ECO round (``signoff run --only
+power,ir,electrical,slack -D layout=base``, 4 jobs):
+
+====================================== ======================================================
+Check                                  Result
+====================================== ======================================================
+power                                  PASS, 260.1 mW at TT over the busy window (10,432.9
+                                       to 30,473.1 ns); 233.7 mW of it in the partitions and
+                                       SRAMs, each partition at its own run's 48.0 mW
+ir                                     PASS, VDD 1.491% (10.4 mV, at ``clkbuf_partition_0``,
+                                       (97.524, 190.35) um), VSS 1.186% (8.3 mV), against 1.6%
+slack                                  FAIL, setup -16.5 ps at SS on one pass-through path,
+                                       ``u_pt_west/out_data[378]`` to ``u_pt_east/out_data[378]``;
+                                       hold +3.0 ps at FF
+electrical                             FAIL, eight pins over their slew limits at SS: five
+                                       buffer inputs up to 872 ps against 320 ps
+                                       (``wire11316/A``), and three partition scan inputs up
+                                       to 159 ps against 150 ps
+====================================== ======================================================
+
+With the partition's 0.22%, the drop at the workload sums to 1.71% on VDD and 1.41% on VSS,
+2.14% and 1.76% at 1.25 times the workload, against 3%. The top's drop is 1.49% against the
+estimate of about 1.2% in section 4, and its worst point lies in the strip of top-level
+cells west of the partitions, as in run R1.
+
+The slew misses are on a few long nets from that strip, which global routing had taken
+round by the north strip over the partitions: ``net20481`` runs 420 um between pins 158 um
+apart (143 um of it on M5, 108 on M6 and 116 on M7), and the guides already held the
+detour. The setup miss runs through one of them (``u_pt_west/net20749``, 228 um, 341 ps
+of slew). No ECO round repaired slew, so commit ``3878da1`` makes the second round, on
+sign-off's extraction, repair slew and load to the Liberty limits before its setup and
+hold repairs (``TOP_ECO2_REPAIR = slew_hold``).
+
+The first ECO round (``ECO_REPAIR = hold``, to 12 ps on the flow's parasitics) moved one
+register to a nearer clock leaf, read 85 hold endpoints under its margin and changed 43
+cells (new hold buffers and resized cells), rerouted 86 nets, and routed clean after 92
+minutes of detailed routing (216, 106, 99 and 0 violations). Its script was edited on disk
+while it ran (commit ``3878da1``), and the Tcl reader, which takes the script a command at
+a time, read on at the old offset in the longer file: the run wrote ``6_1_fill.odb`` and
+its SDC and then stopped on a comment line cut in two. The recipe's remaining step
+(``do-6_final.sdc do-6_report do-gds``) ran as a command of its own on that database, and
+``make top-eco2`` went on from there. No flow script is edited while a flow runs.

@@ -19,10 +19,14 @@ bcjr_engine,setup_slack_ns,0.012685
 bcjr_engine,synth_cells,62595
 bcjr_engine,timed_endpoints,19163
 bcjr_engine,wire_length_um,321287
+ilvaite_bcjr,bench_busy_end_ns,30473.1
+ilvaite_bcjr,bench_busy_start_ns,10432.9
 ilvaite_bcjr,bench_pass_cycles,4259
 ilvaite_bcjr,bench_pass_end_ns,20451.2
 ilvaite_bcjr,bench_pass_start_ns,15443.8
 ilvaite_bcjr,bench_pt_latency_cycles,2
+ilvaite_bcjr,bench_window_pass_cycles,4260.2
+ilvaite_bcjr,bench_window_steps_per_cycle,3.803
 ilvaite_bcjr,cell_area_um2,5822.32
 ilvaite_bcjr,core_area_um2,95636.4
 ilvaite_bcjr,die_area_um2,97014.6
@@ -33,6 +37,6 @@ ilvaite_bcjr,max_delays_ns,12.176
 ilvaite_bcjr,period_ns,1.176
 ilvaite_bcjr,power_mw,174.767
 ilvaite_bcjr,setup_slack_ns,0.026323
-ilvaite_bcjr,synth_cells,29761
+ilvaite_bcjr,synth_cells,29708
 ilvaite_bcjr,timed_endpoints,36954
 ilvaite_bcjr,wire_length_um,538226

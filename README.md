@@ -14,113 +14,75 @@ decoder on every pass. Each partition has four 128x64 two-port register files, s
 ## Status
 
 **Release 1.0** (commit `1218055`, run R3) is the latest release, and **release 1.1 is not
-made**. The design is **not signed off**.
+made**. The design is **not signed off**: on the main branch the partition is signed off
+and the top is not.
 
 Release 1.0 gives **SIGNOFF PASS** with `--release` at both levels, and its flat timing
 check misses setup at SS by 74 ps, on slow edges that long top-level wires bring to the
 partitions' inputs (`runs/release.rst`, section 8). The main branch changes it at that
 cause: each partition registers every `cfg_` bit that it reads and `mbist_mode` at its edge,
-its ports have budgets with stated input transitions, the top drives each partition's clock
-pin from a buffer of its own, and the flat check also fails on slow input edges and on
-partition clocks away from the top's mean. The bench passes with the change (17 of 17 runs)
-and the mutant bars hold at both levels.
-
-Run R12 (`runs/release11.rst`) is `make signoff` and then `make handoff` from a fresh clone of
-commit `a5b3bd8` with an empty `build/`, the candidate for release 1.1. Its partition gives
-**SIGNOFF PASS** with `--release` (29 checks, setup +11.4 ps, hold +9.3 ps). Every partition
-input edge now meets its stated transition (release 1.0: 146 of 392 over), and flat setup at
-SS has +11 ps. Its top fails sign-off on two checks at the top's clock wiring, and so does
-its flat check. The top's `record` check failed too, since `runs/signoff.csv` held release
-1.0's figures, and it now holds run R12's.
-
-- `electrical`: the clock edge at the input of `u_engine1`'s and `u_engine3`'s pin
-  buffers is 418 and 333 ps at SS, against the Liberty limit of 320 ps.
-- The flat check: `u_engine1` is clocked 159.6 ps and `u_engine3` 61.1 ps after the top's
-  mean at SS, against a bar of 30 ps, and hold at FF misses by 5 ps into
-  `u_engine1` from `u_engine0`'s boundary outputs.
-- `clocks`: six port registers of `u_fir_i` (`smp_data_i`) are clocked 94 ps after the
-  mean at SS, against 58.8 ps, behind a leaf wire of the tree that repair split with a
-  buffer (96 and 113 ps in the two stages).
-
-Both east partitions' clock taps stood beside the tree's trunk, and the wire from each to
-its pin buffer was routed round the west partitions, whose abstracts obstruct M1 to M5,
-over 280 and 205 um, where the taps were aimed on straight estimates 151 um long. Since
-then (commits `8039bb8` to the last), each tap drives its pin buffer through repeaters at
-most 40 um apart along the channels round the macros, the long wires above `clk_core`'s
-port registers are split the same way, and the second ECO round upsizes the clock
-buffers that feed only port registers more than 40 ps late on sign-off's extraction.
-Run S11d (`runs/clock_wires.rst`) built this tree stage on run R12's placement and
-partition, routed it and went through both ECO rounds. It is not a release run: it did
-not start from a clean checkout, and its tree and global routing ran on 6 threads.
-
-- Routed, before any ECO round, the flat check passes at SS and FF: the partitions lie
-  -4.6, -7.9, -12.2 and +21.4 ps from the top's mean at SS, with 39.9 ps edges at their
-  first clock cells, and signoff's `electrical` check passes.
-- After the second ECO round, signoff's `clocks` and `electrical` checks pass
-  (`clk_core`'s port skew 41.2 ps against 58.8), and its `slack` check fails: setup
-  -3.1 ps at SS on five input paths from `ext_ready` into `u_pass_ctrl`, and hold -7.2 ps
-  at FF on thirteen scan paths inside `u_fir_i`, whose clocks the upsizing moved.
-
-The whole top sign-off of that layout passes 25 checks, drc, lvs, ir and gatesim among
-them, and fails slack as above, levels and record only because it ran outside a full
-`make signoff`. A third ECO round on sign-off's extraction of the second (setup and hold,
-225 hold buffers; not part of `make signoff`) closes hold (+12.8 ps) and keeps the clocks,
-and setup then misses by 8.7 ps on eight `ext_ready` input paths into `u_pass_ctrl`, which
-that round's own timing did not see.
-
-Since then the main branch has these changes, none of them yet in a full `make signoff`:
+its ports have budgets with stated input transitions, and the top drives each partition's
+clock pin from a buffer of its own, through repeaters along the channels (commit
+`8039bb8`). Run R12 (commit `a5b3bd8`, `runs/release11.rst`) and run S11d
+(`runs/clock_wires.rst`) are the layouts of that work; their figures are in the table
+below and in their records. Since then the main branch also has:
 
 - The settings and status crossing (commit `71c91fc`): the receiving side acknowledges its
   first transfer after its own reset without a capture, so a COMMIT acknowledged during a
   core reset applies to the next frame, and no STATUS read after a register-port reset
   returns a snapshot from before it. The bench's `reset_commit` and `status_reset` cases
   fail on the earlier RTL and pass, and `core_copy` sweeps the new copy.
-- Power and IR at both levels count over the sustained workload's busy window
+- Power and IR at both levels counted over the sustained workload's busy window
   (`busy_start_ns` to `busy_end_ns`, three back-to-back frames), in which all four engines
-  run every cycle. Run R12's figures below were averaged over a run in which the engines
-  ran about half the time.
-- The grid: the partition's M5 straps are 0.216 um wide and the top's M6 straps repeat every
-  1.35 um (`runs/ir_grid.rst`). Run G2 rebuilt the partition with them, and run G4 signed
-  that layout off at commit `2169f9b` with `--release`: **SIGNOFF PASS** (29 checks), with
-  48.0 mW over the window and 0.22% drop, after writing the partition's rows of
-  `runs/signoff.csv` in a run of its own. A floorplan estimate (run G1) puts the top at about 1.2% on VDD and
-  1.0% on VSS with that power, and at about 2.5% on run R12's grid, against 1.6%. The top's
-  sign-off on the new grid has not run.
-- The top's ECO rounds read the SDC after their parasitics, so that the port budgets count
-  from the register nearest this layout's mean clock arrival, as sign-off's do, and the
-  port-clock round repairs the setup that its upsizing costs. Neither is yet shown on a
-  routed top.
+  run every cycle.
+- A denser grid for that load (`runs/ir_grid.rst`, section 3): the partition's M5 straps
+  are 0.216 um wide and the top's M6 straps repeat every 1.35 um.
+- ECO rounds that read the SDC after their parasitics, so that the port budgets count from
+  the register nearest this layout's mean clock arrival, as sign-off's do; a second round
+  that repairs slew and load first (commit `3878da1`); and an incremental global route in
+  the ECO stage that goes on past congestion for detailed routing to settle (commit
+  `e884739`).
 
-Run G5 is `make signoff` of commit `2169f9b` on run G2's partition, the top implemented
-again with the new grid and the crossing fix (`runs/ir_grid.rst`, section 7). Its global
-routing had no overflow, setup +3.7 ps and hold -5.0 ps before the ECO stage; it was
-stopped in detailed routing's first pass. The top is not yet signed off on the new grid,
-and its power and IR over the busy window are not measured. The next step is to go on
-from its global-routed database, through both ECO rounds, to the top's sign-off.
+The partition of the main branch is run G2's layout. Run G4 signed it off at commit
+`2169f9b`: **SIGNOFF PASS** with `--release` (29 checks), 48.0 mW over the busy window,
+0.22% drop on VDD and VSS, setup +12.7 ps at SS and hold +7.1 ps at FF.
 
-The targets are given below for release 1.0 and for run R12.
+The top of the main branch is run G6 (`runs/ir_grid.rst`, sections 7 and 8): run G5's
+`make signoff` of commit `2169f9b` to global routing, then `make top-eco2` from there. It
+routed clean in 115 minutes. Sign-off of that routed top before any ECO round passes
+`power` (260.1 mW over the busy window) and `ir` (VDD 1.49%, VSS 1.19%, against the top's
+1.6%; with the partition's 0.22%, 2.14% and 1.76% at 1.25 times the workload, against 3%),
+and fails `slack` (setup -16.5 ps at SS on one pass-through path) and `electrical` (five
+buffer inputs up to 872 ps of slew against 320 ps, on long nets that global routing took
+round the north strip, and three partition scan inputs up to 159 ps against 150 ps). The
+flat check on it puts the partitions' clocks within 24.0 ps of the top's mean at SS (bar
+30 ps) and fails on the same setup path and the same three inputs. The first ECO round
+repaired hold; the second, which repairs slew first, had not ended when these figures were
+written, and the top's full sign-off has not run on the new grid.
 
-| Target | Requirement | Release 1.0 (run R3) | Run R12 (commit `a5b3bd8`) |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +12.7 ps; top +3.2 ps; flat -74 ps (open) | partition +11.4 ps; top +26.3 ps; flat +11 ps |
-| Hold at SS and FF | no negative slack | partition +7.0 ps; top +6.3 ps; flat +6 ps at FF | partition +9.3 ps; top +8.0 ps; flat -5 ps at FF (open) |
-| ACS loop (review R6) | one cycle | met inside the partition's +12.7 ps | met inside the partition's +11.4 ps |
-| Port registers' clock arrival | within 5% of the period of the mean arrival | partition 11.8 ps; top 34.4 ps (clk_core) | partition 10.8 ps; top 94.2 ps (clk_core, open), 42.1 ps (clk_pt, of 50.0), 17.2 ps (clk_reg) |
-| Partition clocks against the top's mean (flat check) | within 30 ps at SS | not measured | +29.1, +159.6, -15.3 and +61.1 ps (open) |
-| Partition input edges (flat check) | within each group's transition | 146 of 392 over (run R10) | 0 of 392 over |
-| Clock slew at TT | at most 60 ps | partition 18.2 ps; top 20.2 ps | partition 21.1 ps; top 25.8 ps |
-| Slew against Liberty limits | none over | none over | 2 clock pins over (open) |
-| Pass latency | at most 4,300 cycles | 4,259 | 4,259 |
-| Pass-through latency | exactly 2 cycles | 2 | 2 |
-| SLVT share | at most 32% of cells | whole block 2.5% | partition 0.1%, top 14.4%, whole block 2.5% |
-| Partition utilization | 54% | 54.8% of the rows | 55.0% of the rows |
-| Outline aspect and die area | top 1.6:1, partition 1.3:1; 97,015 and 14,563 um2 | met | met (same floorplan) |
-| Channels between partitions | at most 12 um | 10.824 um | 10.824 um |
-| Static IR drop at 1.25 times the heaviest workload | at most 3% | VDD 1.78%, VSS 1.69% (whole-run average) | VDD 2.11%, VSS 1.57% (whole-run average; open on the busy window) |
-| Power at the workload | estimate about 200 mW | 174.3 mW (whole-run average) | 174.8 mW (whole-run average); partition 48.0 mW over the busy window (run G2) |
-| Instance count | about 117,000 with 20 SRAMs (estimate) | 243,046 (open) | 244,570 (open) |
-| Scan | full scan, chains in one domain | 4 + 24 chains, flushed | 4 + 24 chains, flushed (partition chains of 646, 646, 646 and 645) |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels; flat check fails | partition PASS; top FAIL (clocks, electrical); flat check fails |
+The targets are given below for release 1.0, run R12 and the main branch's latest runs.
+
+| Target | Requirement | Release 1.0 (run R3) | Run R12 (commit `a5b3bd8`) | Main branch: partition run G4, top run G6 before its ECO rounds |
+|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 1.176 ns | partition +12.7 ps; top +3.2 ps; flat -74 ps (open) | partition +11.4 ps; top +26.3 ps; flat +11 ps | partition +12.7 ps; top -16.5 ps (open); flat -17 ps (open) |
+| Hold at SS and FF | no negative slack | partition +7.0 ps; top +6.3 ps; flat +6 ps at FF | partition +9.3 ps; top +8.0 ps; flat -5 ps at FF (open) | partition +7.1 ps; top +3.0 ps; flat +3 ps at FF |
+| ACS loop (review R6) | one cycle | met inside the partition's +12.7 ps | met inside the partition's +11.4 ps | met inside the partition's +12.7 ps |
+| Port registers' clock arrival | within 5% of the period of the mean arrival | partition 11.8 ps; top 34.4 ps (clk_core) | partition 10.8 ps; top 94.2 ps (clk_core, open), 42.1 ps (clk_pt, of 50.0), 17.2 ps (clk_reg) | partition 14.7 ps; top not measured |
+| Partition clocks against the top's mean (flat check) | within 30 ps at SS | not measured | +29.1, +159.6, -15.3 and +61.1 ps (open) | +24.0, +3.1, +15.2 and +13.2 ps |
+| Partition input edges (flat check) | within each group's transition | 146 of 392 over (run R10) | 0 of 392 over | 3 of 392 over, scan inputs up to 9.6 ps over (open) |
+| Clock slew at TT | at most 60 ps | partition 18.2 ps; top 20.2 ps | partition 21.1 ps; top 25.8 ps | partition 21.5 ps; top not measured |
+| Slew against Liberty limits | none over | none over | 2 clock pins over (open) | 8 pins over (open) |
+| Pass latency | at most 4,300 cycles | 4,259 | 4,259 | 4,259 |
+| Pass-through latency | exactly 2 cycles | 2 | 2 | 2 |
+| SLVT share | at most 32% of cells | whole block 2.5% | partition 0.1%, top 14.4%, whole block 2.5% | partition 0.2%, top 15.8%, whole block 2.7% |
+| Partition utilization | 54% | 54.8% of the rows | 55.0% of the rows | 55.8% of the rows |
+| Outline aspect and die area | top 1.6:1, partition 1.3:1; 97,015 and 14,563 um2 | met | met (same floorplan) | met (same floorplan) |
+| Channels between partitions | at most 12 um | 10.824 um | 10.824 um | 10.824 um |
+| Static IR drop at 1.25 times the heaviest workload | at most 3% | VDD 1.78%, VSS 1.69% (whole-run average) | VDD 2.11%, VSS 1.57% (whole-run average; open on the busy window) | VDD 2.14%, VSS 1.76% over the busy window |
+| Power at the workload | estimate about 200 mW | 174.3 mW (whole-run average) | 174.8 mW (whole-run average) | 260.1 mW over the busy window; partition 48.0 mW |
+| Instance count | about 117,000 with 20 SRAMs (estimate) | 243,046 (open) | 244,570 (open) | not counted (open) |
+| Scan | full scan, chains in one domain | 4 + 24 chains, flushed | 4 + 24 chains, flushed (partition chains of 646, 646, 646 and 645) | not flushed on this layout |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels; flat check fails | partition PASS; top FAIL (clocks, electrical); flat check fails | partition PASS with `--release`; top not run in full (slack and electrical fail before the ECO rounds) |
 
 Closed on release 1.0: function against the reference model (bench, equivalence, coverage
 of 100% of lines and branches and the mutant bars at both levels, and gate-level simulation
@@ -148,9 +110,8 @@ a pending row under which nothing fails):
   flat check's bar on each input's edge stands in for signing the partition at those
   transitions.
 
-Also open, and not in `signoff/pending` because no sign-off has measured it yet: power and
-IR over the busy window at the top. The partition's figures are run G2's, and the top's are
-the estimates of run G1.
+Also open, and not in `signoff/pending` because no full sign-off of the top has run on the
+main branch: the top's sign-off on the new grid, after its ECO rounds (run G6, above).
 
 The RTL is frozen at commit `2d0d706`. Since then it changed only for reasons named in the
 commit messages: the settings commit register, the synchronous assertion of every reset and
@@ -188,8 +149,9 @@ both levels, and ends with a line `ci: N passed, N failed`.
 ## Sign-off
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, the ECO stages included
-(`TOP_LAYOUT=eco2`: the top's two hold rounds, the second of which also upsizes the clock
-buffers of port registers more than 40 ps late), runs `signoff run --release`
+(`TOP_LAYOUT=eco2`: the top's two hold rounds, the second of which, on sign-off's
+extraction, first repairs slew and load to the Liberty limits and upsizes the clock buffers
+of port registers more than 40 ps late), runs `signoff run --release`
 (`SIGNOFF_FLAGS`) on the partition, beside the top's flow, and then on the top, and then the project's own checks in `checks/`: flat timing across the hierarchy in
 `sta` from both sign-off runs' netlists and parasitics (every mode and both corners, the worst
 path of all and the worst through a partition's pins, with the port budgets counted from the
