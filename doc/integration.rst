@@ -169,6 +169,10 @@ x = 3.080 + 6.25 k um, each from y = 1.071 to 245.169 um, and 39 straps of each 
 M8. The partition has 25 VDD and 26 VSS straps on M5, at x = 1.512 + 5.4 k um and
 x = 1.320 + 5.4 k um, each across all rows.
 
+The table is release 1.0's grid. On the main branch, for the sustained workload, the
+partition's M5 straps are 0.216 um wide and the top's M6 straps repeat every 1.35 um, at the
+same width; the figures of section 3.3 are on that grid.
+
 3.2 Bump map
 ------------
 
@@ -192,22 +196,24 @@ window between the figures ``busy_start_ns`` and ``busy_end_ns`` that the run pr
 from the start of the first pass of frame 0 to the end of the last pass of frame 1. In
 that window all four engines are busy in every cycle but the gaps between passes. Each
 SRAM is counted as accessed every cycle, at an estimated 8 mW per 256x256 and 2 mW per
-128x64 on top of its Liberty power. The power of run R1 at TT in the functional mode is
-given in the following table. Every figure contains SRAM power and is an estimate.
+128x64 on top of its Liberty power. The power at TT in the functional mode is given in the
+following table, on the main branch's grid (section 3.1), for the partition of run G4 and
+the routed top of run G6 before its ECO rounds, which counts each partition at the partition's own figure. Every figure contains
+SRAM power and is an estimate.
 
 ================ ====================================== ============
 Level            Part                                   Power (mW)
 ================ ====================================== ============
-bcjr_engine      four register files                    17.41
-bcjr_engine      own cells                              10.23
-bcjr_engine      total of one partition                 27.64
-ilvaite_bcjr     four partitions, each at 27.64 mW      110.56
+bcjr_engine      four register files                    26.94
+bcjr_engine      own cells                              21.06
+bcjr_engine      total of one partition                 48.00
+ilvaite_bcjr     four partitions, each at 48.00 mW      192.00
 ilvaite_bcjr     four frame-buffer SRAMs                41.67
-ilvaite_bcjr     own cells                              22.11
-ilvaite_bcjr     total of the block                     174.34
+ilvaite_bcjr     own cells                              26.39
+ilvaite_bcjr     total of the block                     260.06
 ================ ====================================== ============
 
-The block draws about 249 mA at the workload and 311 mA at 1.25 times it. The activity
+The block draws about 372 mA at the workload and 464 mA at 1.25 times it. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 
 Static drop is linear in current, so the limit of 3% at 1.25 times the workload's power
@@ -215,18 +221,19 @@ is 2.4% at the workload itself. The drops of the two levels add, and the 2.4% is
 as 1.6% for the top, from the bumps to the partitions' M5 pins, and 0.8% inside a
 partition, from its M5 pins to its cells. Each level is analysed with ideal supplies at
 its own pins, the top at the bump feed points and the partition at its M5 straps. The
-drops of run R1 at the workload are given in the following table.
+drops at the workload of the same runs are given in the following table.
 
 ============== ====== ================= ================= ====================================
 Level          Share  VDD drop          VSS rise          Worst node
 ============== ====== ================= ================= ====================================
-ilvaite_bcjr   1.6%   1.169% (8.18 mV)  1.158% (8.10 mV)  (97.524, 187.650) um, word strip
-bcjr_engine    0.8%   0.254% (1.78 mV)  0.194% (1.36 mV)  u_alpha_ram0, u_alpha_ram1
-sum            2.4%   1.42%             1.35%
+ilvaite_bcjr   1.6%   1.491% (10.44 mV) 1.186% (8.30 mV)  (97.524, 190.35) um, west strip
+bcjr_engine    0.8%   0.223% (1.56 mV)  0.217% (1.52 mV)  u_alpha_ram1
+sum            2.4%   1.71%             1.40%
 ============== ====== ================= ================= ====================================
 
-At 1.25 times the workload the sums are 1.78% on VDD and 1.69% on VSS, against 3%. They
-rest on the estimated SRAM power and are estimates as well.
+At 1.25 times the workload the sums are 2.14% on VDD and 1.75% on VSS, against 3%. They
+rest on the estimated SRAM power and are estimates as well. The top's figures are those of
+its routed layout before the ECO rounds, which add a few dozen cells.
 
 4 Clocks and resets
 ===================

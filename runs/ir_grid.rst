@@ -219,10 +219,24 @@ electrical                             FAIL, eight pins over their slew limits a
                                        to 159 ps against 150 ps
 ====================================== ======================================================
 
-With the partition's 0.22%, the drop at the workload sums to 1.71% on VDD and 1.41% on VSS,
-2.14% and 1.76% at 1.25 times the workload, against 3%. The top's drop is 1.49% against the
+With the partition's 0.22%, the drop at the workload sums to 1.71% on VDD and 1.40% on VSS,
+2.14% and 1.75% at 1.25 times the workload, against 3%. The top's drop is 1.49% against the
 estimate of about 1.2% in section 4, and its worst point lies in the strip of top-level
 cells west of the partitions, as in run R1.
+
+The flat check (``make checks-flat-timing`` on that sign-off run's netlist and parasitics,
+4 threads) read::
+
+    CHECK flat_clock_edge_slow 59.1 60.0 PASS (u_engine0)
+    CHECK flat_clock_offset_slow 24.0 30.0 PASS (u_engine0)
+    CHECK flat_edges_slow 9.6 0.0 FAIL (3 of 392 inputs over their transition, worst u_engine2/scan_in[1])
+    CHECK flat_timing_slow -0.017 0.000 FAIL
+    CHECK flat_edges_fast 0.9 0.0 FAIL (2 of 392 inputs over their transition, worst u_engine2/scan_in[1])
+    CHECK flat_timing_fast 0.003 0.000 FAIL
+
+with the partitions' clocks +24.0, +3.1, +15.2 and +13.2 ps from the top's mean at SS, the
+same setup path as sign-off's, and hold +3 ps at FF. Each corner's summary line fails with
+any of its parts, here the edges.
 
 The slew misses are on a few long nets from that strip, which global routing had taken
 round by the north strip over the partitions: ``net20481`` runs 420 um between pins 158 um

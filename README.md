@@ -51,7 +51,7 @@ The top of the main branch is run G6 (`runs/ir_grid.rst`, sections 7 and 8): run
 `make signoff` of commit `2169f9b` to global routing, then `make top-eco2` from there. It
 routed clean in 115 minutes. Sign-off of that routed top before any ECO round passes
 `power` (260.1 mW over the busy window) and `ir` (VDD 1.49%, VSS 1.19%, against the top's
-1.6%; with the partition's 0.22%, 2.14% and 1.76% at 1.25 times the workload, against 3%),
+1.6%; with the partition's 0.22%, 2.14% and 1.75% at 1.25 times the workload, against 3%),
 and fails `slack` (setup -16.5 ps at SS on one pass-through path) and `electrical` (five
 buffer inputs up to 872 ps of slew against 320 ps, on long nets that global routing took
 round the north strip, and three partition scan inputs up to 159 ps against 150 ps). The
@@ -78,7 +78,7 @@ The targets are given below for release 1.0, run R12 and the main branch's lates
 | Partition utilization | 54% | 54.8% of the rows | 55.0% of the rows | 55.8% of the rows |
 | Outline aspect and die area | top 1.6:1, partition 1.3:1; 97,015 and 14,563 um2 | met | met (same floorplan) | met (same floorplan) |
 | Channels between partitions | at most 12 um | 10.824 um | 10.824 um | 10.824 um |
-| Static IR drop at 1.25 times the heaviest workload | at most 3% | VDD 1.78%, VSS 1.69% (whole-run average) | VDD 2.11%, VSS 1.57% (whole-run average; open on the busy window) | VDD 2.14%, VSS 1.76% over the busy window |
+| Static IR drop at 1.25 times the heaviest workload | at most 3% | VDD 1.78%, VSS 1.69% (whole-run average) | VDD 2.11%, VSS 1.57% (whole-run average; open on the busy window) | VDD 2.14%, VSS 1.75% over the busy window |
 | Power at the workload | estimate about 200 mW | 174.3 mW (whole-run average) | 174.8 mW (whole-run average) | 260.1 mW over the busy window; partition 48.0 mW |
 | Instance count | about 117,000 with 20 SRAMs (estimate) | 243,046 (open) | 244,570 (open) | not counted (open) |
 | Scan | full scan, chains in one domain | 4 + 24 chains, flushed | 4 + 24 chains, flushed (partition chains of 646, 646, 646 and 645) | not flushed on this layout |
