@@ -255,3 +255,10 @@ a time, read on at the old offset in the longer file: the run wrote ``6_1_fill.o
 its SDC and then stopped on a comment line cut in two. The recipe's remaining step
 (``do-6_final.sdc do-6_report do-gds``) ran as a command of its own on that database, and
 ``make top-eco2`` went on from there. No flow script is edited while a flow runs.
+
+The second round (``slew_hold``, on sign-off's extraction of the first round's layout, which
+took 110 s) read setup -16.0 ps and hold +10.5 ps before its repairs. ``repair_design``
+found 7 slew violations and inserted one buffer; 13 clock buffers of port registers 53 to
+62 ps late were upsized; the setup repair met its one endpoint (``u_pt_east/out_data[378]``)
+with one Vt swap, to +11.7 ps; and the hold repair found no endpoint under its 5 ps margin.
+The round changed 15 cells and rerouted 20 nets.
