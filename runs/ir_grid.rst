@@ -262,3 +262,12 @@ found 7 slew violations and inserted one buffer; 13 clock buffers of port regist
 62 ps late were upsized; the setup repair met its one endpoint (``u_pt_east/out_data[378]``)
 with one Vt swap, to +11.7 ps; and the hold repair found no endpoint under its 5 ps margin.
 The round changed 15 cells and rerouted 20 nets.
+
+The second round's detailed routing ended clean after 89 minutes (303, then 84, 92, 1,
+1 and 0 violations), and the flow's final report of ``eco2`` reads setup +31.9 ps, hold
+-1.8 ps, and the same slew misses as before the round: ``wire11316/A`` 871 ps,
+``u_pt_west/wire12088/A`` 503 ps, ``u_pt_west/wire11999/A`` 355 ps and ``wire12585/A``
+342 ps against 320 ps, and the three partition scan inputs. ``repair_design`` finds the
+misses on the routed parasitics, but sizes its repair on its own estimate of each net, a
+tree between the pins, which has no detour: it counted the seven nets repaired with one
+buffer. A repair of these nets has to follow, or remove, the detour of their routes.
