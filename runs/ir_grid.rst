@@ -271,3 +271,16 @@ The second round's detailed routing ended clean after 89 minutes (303, then 84, 
 misses on the routed parasitics, but sizes its repair on its own estimate of each net, a
 tree between the pins, which has no detour: it counted the seven nets repaired with one
 buffer. A repair of these nets has to follow, or remove, the detour of their routes.
+
+The detours come from global routing. Its congestion report after five of its repair
+iterations (``congestion-5.rpt`` of the base variant, 1,010 gcell markers) holds horizontal
+overflow only, in two places: at the west mouth of the channel between the partition rows
+(x 100 to 140 um, y 80 to 140 um, 275 markers), and over the north-west partition
+(x 120 to 220 um, y 160 to 220 um, about 35 markers in each 20 um square), where M6 is
+the only horizontal layer that the top may use and its straps at 1.35 um leave half the
+resource of M7 (``GRT-0096``: 497,993 against 1,012,359). The router cleared the overflow
+by its last iteration by taking nets round through the north strip. The next run starts
+from there: more horizontal room over the partitions in global routing (the platform's
+layer adjustment of 0.25 also applies to M6 over the partitions, where there are no pins),
+or narrower straps there, judged at global routing by the guides of these nets and by the
+electrical check on the estimate.
