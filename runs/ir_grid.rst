@@ -284,3 +284,27 @@ from there: more horizontal room over the partitions in global routing (the plat
 layer adjustment of 0.25 also applies to M6 over the partitions, where there are no pins),
 or narrower straps there, judged at global routing by the guides of these nets and by the
 electrical check on the estimate.
+
+Sign-off of the second round's layout (``signoff run signoff/ilvaite_bcjr.toml -j 12
+--record -D layout=eco2``, 60 minutes) wrote the top's 21 figures to ``runs/signoff.csv``
+and ended **SIGNOFF FAIL**, 24 checks passed (power 260.1 mW, ir, routing, gatesim, bench,
+mutants and coverage among them), five failed::
+
+    FAIL  drc          3 of 8 items passed, 2552 s
+            fail rule/M4.AUX.3: 1849 of 'M4 may not bend' at (49.91, 128.47) in ilvaite_bcjr, ...
+            fail rule/M4.S.1: 4758 of 'Min. vertical spacing between M4 : 24nm' at (50.17, 128.18) ...
+            fail rule/M4.S.2: 1372 of 'Min. horizontal spacing between M4 : 40nm' at (50.07, 137.44) ...
+            fail rule/M4.W.3: 12277 of 'M4 vertical width may not be an even integer multiple ...' at (55.50, 133.65) ...
+            fail rule/M5.AUX.3: 30618 of 'M5 may not bend' at (55.51, 133.09) in ilvaite_bcjr ...
+    FAIL  lvs          6 of 7 items passed, 1198 s
+            fail shorts: 1 shorts: VDD to VSS to alpha_i[10] to alpha_i[5] (the database has no metal on M4 at 1.380 123.090 um)
+    FAIL  slack        51 of 54 items passed: hold -0.02 ps at TT, one scan input in u_pass_ctrl
+    FAIL  clocks       31 of 33 items passed: clk_core port skew 67.3 ps at SS against 58.8 (3 of 189)
+    FAIL  electrical   10 of 19 items passed: 7 pins over their slew limits at SS, as above
+
+Setup is +32.3 ps and the cell area 5,815.2 um2. The drc and lvs misses were not in any
+earlier layout of this grid that was checked, since none was; whether they come from the
+ECO rounds or from the grid is not known. All the drc markers shown lie west of the
+partitions, around x = 50 to 56 um and y = 128 to 138 um, between the frame-buffer SRAMs,
+and the lvs short names two nets between ``u_engine0`` and ``u_engine1``. The next session
+starts by locating both in the GDS of the base variant and of each ECO round.

@@ -27,16 +27,16 @@ ilvaite_bcjr,bench_pass_start_ns,15443.8
 ilvaite_bcjr,bench_pt_latency_cycles,2
 ilvaite_bcjr,bench_window_pass_cycles,4260.2
 ilvaite_bcjr,bench_window_steps_per_cycle,3.803
-ilvaite_bcjr,cell_area_um2,5822.32
+ilvaite_bcjr,cell_area_um2,5815.17
 ilvaite_bcjr,core_area_um2,95636.4
 ilvaite_bcjr,die_area_um2,97014.6
-ilvaite_bcjr,excepted_endpoints,4429
+ilvaite_bcjr,excepted_endpoints,4433
 ilvaite_bcjr,exceptions,14
-ilvaite_bcjr,hold_slack_ns,0.007995
+ilvaite_bcjr,hold_slack_ns,-2e-05
 ilvaite_bcjr,max_delays_ns,12.176
 ilvaite_bcjr,period_ns,1.176
-ilvaite_bcjr,power_mw,174.767
-ilvaite_bcjr,setup_slack_ns,0.026323
+ilvaite_bcjr,power_mw,260.079
+ilvaite_bcjr,setup_slack_ns,0.032342
 ilvaite_bcjr,synth_cells,29708
-ilvaite_bcjr,timed_endpoints,36954
-ilvaite_bcjr,wire_length_um,538226
+ilvaite_bcjr,timed_endpoints,36960
+ilvaite_bcjr,wire_length_um,554103
