@@ -431,7 +431,7 @@ Runs that decided something have a record of their own in this folder.
      - ``ir_grid.rst``
    * - G6
      - ilvaite_bcjr, run G5's global route, ``make top-eco2`` at ``e4c885d`` to ``3878da1``
-     - detailed routing and the first ECO round; sign-off before the ECO rounds (power, ir, electrical, slack)
+     - both ECO rounds; sign-off before them (power, ir, electrical, slack) and after them with ``--record``: SIGNOFF FAIL (drc, lvs, slack, clocks, electrical)
      - -16.5
      - -16.5
      - +3.0 (FF)

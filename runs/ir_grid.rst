@@ -302,9 +302,9 @@ mutants and coverage among them), five failed::
     FAIL  clocks       31 of 33 items passed: clk_core port skew 67.3 ps at SS against 58.8 (3 of 189)
     FAIL  electrical   10 of 19 items passed: 7 pins over their slew limits at SS, as above
 
-Setup is +32.3 ps and the cell area 5,815.2 um2. The drc and lvs misses were not in any
-earlier layout of this grid that was checked, since none was; whether they come from the
-ECO rounds or from the grid is not known. All the drc markers shown lie west of the
+Setup is +32.3 ps and the cell area 5,815.2 um2. No earlier layout on this grid was checked
+for drc or lvs, so whether these misses come from the ECO rounds or from the grid is not
+known. All the drc markers shown lie west of the
 partitions, around x = 50 to 56 um and y = 128 to 138 um, between the frame-buffer SRAMs,
 and the lvs short names two nets between ``u_engine0`` and ``u_engine1``. The next session
 starts by locating both in the GDS of the base variant and of each ECO round.

@@ -56,9 +56,14 @@ and fails `slack` (setup -16.5 ps at SS on one pass-through path) and `electrica
 buffer inputs up to 872 ps of slew against 320 ps, on long nets that global routing took
 round the north strip, and three partition scan inputs up to 159 ps against 150 ps). The
 flat check on it puts the partitions' clocks within 24.0 ps of the top's mean at SS (bar
-30 ps) and fails on the same setup path and the same three inputs. The first ECO round
-repaired hold; the second, which repairs slew first, had not ended when these figures were
-written, and the top's full sign-off has not run on the new grid.
+30 ps) and fails on the same setup path and the same three inputs. After both ECO rounds
+the top's full sign-off (`--record`, `runs/ir_grid.rst`, section 8) gives **SIGNOFF FAIL**:
+24 checks pass, power and ir among them, and drc (M4 and M5 markers between the west
+SRAMs), lvs (one VDD-VSS short with two partition-to-partition nets), slack (hold -0.02 ps
+at TT), clocks (`clk_core` port skew 67.3 ps against 58.8) and electrical (the same seven
+slew misses, which the second round's repair did not see) fail. The next step is to locate
+the drc and lvs misses, and to give global routing more horizontal room over the
+partitions, whose overflow there caused the detours.
 
 The targets are given below for release 1.0, run R12 and the main branch's latest runs.
 
@@ -82,7 +87,7 @@ The targets are given below for release 1.0, run R12 and the main branch's lates
 | Power at the workload | estimate about 200 mW | 174.3 mW (whole-run average) | 174.8 mW (whole-run average) | 260.1 mW over the busy window; partition 48.0 mW |
 | Instance count | about 117,000 with 20 SRAMs (estimate) | 243,046 (open) | 244,570 (open) | not counted (open) |
 | Scan | full scan, chains in one domain | 4 + 24 chains, flushed | 4 + 24 chains, flushed (partition chains of 646, 646, 646 and 645) | not flushed on this layout |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels; flat check fails | partition PASS; top FAIL (clocks, electrical); flat check fails | partition PASS with `--release`; top not run in full (slack and electrical fail before the ECO rounds) |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels; flat check fails | partition PASS; top FAIL (clocks, electrical); flat check fails | partition PASS with `--release`; top FAIL after its ECO rounds (drc, lvs, slack, clocks, electrical) |
 
 Closed on release 1.0: function against the reference model (bench, equivalence, coverage
 of 100% of lines and branches and the mutant bars at both levels, and gate-level simulation
