@@ -19,9 +19,10 @@ TOP_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                NUM_CORES=$(TOP_CORES) \
                DONT_USE_CELLS='$(TOP_DONT_USE)' \
                ENGINE_VIEWS=$(abspath $(TOP_ENGINE)) \
+               ENGINE_GDS=$(abspath $(TOP_ENGINE_GDS)) \
                MACRO_PORTS=$(abspath $(TOP_WORK)/macro_ports.v)
 
-.PHONY: top-synth top-floorplan top-bumps top-ir-estimate top-place top-place-report top-cts top-grt top-route top-final top-eco top-eco2 top-eco3 top-clean
+.PHONY: top-synth top-floorplan top-bumps top-ir-estimate top-place top-place-report top-cts top-grt top-route top-final top-stream top-eco top-eco2 top-eco3 top-eco4 top-clean
 
 # Port-only declarations of the macros for synthesis. The partition enters
 # as its abstract from its repaired database (make engine-abstract), or from
@@ -68,8 +69,26 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_ORFS) route
 
-top-final: top-route
+# The partition's GDS enters the top's stream with its via cells named its
+# own (flow/common/gds_prefix_vias.py): the flow merges GDS files by cell
+# name, and the two levels' grids make vias of one name and different pads.
+TOP_ENGINE_GDS = $(TOP_WORK)/bcjr_engine_stream.gds
+
+$(TOP_ENGINE_GDS): $(TOP_ENGINE)/6_final.gds flow/common/gds_prefix_vias.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/common/gds_prefix_vias.py $< bcjr_engine $@
+
+top-final: top-route $(TOP_ENGINE_GDS)
 	$(TOP_ORFS) finish
+
+# Streams the listed variants' GDS again from their databases, in order
+# (each ECO round's GDS is newer than the one it starts from)
+TOP_STREAM_VARIANTS ?= base eco eco2
+
+top-stream: $(TOP_ENGINE_GDS)
+	for variant in $(TOP_STREAM_VARIANTS); do \
+	  $(TOP_ORFS) FLOW_VARIANT=$$variant do-gds || exit 1; \
+	done
 
 # Hold repair on the routed database, as the variant eco
 #
@@ -177,6 +196,27 @@ top-eco3: top-eco2
 
 $(TOP_ECO3)/6_final.gds: $(TOP_ECO2)/6_final.gds flow/ilvaite_bcjr/eco3_edits.txt
 	$(call signoff_eco_round,eco2,eco3,$(TOP_ECO3_SPEF),SS,ECO_REPAIR=edits ECO_EDITS=$(abspath flow/ilvaite_bcjr/eco3_edits.txt))
+
+# Listed edits on run G6's second round, then a hold repair, as the
+# variant eco4
+#
+# Sign-off of the second round's layout on the main branch's grid failed
+# on four long nets that global routing had taken round the north strip
+# (edges up to 871 ps against 320), three partition scan inputs (up to
+# 159 ps against 150), three late port registers of clk_core (port skew
+# 67.3 ps against 58.8) and one scan path (hold -0.02 ps at TT).
+# flow/ilvaite_bcjr/eco4_edits.txt lists a repair for each, read from that
+# sign-off's paths; the round applies them on sign-off's extraction of the
+# second round's layout, repairs the hold that they cost (ECO_REPAIR =
+# edits_hold, to the second round's 5 ps) and reroutes the touched nets.
+TOP_ECO4        = $(TOP_WORK)/results/asap7/ilvaite_bcjr/eco4
+TOP_ECO4_SPEF   = build/signoff/ilvaite_bcjr-eco2-parasitics
+
+top-eco4: top-eco2
+	$(MAKE) --no-print-directory $(TOP_ECO4)/6_final.gds
+
+$(TOP_ECO4)/6_final.gds: $(TOP_ECO2)/6_final.gds flow/ilvaite_bcjr/eco4_edits.txt
+	$(call signoff_eco_round,eco2,eco4,$(TOP_ECO4_SPEF),SS,ECO_REPAIR=edits_hold ECO_EDITS=$(abspath flow/ilvaite_bcjr/eco4_edits.txt))
 
 top-place-report: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/ilvaite_bcjr/report_place.tcl) \

@@ -580,10 +580,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 # sign-off at FF read -2.4 ps on three scan inputs. ECO_REPAIR = slew_hold
 # repairs slew and load to the Liberty limits first, with no margin, so
 # that the setup and hold repairs after it see the new buffers.
+# ECO_REPAIR = edits applies the list of ECO_EDITS alone, and edits_hold
+# applies it and then repairs hold as hold does, so that the hold that an
+# edit costs (an earlier clock on a retapped register) is repaired in the
+# same round.
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
 if {$repair eq "edits"} {
   apply_edits $::env(ECO_EDITS)
-} elseif {$repair in {hold slew_hold}} {
+} elseif {$repair in {hold slew_hold edits_hold}} {
+  if {$repair eq "edits_hold"} {
+    apply_edits $::env(ECO_EDITS)
+  }
   if {$repair eq "slew_hold"} {
     repair_design -slew_margin 0 -cap_margin 0 -verbose
   }
