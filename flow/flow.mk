@@ -20,7 +20,7 @@ ENGINE_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                    WORK_HOME=$(abspath $(ENGINE_WORK)) \
                    NUM_CORES=$(ENGINE_CORES)
 
-.PHONY: engine-synth engine-outline engine-floorplan engine-place engine-place-report engine-cts engine-grt engine-route engine-final engine-eco engine-abstract engine-abstract-early engine-check engine-clean
+.PHONY: engine-synth engine-outline engine-floorplan engine-place engine-place-report engine-cts engine-grt engine-route engine-final engine-eco engine-regfile-vias engine-abstract engine-abstract-early engine-check engine-clean
 
 engine-synth:
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_SYNTH_DONT_USE)' synth
@@ -50,20 +50,31 @@ engine-final: engine-route
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' finish
 
 # Setup and hold repair on the routed database, with its extracted
-# parasitics, as the variant eco. ORFS then writes its final views and GDS.
+# parasitics, as the variant eco. The register files' supply vias then take
+# one row of cuts (flow/bcjr_engine/regfile_vias.tcl), and ORFS writes the
+# final views and GDS.
 ENGINE_ECO_ORFS = $(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_DONT_USE)' FLOW_VARIANT=eco
+ENGINE_VIAS_LOG = $(ENGINE_WORK)/logs/asap7/bcjr_engine/eco/6_0_regfile_vias.log
 
 engine-eco: engine-final
 	$(MAKE) --no-print-directory $(ENGINE_ECO)/6_final.gds
 
-$(ENGINE_ECO)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb flow/common/eco.tcl
+$(ENGINE_ECO)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb flow/common/eco.tcl flow/bcjr_engine/regfile_vias.tcl
 	mkdir -p $(ENGINE_ECO)
 	cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_ECO)/5_route.sdc
 	rm -f $(ENGINE_ECO)/6_1_fill.odb
 	$(ENGINE_ECO_ORFS) ECO_SOURCE=$(abspath $(ENGINE_RESULTS)) ECO_SETUP_MARGIN=10 \
 	  run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ENGINE_ECO)/6_1_fill.odb
+	$(MAKE) --no-print-directory engine-regfile-vias
 	$(ENGINE_ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
+# The via stage alone, on the ECO stage's database
+engine-regfile-vias:
+	mkdir -p $(dir $(ENGINE_VIAS_LOG))
+	ECO_VIAS_DB=$(abspath $(ENGINE_ECO)/6_1_fill.odb) openroad -exit -no_init -no_splash \
+	  flow/bcjr_engine/regfile_vias.tcl > $(ENGINE_VIAS_LOG) 2>&1 || { cat $(ENGINE_VIAS_LOG); exit 1; }
+	grep FLW-09 $(ENGINE_VIAS_LOG)
 
 # Views for the top from the repaired database, one corner a session. With
 # several corners loaded, every view takes the slow clock-to-output and the
