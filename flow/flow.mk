@@ -3,7 +3,10 @@
 # ============================================================================
 
 ENGINE_WORK     ?= build/flow/bcjr_engine
-ENGINE_CORES    ?= 8
+# Thread count of the partition's flow. Results repeat exactly only at a
+# fixed count, and run G2's layout, whose instance names the top's listed
+# ECO edits build on, was made at 6.
+ENGINE_CORES    ?= 6
 ENGINE_RESULTS   = $(ENGINE_WORK)/results/asap7/bcjr_engine/base
 ENGINE_ECO       = $(ENGINE_WORK)/results/asap7/bcjr_engine/eco
 
