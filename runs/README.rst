@@ -439,6 +439,16 @@ Runs that decided something have a record of their own in this folder.
      - 0
      - routed clean in 115 min; 260.1 mW and IR 1.49% (VDD), 1.19% (VSS) over the busy window; 8 pins over their slew limits
      - ``ir_grid.rst``
+   * - G7
+     - ilvaite_bcjr, run G6's layouts restreamed at ``f400a67`` and ``e582065``
+     - drc and lvs of the second round; fourth ECO round started, stopped in detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 793 at 90% of the fourth round's first pass
+     - lvs PASS once the partition's via cells keep names of their own; drc 128 M4.W.3 markers, from the partition's register-file supply vias
+     - ``ir_grid.rst``
 
 2. CI
 =====

@@ -308,3 +308,52 @@ known. All the drc markers shown lie west of the
 partitions, around x = 50 to 56 um and y = 128 to 138 um, between the frame-buffer SRAMs,
 and the lvs short names two nets between ``u_engine0`` and ``u_engine1``. The next session
 starts by locating both in the GDS of the base variant and of each ECO round.
+
+9. Run G7: the drc and lvs misses of run G6 located
+===================================================
+
+Run G7 reads run G6's GDS and databases again, at commits ``f400a67`` and ``e582065``; it
+builds no new layout of the top.
+
+**Cause of the M4 and M5 markers and of the short.** The flow's stream step
+(``def2stream``) merges the partition's GDS into the top's by cell name, and where both
+files hold a cell of one name it adds the shapes of both. Both levels' grids make a via
+named ``VIA_VIA45_1_2_58_58``: the partition's has an M4 pad of 144 x 96 nm, the top's one
+of 104 x 24 nm. Every one of the top's vias of that name therefore took the larger pad,
+which gave the markers between the west SRAMs and the short from VDD to VSS to two
+``alpha_i`` nets. ``flow/common/gds_prefix_vias.py`` now writes a copy of the partition's
+GDS (``bcjr_engine_stream.gds``) whose via cells take the prefix ``bcjr_engine_``, and the
+top streams that copy (``make top-stream`` streams listed variants again). The script was
+seen to stop on a GDS without via cells and on one without the named top cell.
+
+Restreamed, run G6's second round (``signoff run --only drc,lvs -D layout=eco2``) passes
+lvs, 7 of 7 items, and its drc holds one rule only: ``M4.W.3``, 128 markers, all at
+x = 215 um and y = 59 to 68 and 163 to 186 um, inside two partitions.
+
+**Cause of the M4.W.3 markers.** The register files' supplies are M4 bars 96 nm tall.
+The partition's grid joins each M5 strap to each bar with a via whose M4 pad covers the
+crossing: 216 x 96 nm with two rows of cuts (``via4_5_216_96_2_1_250_58``, 528 vias) and
+144 x 96 nm at the block's west edge (``VIA45_1_2_58_58``, 44). The kit's rule ``M4.W.3``
+allows no horizontal M4 shape whose height is an even multiple of 24 nm. The partition's
+own drc runs on a sample of its windows, and run G4's sample drew none over a register
+file, so its sign-off passed. ``flow/bcjr_engine/regfile_vias.tcl``, a stage after the
+partition's ECO round (``make engine-regfile-vias``), puts in place of each such via a
+twin with one row of cuts and 24 nm M4 pads, and stops when it finds none. On run G2's
+partition it replaced 572 vias; the final netlist, SDC and parasitics and the four timing
+views came out byte-identical, and a drc window over a register file holds no ``M4.W.3``
+marker, where the same window of the old GDS held 80. The partition's sign-off on the
+whole new GDS has not run in run G7.
+
+**The fourth ECO round.** ``flow/ilvaite_bcjr/eco4_edits.txt`` lists a repair for each of
+run G6's remaining slack, clocks and electrical misses, read from its sign-off's paths on
+its SS extraction: repeaters on the four long nets and the three partition scan inputs, a
+clock buffer from the gate of ``u_reader``'s ``word_0`` for its three late port registers
+(60.0, 62.9 and 67.3 ps after the mean of 571.2 ps), and a buffer in front of
+``u_pass_ctrl/pri_llr_q[9]``'s scan input, whose hold at TT was -0.02 ps. ``make
+top-eco4`` applies them on sign-off's extraction of the second round and repairs hold to
+5 ps (``ECO_REPAIR = edits_hold``). Its start on run G6's build applied every edit as
+listed, and its hold repair then found 125 endpoints under 5 ps (worst -34 ps, mostly scan
+inputs of ``u_reader``'s ``word_0`` and ``u_fir``, on the wire-load estimate of the new
+nets, ``EST-0027``) and inserted 221 hold buffers, for 462 rerouted nets. The machine was
+stopped while its detailed routing was at 90% with 793 violations, and the build went with
+it; the round has not finished.
