@@ -468,4 +468,6 @@ Commit      Time       Result                  Conditions
                                                final report (8 threads)
 ``8679f8e`` 31.1 min   8 passed, 0 failed      alone on the machine but for the bench of
                                                the next commit, 11 minutes over the aim
+``2febb7a`` 15.7 min   8 passed, 0 failed      beside the partition's flow on 6 threads, from
+                                               its synthesis to its global routing
 =========== ========== ======================= ==================================================
