@@ -3,9 +3,8 @@
 # ============================================================================
 
 ENGINE_WORK     ?= build/flow/bcjr_engine
-# Thread count of the partition's flow. Results repeat exactly only at a
-# fixed count, and run G2's layout, whose instance names the top's listed
-# ECO edits build on, was made at 6.
+# Thread count of the partition's flow, pinned: routing results differ
+# between thread counts. Run G2 and later runs of the partition used 6.
 ENGINE_CORES    ?= 6
 ENGINE_RESULTS   = $(ENGINE_WORK)/results/asap7/bcjr_engine/base
 ENGINE_ECO       = $(ENGINE_WORK)/results/asap7/bcjr_engine/eco
