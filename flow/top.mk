@@ -22,7 +22,7 @@ TOP_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                ENGINE_GDS=$(abspath $(TOP_ENGINE_GDS)) \
                MACRO_PORTS=$(abspath $(TOP_WORK)/macro_ports.v)
 
-.PHONY: top-synth top-floorplan top-bumps top-ir-estimate top-place top-place-report top-cts top-grt top-route top-final top-stream top-eco top-eco2 top-eco3 top-eco4 top-clean
+.PHONY: top-synth top-floorplan top-bumps top-ir-estimate top-place top-place-report top-cts top-grt top-detours top-route top-final top-stream top-eco top-eco2 top-eco3 top-eco4 top-clean
 
 # Port-only declarations of the macros for synthesis. The partition enters
 # as its abstract from its repaired database (make engine-abstract), or from
@@ -68,6 +68,17 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(TOP_ORFS) route
+
+# Nets of two or three pins whose global route runs far beyond their pins
+# (flow/common/report_detours.tcl): a report that judges a global route
+# before detailed routing, written to the top's reports
+TOP_DETOURS = $(TOP_WORK)/reports/asap7/ilvaite_bcjr/base/5_1_grt_detours.txt
+
+top-detours: top-grt
+	mkdir -p $(dir $(TOP_DETOURS))
+	DETOUR_DB=$(abspath $(TOP_RESULTS)/5_1_grt.odb) openroad -exit -no_init -no_splash \
+	  flow/common/report_detours.tcl > $(TOP_DETOURS) 2>&1 || { cat $(TOP_DETOURS); exit 1; }
+	cat $(TOP_DETOURS)
 
 # The partition's GDS enters the top's stream with its via cells named its
 # own (flow/common/gds_prefix_vias.py): the flow merges GDS files by cell
