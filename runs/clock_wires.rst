@@ -219,4 +219,7 @@ set_driving_cell for both edges, min and max", and again with the boundary input
 unchanged, 1.6d), with ``set_input_transition -max`` at each group's stated transition and
 ``-min`` at 10 ps in place of the functional SDC's driving cell on the data inputs, failed the
 same item on the same 87 inputs ("no set_driving_cell for both edges, min and max", 28 of 29
-items passed). The pending row ``sdc_input_transition`` stays.
+items passed). The same test on run G8's partition layout (``signoff run --only sdc`` in a
+copy of the checkout whose functional SDC calls ``set_port_transitions`` in place of the
+data inputs' driving cell; signoff 1.6d) failed the same item on the same 87 inputs, 28 of
+29 items passed. The pending row ``sdc_input_transition`` stays.

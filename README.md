@@ -165,8 +165,7 @@ mean clock arrival at the top's own registers, as the Interface document states)
 share, partition utilization, channel width, a scan flush through every chain of each level's
 final netlist, and a four-state simulation of the control outputs after reset. The
 partition's flow runs on 6 threads (`ENGINE_CORES`) and the top's on 8 (`TOP_CORES`),
-pinned, since routing differs between thread counts. A rerun at the same count did not
-repeat run G2's partition routing (run G8), so a rebuild gives a layout of its own. The SDC sets no
+pinned, since routing differs between thread counts. The SDC sets no
 clock-path slew limit, so there is no own clock-slew script. Signoff's `clocks` check holds
 clock pins to 60 ps at TT. A release is signed with `signoff run --release` at each level.
 
@@ -204,7 +203,7 @@ are in `runs/release.rst`.
 | `make bench` | signoff's lock, design and bench checks at the top |
 | `make engine-place`, `engine-final`, `engine-eco`, `engine-abstract` | partition flow to placement, to GDS, the ECO on the routed database with the register-file supply vias redrawn (`engine-regfile-vias`, `flow/bcjr_engine/regfile_vias.tcl`), and its views for the top |
 | `make top-place`, `top-final`, `top-eco`, `top-eco2`, `top-bumps`, `top-ir-estimate` | the same for the top, its second hold round on sign-off's parasitics, the bump map, and a static drop estimate of the floorplan's grid at stated powers (`TOP_IR_POWERS`) |
-| `make top-eco4` | a fourth round with the listed edits of `flow/ilvaite_bcjr/eco4_edits.txt`, read from sign-off of run G6's second round, whose cells it names, and a hold repair; it runs at commit `f400a67` on run G6's build, and is outside `make signoff` and CI |
+| `make top-eco4` | a fourth round with the listed edits of `flow/ilvaite_bcjr/eco4_edits.txt`, read from sign-off of run G6's second round, whose cells it names, and a hold repair; it runs at commit `f400a67` on run G6's build, and is outside `make signoff` and CI, since the top's global routing has changed since that layout |
 | `make top-stream` | streams the variants of `TOP_STREAM_VARIANTS` again, with the partition's GDS whose via cells take names of their own (`flow/common/gds_prefix_vias.py`) |
 | `make top-eco3` | a third round with the listed edits of `flow/ilvaite_bcjr/eco3_edits.txt`, written for release 1.0's layout (run R1), whose cells it names, and run at its commit `1218055` (`TOP_LAYOUT=eco3` signs it). It is outside `make signoff` and CI |
 | `make checks` | the own sign-off scripts on the latest sign-off runs |
