@@ -60,8 +60,9 @@ include flow/handoff/handoff.mk
 # ----------------------------------------------------------------------------
 # Every level to GDS, the partition first, then signoff at each level and the
 # own scripts. TOP_LAYOUT names the top's signed layout: base, the routed
-# database, eco, after the ECO stage, or eco2 (the default), after its
-# second hold round on sign-off's parasitics. The partition's sign-off (4 jobs)
+# database, eco, after the ECO stage, eco2, after its second hold round
+# on sign-off's parasitics, or eco4 (the default), after the listed edits
+# and hold repair of the fourth round. The partition's sign-off (4 jobs)
 # runs beside the top's flow (8 threads), which reads only the partition's
 # views. Each step runs even when an earlier one fails, so that every
 # miss is known; the target fails if any did. Both levels sign off with the

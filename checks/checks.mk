@@ -6,7 +6,7 @@ CHECKS_WORK     ?= build/checks
 ENGINE_SIGNOFF  ?= build/signoff/bcjr_engine
 TOP_SIGNOFF     ?= build/signoff/ilvaite_bcjr
 ENGINE_FINAL    ?= $(ENGINE_ECO)
-TOP_LAYOUT      ?= eco2
+TOP_LAYOUT      ?= eco4
 TOP_FINAL       ?= $(TOP_WORK)/results/asap7/ilvaite_bcjr/$(TOP_LAYOUT)
 CHECKS_OPENROAD  = openroad -exit -no_init -no_splash -threads 4
 

@@ -10,7 +10,7 @@ patience = 4
 [vars]
 engine_views = "build/flow/bcjr_engine/results/asap7/bcjr_engine/eco"
 results      = "build/flow/ilvaite_bcjr/results/asap7/ilvaite_bcjr"
-layout       = "eco2"
+layout       = "eco4"
 
 # ------------------------------------------------------------------------------
 # Layout

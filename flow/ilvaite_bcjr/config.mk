@@ -146,7 +146,6 @@ export CAP_MARGIN  = 20
 # The SRAMs' clock pins leave the net for the build and join the nearest
 # leaf afterwards (cts_pre.tcl, cts.tcl). The partitions stay on the net,
 # and their views' clock-tree paths set how early each is clocked.
-export PRE_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/global_route_pre.tcl
 export PRE_CTS_TCL            = $(TOP_DIR)/cts_pre.tcl
 
 # After the build, the wires above clk_core's port registers are split

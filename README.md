@@ -154,10 +154,11 @@ both levels, and ends with a line `ci: N passed, N failed`.
 ## Sign-off
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, the ECO stages included
-(`TOP_LAYOUT=eco2`: the top's two hold rounds, the second of which, on sign-off's
+(`TOP_LAYOUT=eco4`: the top's two hold rounds, the second of which, on sign-off's
 extraction, first repairs slew and load to the Liberty limits and upsizes the clock buffers
-of port registers more than 40 ps late; the partition's register-file supply vias are
-redrawn after its ECO stage), runs `signoff run --release`
+of port registers more than 40 ps late, and a fourth round with the listed edits of
+`flow/ilvaite_bcjr/eco4_edits.txt` and a hold repair, on sign-off's extraction of the
+second; the partition's register-file supply vias are redrawn after its ECO stage), runs `signoff run --release`
 (`SIGNOFF_FLAGS`) on the partition, beside the top's flow, and then on the top, and then the project's own checks in `checks/`: flat timing across the hierarchy in
 `sta` from both sign-off runs' netlists and parasitics (every mode and both corners, the worst
 path of all and the worst through a partition's pins, with the port budgets counted from the
@@ -165,7 +166,8 @@ mean clock arrival at the top's own registers, as the Interface document states)
 share, partition utilization, channel width, a scan flush through every chain of each level's
 final netlist, and a four-state simulation of the control outputs after reset. The
 partition's flow runs on 6 threads (`ENGINE_CORES`) and the top's on 8 (`TOP_CORES`),
-pinned, since routing differs between thread counts. The SDC sets no
+pinned, since routing differs between thread counts; at these counts a rebuild repeats
+the layout that the fourth round's edits name (run G8). The SDC sets no
 clock-path slew limit, so there is no own clock-slew script. Signoff's `clocks` check holds
 clock pins to 60 ps at TT. A release is signed with `signoff run --release` at each level.
 
@@ -203,7 +205,7 @@ are in `runs/release.rst`.
 | `make bench` | signoff's lock, design and bench checks at the top |
 | `make engine-place`, `engine-final`, `engine-eco`, `engine-abstract` | partition flow to placement, to GDS, the ECO on the routed database with the register-file supply vias redrawn (`engine-regfile-vias`, `flow/bcjr_engine/regfile_vias.tcl`), and its views for the top |
 | `make top-place`, `top-final`, `top-eco`, `top-eco2`, `top-bumps`, `top-ir-estimate` | the same for the top, its second hold round on sign-off's parasitics, the bump map, and a static drop estimate of the floorplan's grid at stated powers (`TOP_IR_POWERS`) |
-| `make top-eco4` | a fourth round with the listed edits of `flow/ilvaite_bcjr/eco4_edits.txt`, read from sign-off of run G6's second round, whose cells it names, and a hold repair; it runs at commit `f400a67` on run G6's build, and is outside `make signoff` and CI, since the top's global routing has changed since that layout |
+| `make top-eco4` | the fourth round: the listed edits of `flow/ilvaite_bcjr/eco4_edits.txt`, read from sign-off of the second round's layout (run G6), whose cells they name, and a hold repair, on sign-off's extraction of that layout |
 | `make top-stream` | streams the variants of `TOP_STREAM_VARIANTS` again, with the partition's GDS whose via cells take names of their own (`flow/common/gds_prefix_vias.py`) |
 | `make top-eco3` | a third round with the listed edits of `flow/ilvaite_bcjr/eco3_edits.txt`, written for release 1.0's layout (run R1), whose cells it names, and run at its commit `1218055` (`TOP_LAYOUT=eco3` signs it). It is outside `make signoff` and CI |
 | `make checks` | the own sign-off scripts on the latest sign-off runs |
