@@ -357,3 +357,52 @@ inputs of ``u_reader``'s ``word_0`` and ``u_fir``, on the wire-load estimate of 
 nets, ``EST-0027``) and inserted 221 hold buffers, for 462 rerouted nets. The machine was
 stopped while its detailed routing was at 90% with 793 violations, and the build went with
 it; the round has not finished.
+
+10. Run G8: both levels rebuilt from an empty build
+===================================================
+
+Run G8 rebuilds the partition and the top from an empty ``build/``, at commits
+``2febb7a`` to ``8911ea0``, whose partition and top flow files equal those of runs G2 and
+G5 but for the partition's via stage of section 9 and the top's stream copy.
+
+**Partition** (``make engine-abstract`` on 6 threads, then ``signoff run --release`` on
+4 jobs). Synthesis to global routing took 22 minutes, with M5 at 11.21% and no overflow.
+Detailed routing took 35 minutes (18,811, 2,835, 2,344, 142, 22, 7, 7 and 0 violations
+after its passes; run G2's record gives 84 minutes and 13,401, 2,677 and 2,248 for its
+first passes, on a machine that was running other work). The ECO stage inserted 14
+buffers and 9 hold buffers, rerouted 59 nets (12 minutes of detailed routing, 528, 31, 20
+and 0 violations), and the via stage replaced 572 supply vias. The clock mean at SS is
+221.3 ps. Sign-off gave **SIGNOFF PASS** with ``--release``, 29 checks, record 22 of 22,
+with figures equal to run G4's to the digits that signoff prints: 47.997 mW over the busy
+window, setup +12.685 ps, hold +7.107 ps, cell area 6,655.8 um2, wire length 321,290 um.
+Its drc ran on 36 of the die's 154 windows; two more runs (``--only drc --seed 2`` and
+``--seed 3``) drew 36 others each and passed.
+
+**Top, first start.** The first start had the top's global routing keep 5% of M6 in
+place of the platform's 25% (commit ``6ce81b4``), so as to give long nets from the west
+strip more horizontal room over the partitions (section 8). Its global route needed
+extra iterations to clear overflow, and the hold repair after it began at -374.8 ps and
+was stopped at iteration 930 with -356 ps and TNS -90 ns left. A probe of the same clock
+tree (``4_cts.odb``; global route and its estimated parasitics, no repair, 4 threads) with
+each setting read, at FF:
+
+====================================== =============== ===============
+Figure, before repair                  M6 at 25%       M6 at 5%
+====================================== =============== ===============
+Worst hold                             -102.9 ps       -396.7 ps
+Hold TNS                               -11.9 ns        -111.5 ns
+``wire12585`` (clock net to the gate   164.1 ps        459.7 ps (84 fF)
+of ``u_reader``'s ``word_1``)
+====================================== =============== ===============
+
+Both worst paths end on the scan inputs of ``u_reader``'s ``word_1``, whose gated clock is
+fed over ``wire12586`` and ``wire12585``, repair buffers on the clock net from
+``clkbuf_1_1_0_clk_core`` at the channel mouth to the clock gate in the west strip. That is
+one of the long nets whose slew failed run G6's sign-off; with less reserve on M6 the
+router took it further round. The change was taken out (commit ``dfd082e``).
+
+**Top, second start** (``make top-grt`` on 8 threads, from the same clock tree). Global
+routing repeated run G5's to the last digit: total wire length 633,748 um, usage 20.19%
+(971,745 of 4,812,807), no overflow. So the top of this run is run G5's layout, and the
+later rounds of run G6, whose edits the fourth round names, are repeated by ``make
+top-eco4``.
