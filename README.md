@@ -43,9 +43,13 @@ below and in their records. Since then the main branch also has:
   the ECO stage that goes on past congestion for detailed routing to settle (commit
   `e884739`).
 
-The partition of the main branch is run G2's layout. Run G4 signed it off at commit
-`2169f9b`: **SIGNOFF PASS** with `--release` (29 checks), 48.0 mW over the busy window,
-0.22% drop on VDD and VSS, setup +12.7 ps at SS and hold +7.1 ps at FF.
+The partition of the main branch is run G8's layout (`runs/ir_grid.rst`, section 10):
+run G2's, rebuilt from an empty `build/` at commit `2febb7a`, with the register files'
+supply vias redrawn after its ECO stage (`flow/bcjr_engine/regfile_vias.tcl`; run G2's
+pads broke the kit's rule M4.W.3, which the partition's sampled drc had not drawn and the
+top's drc found). Its sign-off at commit `b21575a` gives **SIGNOFF PASS** with `--release`
+(29 checks, record 22 of 22), with run G4's figures: 48.0 mW over the busy window, 0.22%
+drop on VDD and VSS, setup +12.7 ps at SS and hold +7.1 ps at FF.
 
 The top of the main branch is run G6 (`runs/ir_grid.rst`, sections 7 and 8): run G5's
 `make signoff` of commit `2169f9b` to global routing, then `make top-eco2` from there. It
@@ -61,13 +65,24 @@ the top's full sign-off (`--record`, `runs/ir_grid.rst`, section 8) gives **SIGN
 24 checks pass, power and ir among them, and drc (M4 and M5 markers between the west
 SRAMs), lvs (one VDD-VSS short with two partition-to-partition nets), slack (hold -0.02 ps
 at TT), clocks (`clk_core` port skew 67.3 ps against 58.8) and electrical (the same seven
-slew misses, which the second round's repair did not see) fail. The next step is to locate
-the drc and lvs misses, and to give global routing more horizontal room over the
-partitions, whose overflow there caused the detours.
+slew misses, which the second round's repair did not see) fail.
+
+Run G7 (`runs/ir_grid.rst`, section 9) found the causes of the drc and lvs misses: the
+flow's stream step merged the partition's via cells into the top's same-named ones, which
+gave the M4 and M5 markers and the short (the top now streams a copy of the partition's
+GDS whose via cells are named its own, and the second round's layout then passes lvs),
+and the partition's register-file supply vias, now redrawn. `make top-eco4` repairs the
+remaining slack, clocks and electrical misses with listed edits and a hold repair on
+sign-off's extraction of the second round. Run G8 rebuilt the top from synthesis: its
+global route repeats run G5's to the last digit, and its detailed routing, the ECO rounds
+and the top's sign-off of `eco4` had not ended when these figures were written. A reserve
+of 5% in place of 25% on M6 in global routing, tried for the detours, made the longest of
+them worse (a clock net to `u_reader`'s clock gates, 460 ps in place of 164 ps at FF) and
+was taken out.
 
 The targets are given below for release 1.0, run R12 and the main branch's latest runs.
 
-| Target | Requirement | Release 1.0 (run R3) | Run R12 (commit `a5b3bd8`) | Main branch: partition run G4, top run G6 before its ECO rounds |
+| Target | Requirement | Release 1.0 (run R3) | Run R12 (commit `a5b3bd8`) | Main branch: partition run G8 (commit `b21575a`, figures equal to run G4's), top run G6 before its ECO rounds |
 |---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 1.176 ns | partition +12.7 ps; top +3.2 ps; flat -74 ps (open) | partition +11.4 ps; top +26.3 ps; flat +11 ps | partition +12.7 ps; top -16.5 ps (open); flat -17 ps (open) |
 | Hold at SS and FF | no negative slack | partition +7.0 ps; top +6.3 ps; flat +6 ps at FF | partition +9.3 ps; top +8.0 ps; flat -5 ps at FF (open) | partition +7.1 ps; top +3.0 ps; flat +3 ps at FF |
@@ -116,7 +131,8 @@ a pending row under which nothing fails):
   transitions.
 
 Also open, and not in `signoff/pending` because no full sign-off of the top has run on the
-main branch: the top's sign-off on the new grid, after its ECO rounds (run G6, above).
+main branch: the top's sign-off on the new grid, after its ECO rounds (runs G6 to G8,
+above).
 
 The RTL is frozen at commit `2d0d706`. Since then it changed only for reasons named in the
 commit messages: the settings commit register, the synchronous assertion of every reset and
