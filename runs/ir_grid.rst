@@ -406,3 +406,17 @@ routing repeated run G5's to the last digit: total wire length 633,748 um, usage
 (971,745 of 4,812,807), no overflow. So the top of this run is run G5's layout, and the
 later rounds of run G6, whose edits the fourth round names, are repeated by ``make
 top-eco4``.
+
+The net that the reserve made worse is a clock net. The tree builder puts the top's four
+clock gates (``u_reader``'s ``word_0`` to ``word_3``, all in the west strip) on the root
+tree of ``clk_core`` with the four partitions' clock pins, and not on the registers' tree
+(``clk_core_regs``) that clocks the west strip's registers (read from run G8's
+``4_cts.odb``). ``word_1``'s gate hangs from ``clkbuf_1_1_0_clk_core``, a first-level
+buffer of the partitions' tree, through the repair buffers ``wire12586`` and
+``wire12585`` and two delay buffers, and the other three from ``clkbuf_1_0_0_clk_core``.
+That wire runs from the channel between the partitions to the gate at (48.9, 146.3) um,
+and global routing's detour of it is what made its gated registers the worst hold
+endpoints at every start, and one of the slew misses of run G6's sign-off. Moving the
+gates onto the registers' tree is a change of the top's clock tree, and so of the layout
+that the fourth round's edits name; it is left for a rebuild of the top after the fourth
+round's sign-off.
