@@ -420,3 +420,13 @@ endpoints at every start, and one of the slew misses of run G6's sign-off. Movin
 gates onto the registers' tree is a change of the top's clock tree, and so of the layout
 that the fourth round's edits name; it is left for a rebuild of the top after the fourth
 round's sign-off.
+
+On the placement estimates of run G8's ``4_cts.odb`` at SS (a read-only probe, 2
+threads), the gates' clock inputs arrive at 568.3 ps (``word_0``), 496.3 ps (``word_1``),
+474.9 and 474.5 ps (``word_2`` and ``word_3``), and the registers of ``u_reader`` at a mean
+of 654.0 ps. The registers' tree has buffers 14 to 17 um from the ``word_0`` and ``word_1``
+gates whose outputs arrive at 538.3 and 538.5 ps (``clkbuf_3_4_0_clk_core_regs``,
+``clkbuf_3_5_0_clk_core_regs``), and leaf buffers 2 to 9 um from the ``word_2`` and
+``word_3`` gates at about 660 ps. Driving each gate from a registers' tree buffer of
+suitable arrival beside it removes the 150 um wire; its delay buffers are then re-chosen
+by the tree stage.
