@@ -58,21 +58,31 @@ include flow/handoff/handoff.mk
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level to GDS, the partition first, then signoff at each level and the
-# own scripts. TOP_LAYOUT names the top's signed layout: base, the routed
-# database, eco, after the ECO stage, eco2, after its second hold round
-# on sign-off's parasitics, or eco4 (the default), after the listed edits
-# and hold repair of the fourth round. The partition's sign-off (4 jobs)
-# runs beside the top's flow (8 threads), which reads only the partition's
-# views. Each step runs even when an earlier one fails, so that every
-# miss is known; the target fails if any did. Both levels sign off with the
-# release bars (SIGNOFF_FLAGS), as release 1.0 was.
+# Every level to GDS, then signoff at each level and the own scripts.
+# TOP_LAYOUT names the top's signed layout: base, the routed database, eco,
+# after the ECO stage, eco2, after its second hold round on sign-off's
+# parasitics, or eco4 (the default), after the listed edits and hold repair
+# of the fourth round. The top's flow reads the committed copy of the
+# partition's views (TOP_ENGINE), so it runs to global routing beside the
+# partition's flow (6 and 8 threads); its detailed routing starts once the
+# partition's flow has ended, since the two routers together need about as
+# much memory as the machine has. engine-views-check then compares the
+# committed views with the partition's build. The partition's sign-off
+# (4 jobs) runs beside the rest of the top's flow. Each step runs even when
+# an earlier one fails, so that every miss is known; the target fails if any
+# did. Both levels sign off with the release bars (SIGNOFF_FLAGS), as
+# release 1.0 was.
 SIGNOFF_FLAGS ?= --release
 
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory engine-abstract || status=1; \
-	mkdir -p build; rm -f build/.engine-signoff.rc; \
+	mkdir -p build; rm -f build/.engine-flow.rc build/.engine-signoff.rc; \
+	( $(MAKE) --no-print-directory engine-abstract > build/engine-flow.log 2>&1; \
+	  echo $$? > build/.engine-flow.rc ) & \
+	$(MAKE) --no-print-directory top-grt || status=1; \
+	wait; cat build/engine-flow.log; \
+	test "$$(cat build/.engine-flow.rc 2>/dev/null)" = 0 || status=1; \
+	$(MAKE) --no-print-directory engine-views-check || status=1; \
 	( signoff run signoff/bcjr_engine.toml -j 4 $(SIGNOFF_FLAGS) --out $(ENGINE_SIGNOFF) > build/engine-signoff.log 2>&1; \
 	  echo $$? > build/.engine-signoff.rc ) & \
 	$(MAKE) --no-print-directory $(if $(filter base,$(TOP_LAYOUT)),top-final,top-$(TOP_LAYOUT)) || status=1; \

@@ -23,7 +23,7 @@ ENGINE_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                    WORK_HOME=$(abspath $(ENGINE_WORK)) \
                    NUM_CORES=$(ENGINE_CORES)
 
-.PHONY: engine-synth engine-outline engine-floorplan engine-place engine-place-report engine-cts engine-grt engine-route engine-final engine-eco engine-regfile-vias engine-abstract engine-abstract-early engine-check engine-clean
+.PHONY: engine-synth engine-outline engine-floorplan engine-place engine-place-report engine-cts engine-grt engine-route engine-final engine-eco engine-regfile-vias engine-abstract engine-abstract-early engine-views engine-views-check engine-check engine-clean
 
 engine-synth:
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(ENGINE_SYNTH_DONT_USE)' synth
@@ -95,6 +95,26 @@ $(ENGINE_ECO)/bcjr_engine_typ.lib: $(ENGINE_ECO)/6_final.gds flow/bcjr_engine/vi
 	  $(ENGINE_VIEW_LIMITS) $(ENGINE_ECO)/bcjr_engine_$$corner.lib || exit 1; \
 	done
 	$(ENGINE_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/bcjr_engine/clock_mean.tcl) RUN_LOG_NAME_STEM=7_clock_mean CORNERS=slow
+
+# The committed copy of the views (views/bcjr_engine), which the top's flow
+# reads: engine-views copies the partition's build into it, keeping each
+# file's date, and engine-views-check fails unless each committed file
+# equals the build's byte for byte.
+ENGINE_VIEW_FILES = bcjr_engine.lef bcjr_engine_slow.lib bcjr_engine_typ.lib bcjr_engine_fast.lib \
+                    bcjr_engine_clock_slow.txt
+ENGINE_VIEWS_DIR ?= views/bcjr_engine
+
+engine-views: engine-abstract
+	mkdir -p $(ENGINE_VIEWS_DIR)
+	for f in $(ENGINE_VIEW_FILES); do cp -p $(ENGINE_ECO)/$$f $(ENGINE_VIEWS_DIR)/$$f || exit 1; done
+
+engine-views-check:
+	@status=0; \
+	for f in $(ENGINE_VIEW_FILES); do \
+	  if cmp -s $(ENGINE_ECO)/$$f $(ENGINE_VIEWS_DIR)/$$f; then echo "views: $$f equal"; \
+	  else echo "views: $$f differs from the partition's build, or is missing"; status=1; fi; \
+	done; \
+	test $$status = 0 && echo "CHECK engine_views PASS" || { echo "CHECK engine_views FAIL"; exit 1; }
 
 # Views for the top's early checks in CI, from the placed database. Their
 # clock-tree paths hold the unbuffered clock net (about 7 ns), so they are

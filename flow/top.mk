@@ -6,7 +6,11 @@ TOP_WORK    ?= build/flow/ilvaite_bcjr
 TOP_CORES   ?= 8
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/ilvaite_bcjr/base
 TOP_ECO      = $(TOP_WORK)/results/asap7/ilvaite_bcjr/eco
-TOP_ENGINE  ?= build/flow/bcjr_engine/results/asap7/bcjr_engine/eco
+# The partition's views for the top's flow: the committed copy of the views
+# that make engine-abstract writes (views/bcjr_engine, make engine-views),
+# so that the top's flow can start beside the partition's. make
+# engine-views-check compares the copy with the partition's build.
+TOP_ENGINE  ?= views/bcjr_engine
 
 # The platform sets DONT_USE_CELLS with '=', so the list must come from the
 # command line. DFFHQx4 has no scan twin and would escape the scan swap.
@@ -25,7 +29,7 @@ TOP_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: top-synth top-floorplan top-bumps top-ir-estimate top-place top-place-report top-cts top-grt top-detours top-route top-final top-stream top-eco top-eco2 top-eco3 top-eco4 top-clean
 
 # Port-only declarations of the macros for synthesis. The partition enters
-# as its abstract from its repaired database (make engine-abstract), or from
+# as the committed copy of its views (TOP_ENGINE), or as its abstract from
 # its placed database in CI (make engine-abstract-early).
 $(TOP_WORK)/macro_ports.v: $(TOP_ENGINE)/bcjr_engine_typ.lib
 	mkdir -p $(@D)
@@ -85,7 +89,7 @@ top-detours: top-grt
 # name, and the two levels' grids make vias of one name and different pads.
 TOP_ENGINE_GDS = $(TOP_WORK)/bcjr_engine_stream.gds
 
-$(TOP_ENGINE_GDS): $(TOP_ENGINE)/6_final.gds flow/common/gds_prefix_vias.py
+$(TOP_ENGINE_GDS): $(ENGINE_ECO)/6_final.gds flow/common/gds_prefix_vias.py
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/common/gds_prefix_vias.py $< bcjr_engine $@
 
