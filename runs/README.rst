@@ -469,6 +469,16 @@ Runs that decided something have a record of their own in this folder.
      - 0 after the top's detailed routing and its first and second ECO rounds
      - partition SIGNOFF PASS, 29 checks, run G8's figures; the top repeats runs G5 and G6 to its second round, and the fourth round's edits and hold repair (221 buffers, 462 nets) those of run G7's start
      - ``ir_grid.rst``
+   * - G10
+     - both levels from an empty build at ``64db7b3``, on another machine of the same size
+     - partition signed off with the release bars; top: detailed routing, in its second pass when the run was stopped
+     - +12.7 (partition)
+     - 0 (partition)
+     - +7.1 (FF, partition)
+     - 0
+     - 9,593 after the top's first pass of detailed routing (runs G6 and G9: 14,487)
+     - partition SIGNOFF PASS, 29 checks, run G8's figures after other detailed-routing passes (13,401 after the first); the top's global route repeats run G5's to the last digit; the partition's views committed (``views/bcjr_engine``)
+     - ``ir_grid.rst``
 
 2. CI
 =====

@@ -222,4 +222,6 @@ same item on the same 87 inputs ("no set_driving_cell for both edges, min and ma
 items passed). The same test on run G8's partition layout (``signoff run --only sdc`` in a
 copy of the checkout whose functional SDC calls ``set_port_transitions`` in place of the
 data inputs' driving cell; signoff 1.6d) failed the same item on the same 87 inputs, 28 of
+29 items passed. The same test again on run G10's partition layout (signoff 1.6d) failed
+the same item on the same 87 inputs (``bnd_alpha_in[0]``, ``[10]``, ``[11]`` and 84 more), 28 of
 29 items passed. The pending row ``sdc_input_transition`` stays.

@@ -487,3 +487,48 @@ to that sign-off is longer than a session on this machine: 84 minutes for the pa
 45 to the top's global route, 56 for its detailed routing and final report, about 50 for
 each of the first two ECO rounds and over an hour for the fourth, and about an hour for
 the top's sign-off.
+
+12. Run G10: both levels from an empty build on another machine
+===============================================================
+
+Run G10 rebuilds both levels from an empty ``build/`` at commit ``64db7b3`` (the flow files
+of run G9), on a machine of the same size (15 cores, 47 GB) whose stages took 1.5 to 2 times
+run G9's: ``make engine-abstract`` on 6 threads, then ``signoff run --release`` on 4 jobs
+beside ``make top-eco4`` on 8 threads.
+
+**Partition.** Synthesis to global routing took 39 minutes (run G9: 22), with M5 at 11.21%
+and no overflow, as before. Detailed routing took 59 minutes with other pass counts than
+runs G8 and G9 (13,401, 2,677, 2,248, 133, 22, 7, 7 and 0; runs G8 and G9: 18,811, 2,835,
+2,344, 142, 22, 7, 7 and 0; run G2's record gives 13,401, 2,677 and 2,248 for its first
+three passes), peak 16.7 GB. The ECO stage inserted 14 buffers and 9 hold buffers and
+rerouted 59 nets (444, 31, 20 and 0 violations), the via stage replaced 572 supply vias, and
+the clock mean at SS is 221.3 ps. The flow ended 140 minutes after its start. Sign-off gave
+**SIGNOFF PASS** with ``--release``, 29 checks, record 22 of 22, in 42 minutes beside the
+top's flow, with run G8's figures to the digits that signoff prints (47.997 mW, setup
++12.685 ps, hold +7.107 ps, cell area 6,655.8 um2, wire length 3.2129e5 um).
+
+**Top.** Synthesis and floorplan took 5 minutes, placement 12, the clock tree 9 and global
+routing with its repair 38 (peak 2.7 GB). Global routing repeated runs G5, G8 and G9 to the
+last digit (633,748 um, 701 repair buffers in 489 nets, 143 hold buffers). Detailed
+routing then took another path than run G6's and G9's: its first pass took 46 minutes and
+ended with 9,593 violations (runs G6 and G9: 14,487), peak 29.0 GB, and its second pass
+had 10,794 at 40%, 25 minutes in, at 19:55 UTC, 4 hours 44 minutes after the run's start.
+The run was stopped in that pass at the end of the working session; the routed database,
+the ECO rounds and the top's sign-off of ``eco4`` were not reached. The fourth round's edits
+name nets of the global route (repair buffers' nets, partition scan inputs and
+``u_reader``'s gated clock), which this run holds, but they were read from sign-off of run
+G6's routed layout, which this machine does not repeat.
+
+**Views.** The partition's views of this run (LEF, the three timing views and the clock
+mean, ``make engine-abstract``) are committed in ``views/bcjr_engine`` (commit ``7439e36``),
+and the top's flow reads that copy, so that ``make signoff`` runs the top to global routing
+beside the partition and starts its detailed routing once the partition's flow has ended.
+``make engine-views-check`` compared the copy with this run's build (equal) and failed on a
+copy with the clock mean changed and the LEF removed. The copy keeps the build files' dates,
+which precede the top's first stage, so that this run's ``build/``, if kept, does not run the
+top's flow again. On this machine the top then reaches detailed routing about 140 minutes
+after the start in place of 204; its detailed routing, three ECO rounds and sign-off remain
+longer than a session.
+
+The ``sdc`` limitation of ``runs/clock_wires.rst``, section 8, was tried again on this
+run's partition (signoff 1.6d) with the same result.

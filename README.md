@@ -43,13 +43,15 @@ below and in their records. Since then the main branch also has:
   the ECO stage that goes on past congestion for detailed routing to settle (commit
   `e884739`).
 
-The partition of the main branch is run G8's layout (`runs/ir_grid.rst`, section 10):
-run G2's, rebuilt from an empty `build/` at commit `2febb7a`, with the register files'
-supply vias redrawn after its ECO stage (`flow/bcjr_engine/regfile_vias.tcl`; run G2's
-pads broke the kit's rule M4.W.3, which the partition's sampled drc had not drawn and the
-top's drc found). Its sign-off at commit `b21575a` gives **SIGNOFF PASS** with `--release`
-(29 checks, record 22 of 22), with run G4's figures: 48.0 mW over the busy window, 0.22%
-drop on VDD and VSS, setup +12.7 ps at SS and hold +7.1 ps at FF.
+The partition of the main branch is run G10's layout (`runs/ir_grid.rst`, section 12),
+built from an empty `build/` at commit `64db7b3`, with the register files' supply vias
+redrawn after its ECO stage (`flow/bcjr_engine/regfile_vias.tcl`; run G2's pads broke the
+kit's rule M4.W.3, which the partition's sampled drc had not drawn and the top's drc found).
+Its views are the committed copy in `views/bcjr_engine`. Its sign-off at that commit gives
+**SIGNOFF PASS** with `--release` (29 checks, record 22 of 22), with the recorded figures
+of runs G4 and G8 (48.0 mW over the busy window, setup +12.7 ps at SS and hold +7.1 ps at
+FF), drop of 0.23% on VDD and VSS (run G8: 0.22%) and port registers within 13.3 ps of the
+mean clock arrival at SS (run G8: 14.7 ps). The table below gives run G8's partition.
 
 The top of the main branch is run G6 (`runs/ir_grid.rst`, sections 7 and 8): run G5's
 `make signoff` of commit `2169f9b` to global routing, then `make top-eco2` from there. It
@@ -73,17 +75,19 @@ gave the M4 and M5 markers and the short (the top now streams a copy of the part
 whose via cells are named its own, and the second round's layout then passes lvs), and the
 partition's register-file supply vias, now redrawn. `make top-eco4` repairs the remaining
 slack, clocks and electrical misses with listed edits and a hold repair on sign-off's
-extraction of the second round. Runs G8 and G9 (`runs/ir_grid.rst`, sections 10 and 11)
-rebuilt both levels from an empty `build/`, since the build folder of the session before
-each was lost. Each repeats the partition's sign-off figures, run G5's global route of the
-top to the last digit, and run G6's detailed routing and first ECO round with the same
-violation counts, so the fourth round's edits name cells of each rebuild. From an empty
-build the chain to the top's sign-off takes about 7.5 hours on this machine (the partition
-1.4 hours; the top to global routing 0.75, detailed routing 0.9, the first two ECO rounds
-about 0.8 each and the fourth over 1, and its sign-off about 1), and neither run reached the
-fourth round's end: run G9's fourth round ended its first pass of detailed routing with 959
-violations and was in its second (327 at 90% of it) when it was stopped at the end of the
-working session. The top's sign-off of `eco4` has not run. A reserve of 5% in place of 25%
+extraction of the second round. Runs G8 to G10 (`runs/ir_grid.rst`, sections 10 to 12)
+each rebuilt both levels from an empty `build/`, since the build folder of the session
+before each was lost. Each repeats the partition's sign-off figures and run G5's global
+route of the top to the last digit, whose cells the fourth round's edits name. Runs G8 and
+G9 also repeated run G6's detailed routing and first ECO round; run G10, on a machine whose
+stages took 1.5 to 2 times as long, routed both levels by other paths (9,593 violations
+after the top's first pass, against 14,487) and was stopped in the top's detailed routing.
+From an empty build the chain to the top's sign-off takes about 7.5 hours on the faster of
+these machines and, from run G10's stage times, 10 or more on the slower, longer than a
+working session; no run has
+reached the fourth round's end. The top's flow now reads the partition's views from a
+committed copy (`views/bcjr_engine`, commit `7439e36`), so that it runs to global routing
+beside the partition's flow. The top's sign-off of `eco4` has not run. A reserve of 5% in place of 25%
 on M6 in global routing, tried for the detours, made the longest of them worse (a clock net
 to `u_reader`'s clock gates, 460 ps in place of 164 ps at FF) and was taken out.
 
@@ -138,7 +142,7 @@ a pending row under which nothing fails):
   transitions.
 
 Also open, and not in `signoff/pending` because no full sign-off of the top has run on the
-main branch: the top's sign-off on the new grid, after its ECO rounds (runs G6 to G9,
+main branch: the top's sign-off on the new grid, after its ECO rounds (runs G6 to G10,
 above).
 
 The RTL is frozen at commit `2d0d706`. Since then it changed only for reasons named in the
@@ -190,7 +194,11 @@ share, partition utilization, channel width, a scan flush through every chain of
 final netlist, and a four-state simulation of the control outputs after reset. The
 partition's flow runs on 6 threads (`ENGINE_CORES`) and the top's on 8 (`TOP_CORES`),
 pinned, since routing differs between thread counts; at these counts a rebuild repeats
-the layout that the fourth round's edits name (runs G8 and G9). The SDC sets no
+the top's global route, whose cells the fourth round's edits name (runs G8 to G10). Detailed
+routing at these counts repeated between runs G8 and G9, but run G10, on another machine of
+the same size, took other paths through it at both levels (`runs/ir_grid.rst`, section 12).
+The top's flow reads the partition's views from `views/bcjr_engine`, a committed copy that
+`make signoff` compares with the partition's build (`make engine-views-check`). The SDC sets no
 clock-path slew limit, so there is no own clock-slew script. Signoff's `clocks` check holds
 clock pins to 60 ps at TT. A release is signed with `signoff run --release` at each level.
 
@@ -227,13 +235,14 @@ are in `runs/release.rst`.
 | `make cases` | regenerate the test vectors from the reference model |
 | `make bench` | signoff's lock, design and bench checks at the top |
 | `make engine-place`, `engine-final`, `engine-eco`, `engine-abstract` | partition flow to placement, to GDS, the ECO on the routed database with the register-file supply vias redrawn (`engine-regfile-vias`, `flow/bcjr_engine/regfile_vias.tcl`), and its views for the top |
+| `make engine-views`, `engine-views-check` | copy the partition's views from its build into `views/bcjr_engine`, which the top's flow reads, and compare that committed copy with the build's, byte for byte |
 | `make top-place`, `top-final`, `top-eco`, `top-eco2`, `top-bumps`, `top-ir-estimate` | the same for the top, its second hold round on sign-off's parasitics, the bump map, and a static drop estimate of the floorplan's grid at stated powers (`TOP_IR_POWERS`) |
 | `make top-eco4` | the fourth round: the listed edits of `flow/ilvaite_bcjr/eco4_edits.txt`, read from sign-off of the second round's layout (run G6), whose cells they name, and a hold repair, on sign-off's extraction of that layout |
 | `make top-stream` | streams the variants of `TOP_STREAM_VARIANTS` again, with the partition's GDS whose via cells take names of their own (`flow/common/gds_prefix_vias.py`) |
 | `make top-eco3` | a third round with the listed edits of `flow/ilvaite_bcjr/eco3_edits.txt`, written for release 1.0's layout (run R1), whose cells it names, and run at its commit `1218055` (`TOP_LAYOUT=eco3` signs it). It is outside `make signoff` and CI |
 | `make checks` | the own sign-off scripts on the latest sign-off runs |
 | `make checks-flat-estimate`, `checks-engine-hold-estimate` | the flat check on the top's global route, and partition hold under each sign-off mode on its global route, to judge a run before detailed routing |
-| `make signoff` | everything above from a clean checkout, and both sign-off runs |
+| `make signoff` | everything above from a clean checkout, and both sign-off runs; the top's flow runs to global routing beside the partition's, from the committed views, and its detailed routing starts once the partition's flow has ended |
 | `make handoff` | the hand-off views of both levels, timing reports of every mode and corner, the summary tables and the power, drop and layout pictures in `build/handoff` (`doc/integration.rst`, section 7) |
 | `make pictures` | the pictures of `doc/img` from the latest sign-off runs and layouts |
 | `make ci` | the checks run on every landing |
