@@ -471,12 +471,12 @@ Runs that decided something have a record of their own in this folder.
      - ``ir_grid.rst``
    * - G10
      - both levels from an empty build at ``64db7b3``, on another machine of the same size
-     - partition signed off with the release bars; top: detailed routing, in its second pass when the run was stopped
+     - partition signed off with the release bars; top: routed clean to its final report and GDS, stopped at the start of its first ECO round
      - +12.7 (partition)
      - 0 (partition)
      - +7.1 (FF, partition)
      - 0
-     - 9,593 after the top's first pass of detailed routing (runs G6 and G9: 14,487)
+     - 0 after the top's detailed routing (9,593 after its first pass; runs G6 and G9: 14,487)
      - partition SIGNOFF PASS, 29 checks, run G8's figures after other detailed-routing passes (13,401 after the first); the top's global route repeats run G5's to the last digit; the partition's views committed (``views/bcjr_engine``)
      - ``ir_grid.rst``
 

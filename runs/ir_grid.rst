@@ -510,14 +510,13 @@ top's flow, with run G8's figures to the digits that signoff prints (47.997 mW, 
 **Top.** Synthesis and floorplan took 5 minutes, placement 12, the clock tree 9 and global
 routing with its repair 38 (peak 2.7 GB). Global routing repeated runs G5, G8 and G9 to the
 last digit (633,748 um, 701 repair buffers in 489 nets, 143 hold buffers). Detailed
-routing then took another path than run G6's and G9's: its first pass took 46 minutes and
-ended with 9,593 violations (runs G6 and G9: 14,487), peak 29.0 GB, and its second pass
-had 10,794 at 40%, 25 minutes in, at 19:55 UTC, 4 hours 44 minutes after the run's start.
-The run was stopped in that pass at the end of the working session; the routed database,
-the ECO rounds and the top's sign-off of ``eco4`` were not reached. The fourth round's edits
-name nets of the global route (repair buffers' nets, partition scan inputs and
-``u_reader``'s gated clock), which this run holds, but they were read from sign-off of run
-G6's routed layout, which this machine does not repeat.
+routing then took another path than run G6's and G9's and ended clean after 129 minutes
+(9,593, 1,631, 1,150, 31, 9, 9 and 0 violations; runs G6 and G9: 14,487, 1,926, 1,263, 51,
+9, 9 and 0), with run G6's total wire length of 554,073 um, peak 30.4 GB, 5 hours 39
+minutes after the run's start. The final report and the GDS followed (8 minutes), and the
+run was stopped at the start of the first ECO round, at the end of the working session; the
+ECO rounds and the top's sign-off of ``eco4`` were not reached. The fourth round's edits name nets of the global route (repair buffers' nets,
+partition scan inputs and ``u_reader``'s gated clock), which this run holds.
 
 **Views.** The partition's views of this run (LEF, the three timing views and the clock
 mean, ``make engine-abstract``) are committed in ``views/bcjr_engine`` (commit ``7439e36``),

@@ -81,7 +81,8 @@ before each was lost. Each repeats the partition's sign-off figures and run G5's
 route of the top to the last digit, whose cells the fourth round's edits name. Runs G8 and
 G9 also repeated run G6's detailed routing and first ECO round; run G10, on a machine whose
 stages took 1.5 to 2 times as long, routed both levels by other paths (9,593 violations
-after the top's first pass, against 14,487) and was stopped in the top's detailed routing.
+after the top's first pass, against 14,487, ending clean with run G6's wire length) and was
+stopped at the start of the top's first ECO round.
 From an empty build the chain to the top's sign-off takes about 7.5 hours on the faster of
 these machines and, from run G10's stage times, 10 or more on the slower, longer than a
 working session; no run has
